@@ -1,0 +1,677 @@
+=======================
+Bluff-TST specification
+=======================
+
+Bluff-TST is the track-seed trigger chip of one tracker tower. It reads strip hits from the four
+x and four y layers, forms clusters, and for each view pairs the clusters of the outer layers of
+two three-layer groups. Residual lanes test every pair against the middle layer, and accepted
+tracks vote into a 32 x 32 array of angle and vertex cells. When both views of an event pass
+their thresholds the chip raises a trigger request and sends a primitive frame.
+
+We build it in IHP SG13G2 as one flat level, ``bluff_tst``, with its pad ring, ten two-port
+SRAMs and about 32,000 standard cells, on a 135 MHz core clock. At this size a flat layout runs
+in minutes, and partitions would only add abstracts and a split IR budget. Everything seen at the
+ports and registers, including the link protocol, the event rules and the seeding arithmetic, is
+given in the Bluff-TST interface.
+
+No layout has been run yet. Figures marked as estimates are planning figures, and the run records
+in ``runs/`` will replace them with measured ones.
+
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 14 28
+
+   * - Clock
+     - Source
+     - Period
+     - Drives
+   * - ``clk_core``
+     - pad ``clk_core``
+     - 7.407 ns
+     - event logic, all ten SRAMs, MBIST, register file
+   * - ``clk_half``
+     - divide-by-2 register of ``clk_core``, named on a buffer after it
+     - 14.814 ns
+     - trigger output registers
+   * - ``trig_clk``
+     - generated on output port ``trig_clk`` from ``clk_half``
+     - 14.814 ns
+     - the board
+   * - ``hit_x0_clk`` .. ``hit_y3_clk``
+     - pads
+     - 10 ns
+     - one link receiver and FIFO write side each
+   * - ``spi_sclk``
+     - pad
+     - 100 ns
+     - SPI shift logic
+
+``clk_core``, the eight hit clocks and ``spi_sclk`` are asynchronous to each other. ``clk_half``
+and ``trig_clk`` are derived from ``clk_core``. The coincidence unit works in ``clk_core`` and
+hands its result to the ``clk_half`` output registers with an enable (``half_phase``) that marks
+the core cycle ending on a ``clk_half`` rising edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Mode
+     - Case analysis
+     - Clocks
+   * - ``func``
+     - ``test_mode`` 0, ``scan_en`` 0, MBIST idle
+     - all of the above
+   * - ``mbist``
+     - ``test_mode`` 0, ``scan_en`` 0, MBIST running
+     - all of the above
+   * - ``shift``
+     - ``test_mode`` 1, ``scan_en`` 1
+     - ``clk_core`` at 40 ns drives every register
+   * - ``capture``
+     - ``test_mode`` 1, ``scan_en`` 0
+     - ``clk_core`` at 40 ns drives every register
+
+In test mode a clock mux behind the ``clock_mux`` wrapper puts every domain on ``clk_core``,
+every reset comes straight from ``rst_n``, the clock gates are opened by ``scan_en``, and
+``spi_miso`` is driven.
+
+
+Data flow
+=========
+
+Normal operation follows one event from the links to the trigger.
+
+* Each hit port delivers one 16-bit word per 8 cycles of its 100 MHz clock (12.5 Mword/s). The
+  receiver frames the words, and an 8-word asynchronous FIFO with Gray-coded pointers moves them
+  to ``clk_core``.
+* A clusterer per layer pops the FIFO, merges strips with consecutive addresses and writes each
+  cluster (``{centroid, width}``, 16 bits) through port A of its list SRAM at ``{half, index}``.
+  It reports headers and trailers to the event builder and waits one cycle for the answer.
+* The event builder claims a half per event tag for all eight layers, keeps the drop records and
+  the timeout, and starts complete events in claim order. A started event goes to both seeding
+  views with its four cluster counts per view, and to the coincidence unit with its tag and error
+  flags.
+* Each seeding view runs its two groups on the event. The pair generator produces one outer pair
+  per cycle, the prediction unit computes the predicted middle position and the angle and vertex
+  terms, and ``LANES`` residual lanes each test the pair against one middle cluster. Accepts go
+  through a small vote FIFO to an arbiter that passes one vote per cycle, lowest lane first.
+* The vote read-modify-write of each view counts the votes in its vote SRAM, tracks the peak and
+  the threshold flag, and reports the result at the end-flagged vote.
+* The coincidence unit takes the results in start order, raises ``trig_req`` for one ``trig_clk``
+  cycle when both views are above threshold, and queues a frame. Frames leave on
+  ``trig_data[1:0]`` at half rate.
+
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 52
+
+   * - Instance
+     - Module
+     - Work
+   * - ``u_core``
+     - ``bluff_tst_core``
+     - everything inside the pad ring (``bluff_tst`` holds the 54 pads)
+   * - ``u_clocks``
+     - ``clock_reset``
+     - divider, test clock muxes, reset synchronizers, test bypass
+   * - ``u_link_x0`` .. ``u_link_y3``
+     - ``link_receiver``, ``async_fifo``
+     - word framing and the crossing to ``clk_core``
+   * - ``u_clus_x0`` .. ``u_clus_y3``
+     - ``clusterer``
+     - clusters into the list SRAM
+   * - ``u_list_x0`` .. ``u_list_y3``
+     - ``list_ram``
+     - wrapper of ``RM_IHPSG13_2P_256x16_c2_bm_bist``
+   * - ``u_builder``
+     - ``event_builder``
+     - halves, drops, timeout, commit, event start
+   * - ``u_seed_x``, ``u_seed_y``
+     - ``seed_view``
+     - pair generator, prediction, residual lanes, vote FIFO and arbiter
+   * - ``u_rmw_x``, ``u_rmw_y``
+     - ``vote_rmw``
+     - vote counting, written maps, peak, threshold flag
+   * - ``u_vote_x``, ``u_vote_y``
+     - ``vote_ram``
+     - wrapper of ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+   * - ``u_coinc``
+     - ``coincidence``
+     - trigger request, frame queue and frame output
+   * - ``u_spi``, ``u_regs``
+     - ``spi_slave``, ``register_file``
+     - SPI shift logic and the registers in ``clk_core``
+   * - ``u_mbist``, ``u_collar_<name>``
+     - ``mbist_sequencer``, ``mbist_collar``
+     - March C- on all ten macros
+
+SRAMs, clock gates (``sg13g2_slgcp_1``), clock muxes (``sg13g2_mux2_1``), synchronizers (two
+flops) and the trigger delay line (``sg13g2_dlygate4sd3_1`` chain) sit behind wrappers of their
+own. ``LANES`` is a parameter of ``bluff_tst_core`` and ``seed_view``, 16 by default and 8 to 24
+allowed.
+
+
+Seeding
+=======
+
+The pair generator walks the vote order given in the Bluff-TST interface (section Seeding and
+votes). For a group with outer layers A and C and middle layer M, the lanes first load up to
+``LANES`` clusters of M. Every pair (a, c) then takes one cycle, so a batch costs nA x nC cycles.
+No bubble is left between rows, batches, groups or events when the next event is ready in time.
+
+The list SRAMs have one read port each for seeding, and the schedule hides every preload:
+
+* In group 1, L2 (C) is held and read once per row, and L0 (A) streams. The free L2 slots preload
+  the middle clusters of group 2 into the lanes' shadow registers.
+* In group 2, L1 (A) is held and L3 (C) streams. The free L1 slots preload the middle clusters of
+  the next event's group 1.
+* Lanes swap their shadow and active registers at a batch boundary.
+
+The prediction unit of a view computes ``pred``, the angle term and the vertex term ``t`` once
+per pair. Its results are registered into one copy for every four lanes. Synthesis must not merge
+these copies, because each one keeps the load of a prediction result to four lanes.
+
+A lane that accepts puts a vote into the vote FIFO. The arbiter takes one vote per cycle, so a
+pair with k accepts costs k vote cycles. The pair generator holds credits for the FIFO, so no
+stage between it and the FIFO ever stalls. The end of an event is a flag on its last vote, and it
+takes a slot of its own only when the event gives no vote or its last pairs gave no accept. The
+arbiter keeps every end-flagged slot at least 4 core cycles after the view's previous one, which
+gives each trigger its own pulse (see `Hazards`_).
+
+
+Vote read-modify-write
+======================
+
+Port A of the vote SRAM reads and port B writes in every cycle. The array is never cleared in
+bulk. Instead, two written maps per view (one per event parity, 256 bits each) mark the words
+touched by an event, and a word whose bit is clear reads as zero. A cell is byte ``cell[1:0]`` of
+word ``cell[9:2]``. Counting from the edge at which a vote enters V0 (edge 0), it reads at
+edge 1 and writes at edge 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Stage
+     - Work
+   * - V0
+     - word address to port A, sampled at edge 1
+   * - V1
+     - DOUT registered at the macro, with no logic before the register
+   * - V2
+     - apply the written map of the vote's parity, forward from V3, W1 and W2 (youngest first) on a
+       word and parity match, increment the byte with saturation at 255, compare the new count
+       with the threshold and set the sticky above flag
+   * - V3
+     - write the full word to port B at edge 4, set the map bit, compare the new count with the
+       peak and update it (a tie keeps the earlier cell)
+   * - W1, W2
+     - the two words written before, kept for forwarding
+
+The above flag and the end flag are registered at edge 3. When the end-flagged vote leaves W2,
+that parity's map is cleared and the view reports the half done. The peak cell and count follow
+one cycle after the flag.
+
+
+Hazards
+=======
+
+Each hazard below has a rule in the design. The Bluff-TST design review gives the failing case
+that led to each.
+
+* **Read after write in the vote array.** Vote m reads at edge m+1, while votes m-1, m-2 and m-3
+  write at edges m+3, m+2 and m+1. The macro has no conflict handling for a read and a write of
+  one word on the same edge, so V2 forwards from all three (V3, W1, W2), youngest first.
+* **Event boundary.** Votes of consecutive events can be in the pipeline together. Every vote
+  carries its event parity, forwarding and map bits match on parity, and there are only two maps.
+  A half is freed only when both views have cleared its parity's map, so the map is clean before
+  that parity is used again.
+* **Peak.** Compare and update happen in the same stage (V3), so adjacent votes never compare
+  against a stale peak.
+* **Half allocation.** A half is claimed once per event tag for all layers, and an event starts
+  only when every enabled layer has completed it. A lost header or trailer is recovered by the
+  drop rule or the timeout, and the two drop records keep late links of a dropped event out of
+  the halves.
+* **Register copy.** The datapath uses working copies of the group sets and thresholds. The copy
+  is made only on ``COMMIT``, with the next start held until both views are idle.
+* **Close event ends.** ``trig_req`` is a one-cycle pulse of ``trig_clk``. Two events whose
+  results arrive one core cycle apart would load the same ``clk_half`` cycle, so each view spaces
+  its end-flagged slots by at least 4 core cycles. Two results are then at least two ``clk_half``
+  cycles apart and leave a low cycle between pulses.
+* **SRAM timing.** DOUT goes straight into a register at the macro pins (see `Memories`_).
+  Address hold at the slow corner is about 0.85 ns, so hold buffers are expected on every SRAM
+  input.
+* **MBIST.** ``MEN`` is held low for a cycle before and after every ``BIST_EN`` edge, as the
+  macro requires, and MBIST starts only on an idle datapath (see `MBIST`_).
+* **Clock crossings.** Hit words cross in the Gray-pointer FIFOs. Completed SPI writes cross by a
+  toggle handshake with data held stable until the next toggle, synchronized on the ``clk_core``
+  side only. The read holding register is loaded in ``clk_core`` at least 7 ``spi_sclk`` periods
+  before the SPI logic shifts it out, so it is quasi-static for that domain. Resets are released
+  through two-flop synchronizers. There is no other crossing.
+
+
+Latency and throughput
+======================
+
+The trigger request must reach its pad within 6 core cycles of the event's last vote. The last
+vote enters V0 at edge 0, the flags are registered at edge 3, and their AND goes straight into the
+``clk_half`` output register. That register loads at the first ``clk_half`` edge from edge 4 on,
+which is edge 4 or 5 depending on the phase. An RTL assertion checks that it loads by edge 5. At
+the slow corner the worst case is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Part
+     - ns
+   * - 5 core cycles to the output register edge (5 x 7.407)
+     - 37.0
+   * - ``clk_half`` tree (estimate)
+     - 0.6
+   * - clock to Q
+     - 0.3
+   * - delay line before the pad
+     - 1.1
+   * - output pad into 10 pF, with OCV
+     - 4.5
+   * - total, against 6 x 7.407 = 44.4
+     - 43.5
+
+That leaves 0.9 ns. Sign-off output timing of ``trig_req`` covers the part after the register.
+
+The delay line exists for hold at the board. Data and ``trig_clk`` leave the same ``clk_half``
+edge through the same pad type, and the pad rises slower than it falls, so without the line the
+board sees -0.43 ns of hold at the fast corner and -0.41 ns at the slow one. A chain of two
+``sg13g2_dlygate4sd3_1`` cells gives about 0.5 ns (fast) and 1.1 ns (slow). The fast corner is
+then left with about 0.07 ns before the 0.05 ns hold uncertainty, which is thin, so sign-off
+output hold at the fast corner decides whether the line needs a third cell. The 10 pF board
+load is above the pads' Liberty ``max_capacitance`` (2.1 pF at slow), so the sign-off
+configuration holds the pad pins to their table range instead.
+
+Seeding throughput for the power-virus event (16 clusters in every layer, one accept per pair)
+follows from the vote order. Each group runs ceil(16 / ``LANES``) batches of 16 x 16 = 256 pairs,
+and two groups give
+
+    cycles per event = 2 x 256 x ceil(16 / ``LANES``) = 512 x ceil(16 / ``LANES``)
+
+which is 512 cycles (3.79 us) at 16 or 24 lanes and 1,024 at 8 to 15 lanes. The 512 votes per
+view need exactly 512 cycles in the read-modify-write, because the end travels as a flag and takes
+no slot of its own. The links are not the limit. A 16-strip event is 18 words plus the 8-cycle
+gap, (18 x 8 + 8) x 10 ns = 1.52 us. A frame takes 28 ``trig_clk`` cycles (56 core cycles), well
+below the event interval, so the queue of 4 fills only under bursts of short events.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 34 18 12 12
+
+   * - Instances
+     - Macro
+     - Size (um)
+     - Port A
+     - Port B
+   * - ``u_list_x0`` .. ``u_list_y3``
+     - ``RM_IHPSG13_2P_256x16_c2_bm_bist``
+     - 419.95 x 136.97
+     - clusterer writes
+     - seeding reads
+   * - ``u_vote_x``, ``u_vote_y``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 702.83 x 136.97
+     - vote reads
+     - vote writes
+
+Every macro runs on ``clk_core``, with ``A_DLY`` and ``B_DLY`` tied high and the BIST pins
+driven by its MBIST collar. The list macros hold two halves of 128 clusters. The vote macros hold
+1,024 eight-bit counters, four to a word.
+
+Clock to DOUT is long against the 7.407 ns period, so DOUT is captured by a register placed at
+the macro pins with no logic in between. The capture margin at the slow corner, from the largest
+entries of the Liberty tables, is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Part (ns)
+     - 256x16
+     - 256x32
+   * - period
+     - 7.407
+     - 7.407
+   * - clock to DOUT
+     - -5.28
+     - -5.46
+   * - setup uncertainty (3 %)
+     - -0.22
+     - -0.22
+   * - register setup
+     - -0.20
+     - -0.20
+   * - wire and local skew (estimate)
+     - -0.30
+     - -0.30
+   * - margin
+     - 1.41
+     - 1.23
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The core is 3:1. Utilization is the standard-cell area of the scan-replaced netlist plus the
+macro area, over the core area. Clock tree, repair buffers, filler and decap are not counted.
+
+* Cells (estimate): 6,500 scan flops and 27,000 other cells, about 0.700 mm2.
+* Macros: 8 x 419.95 x 136.97 + 2 x 702.83 x 136.97 = 0.460 + 0.193 = 0.653 mm2.
+* Core area at 52 %: (0.700 + 0.653) / 0.52 = 2.60 mm2.
+* Core at 3:1: width sqrt(3 x 2.60) = 2.79 mm, height 0.93 mm.
+* Die: each side adds 35 um of core margin, 180 um of pad and 70 um of seal ring offset, 285 um
+  in all, which gives 3.36 x 1.50 mm.
+
+The outline is fixed from the measured area at RTL freeze. Clock tree and repair then add 15 to
+20 % of cell area, which brings the final density to about 57 % (estimate).
+
+Macro rows
+----------
+
+Each view's four list macros and its vote macro form one row along a long edge, x along the south
+and y along the north, with pins facing the logic band between them. The row is
+
+    4 x 419.95 + 702.83 = 2,382.63 um of macro
+    + 30 (L0 to L1) + 60 (L1 to L2) + 30 (L2 to L3) + 60 (L3 to vote) + 2 x 20 (ends)
+    = 2,602.63 um
+
+so the core must be at least 2.61 mm wide. The estimate gives 2.79 mm, 191 um to spare. A
+2.61 mm core holds 2.61 x 0.87 = 2.27 mm2, which at 52 % allows 1.18 mm2, so the row stops fitting
+if the freeze netlist falls below about 0.53 mm2 of cells. In that case the vote macros move to
+the short edges, and the utilization stays. Two rows of 136.97 um leave 0.93 - 0.27 = 0.66 mm of
+core height for the logic band and the link strip.
+
+Pads
+----
+
+Pads are 80 um wide and 180 um deep, and the corner cells are 180 x 180 um. The usable length of
+an edge between the corners is the core side plus twice the 35 um margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 20 20
+
+   * - Edge
+     - Pads
+     - Needed (um)
+     - Available (um)
+   * - south
+     - 24 hit, 5 core supply, 2 I/O supply (31)
+     - 2,480
+     - 2,864
+   * - north
+     - 4 trigger, 4 SPI, 3 control, 5 core supply, 2 I/O supply (18)
+     - 1,440
+     - 2,864
+   * - west
+     - ``clk_core``, 2 I/O supply (3)
+     - 240
+     - 1,001
+   * - east
+     - 2 I/O supply (2)
+     - 160
+     - 1,001
+
+The trigger pads sit at the east end of the north edge, nearest the coincidence unit, and the SPI
+pads at the west end.
+
+Placement
+---------
+
+::
+
+   north pads: SPI, control, 5 core supply, trigger at the east end
+   +----------------------------------------------------------------------+
+   | list y0 | list y1 | list y2 | list y3 |        vote y                |  R0, pins south
+   |  y clusterers    y pair gen + prediction, y lanes      y RMW         |
+   W clk_core     trunk to the core centre, then H-tree     coincidence   E
+   |  x clusterers    x pair gen + prediction, x lanes      x RMW         |
+   | list x0 | list x1 | list x2 | list x3 |        vote x                |  MX, pins north
+   |  link receivers and FIFOs                                            |
+   +----------------------------------------------------------------------+
+   south pads: 8 hit ports (24 pads), 5 core supply
+
+* The lanes of a view sit over the boundary of L1 and L2, with the prediction unit between them
+  and the macros.
+* Each vote RMW sits at its vote macro, and the coincidence unit between the two.
+* The link receivers and FIFOs sit in a cell strip between the south pads and the x row. Hit
+  signals of the y view cross the x row in its channels.
+* Soft blockages cover the macro channels.
+
+
+Clock tree
+==========
+
+``clk_core`` enters at the west pad. A trunk of placed buffers runs to the core centre, and an
+H-tree feeds eight regions. Every clock net above the leaf level is routed at double width and
+spacing. The insertion budget from the pad, at the slow corner, is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Part (estimate)
+     - ns
+   * - input pad
+     - 0.4
+   * - trunk to the core centre (about 1.4 mm)
+     - 1.2
+   * - H-tree
+     - 1.0
+   * - local tree
+     - 0.7
+   * - total, against 3.5
+     - 3.3
+
+That leaves 0.2 ns, with skew held to 0.6 ns.
+
+
+Power grid
+==========
+
+Metal1 carries the cell rails, TopMetal1 the vertical straps and TopMetal2 the horizontal ones. A
+core ring is fed from the ten core supply pads, five on each long edge. The macros block Metal1
+to Metal4, so Metal5 stripes cross their Metal4 supply pins and are tied up to TopMetal1. Signals
+use Metal1 to Metal5 only.
+
+The peak load is the power-virus event, with all lanes and both vote arrays busy. Its power comes
+from the workload run's activity, and no figure exists yet. Both budgets are set at 1.25 times
+that power.
+
+* IR drop must stay within 2 % of the supply on each rail. Static drop scales with current, so
+  this is 2 / 1.25 = 1.6 % at the measured power, which is the ``ir_drop_pct`` limit. At the slow
+  corner (1.08 V) that is 17.3 mV per rail.
+* Every grid wire, via and pad connection must carry less than 40 % of its DC current limit from
+  the technology LEF, which is less than 0.4 / 1.25 = 32 % at the measured power. The 40 % stands
+  for a 125 C junction over a 15-year orbit. We apply it to the whole die, because the hottest
+  region sets the derating temperature.
+
+Straps sized for this take Metal5 and TopMetal1 tracks beside the macros, where the hit signals
+of the y view also cross.
+
+
+Cell budget
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 20 20
+
+   * - Unit (estimate)
+     - Count
+     - Cells each
+     - Cells
+   * - link receiver and FIFO
+     - 8
+     - 350
+     - 2,800
+   * - clusterer
+     - 8
+     - 300
+     - 2,400
+   * - event builder
+     - 1
+     - 400
+     - 400
+   * - pair generator and prediction
+     - 2
+     - 2,000
+     - 4,000
+   * - residual lane
+     - 32
+     - 500
+     - 16,000
+   * - vote FIFO and arbiter
+     - 2
+     - 400
+     - 800
+   * - vote RMW, written maps and peak
+     - 2
+     - 1,300
+     - 2,600
+   * - coincidence and trigger output
+     - 1
+     - 600
+     - 600
+   * - SPI and register file
+     - 1
+     - 1,800
+     - 1,800
+   * - MBIST sequencer and collars
+     - 1
+     - 2,000
+     - 2,000
+   * - clocks, resets, test muxes
+     - 1
+     - 300
+     - 300
+   * - total
+     -
+     -
+     - 33,700
+
+After the first synthesis we set ``LANES`` within 8 to 24 to bring the count nearest 32,000,
+counting logic cells without synthesis buffers and ties. The throughput goal is then locked at
+512 x ceil(16 / ``LANES``) cycles, so any value from 8 to 15 doubles it.
+
+
+Errors and drops
+================
+
+The link has no back-pressure, so the chip never stalls a link. An event that cannot be built is
+dropped, counted in ``DROP_COUNT`` and flagged in the next frame. This happens when no half is
+free at its header, when a link reports a trailer with the wrong tag, when a link moves on to a
+newer event without completing it (a lost header or trailer), and at the timeout. A reserved word
+or a bad trailer tag counts as a link error, and a layer with more than 128 clusters keeps the
+first 128 and sets its overflow flag. The rules and their order are in the Bluff-TST interface
+(section Events).
+
+The builder serves one header or trailer report per cycle, links in round-robin order. Each half
+and drop record carries a 3-bit claim stamp, compared modulo 8, so the builder can tell which
+record is older. A dropped half that has not started is freed at once. The clusterers still
+writing into it get an abort and discard until their next header.
+
+
+Resets
+======
+
+``rst_n`` asserts asynchronously in every domain. Its release passes a two-flop synchronizer in
+each domain with a free-running clock (``clk_core``, ``clk_half`` and each hit clock). A link
+soft reset is asserted in the same way on its hit domain, on the read side of its FIFO and on its
+clusterer, and released through the synchronizer of each side. The SPI shift logic is held in
+asynchronous reset while ``rst_n`` is low or ``spi_cs_n`` is high. It leaves reset when
+``spi_cs_n`` falls with ``spi_sclk`` low, so it needs no ``spi_sclk`` edge, and the first write
+after reset is kept. In test mode every reset comes straight from ``rst_n``.
+
+The minimum lengths are in the Bluff-TST interface (section Resets). Every flop takes its reset
+asynchronously, so the ``rst_n`` minimum of 100 ns only has to exceed the pad and reset tree, and
+it also spans two cycles of every free-running clock (2 x 14.814 ns for ``clk_half``). A link
+soft reset must clear both sides of its FIFO, which needs two cycles of each clock (20 ns and
+15 ns). The 1 us minimum is met by construction, because the bit is set and cleared by two SPI
+writes at least 3.2 us apart.
+
+
+Test modes and scan
+===================
+
+Scan replaces every flop and forms 4 chains, stitched by placement. No chain ends on the first
+stage of a synchronizer. The chains shift in on ``hit_x0_data[0]``, ``hit_x2_data[0]``,
+``hit_y0_data[0]`` and ``hit_y2_data[0]`` and out on ``trig_data[0]``, ``trig_data[1]``,
+``trig_req`` and ``spi_miso``, at up to 25 MHz.
+
+The RTL has no scan ports. Each scan output pad is fed through a ``scan_out_mux`` wrapper selected
+by ``test_mode``, whose second input is a net ``scan_out_<n>`` tied low in the RTL. The scan
+insertion connects the chain end to that net. With about 6,500 flops (estimate), a chain holds
+about 1,600 flops and takes about 65 us to load at 25 MHz.
+
+
+MBIST
+=====
+
+The MBIST sequencer runs March C- at ``clk_core`` on all ten macros at once:
+
+    up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0)
+
+It writes through port A and reads through port B of every macro, using the macros' BIST pins
+with ``BIST_EN`` set. The sequencer broadcasts the operation, address and background through a
+pipeline to a collar at each macro. The collar expands the background to the macro width,
+registers the port B data with no logic before the register, compares it, and keeps a sticky fail
+bit. The test makes 10 x 256 = 2,560 operations per macro.
+
+Before the test, the sequencer puts every link in soft reset and waits until both halves are free
+and both views and read-modify-writes are idle. ``MEN`` (both the functional and the BIST copy
+the macro sees) is held low for at least one cycle before and after every ``BIST_EN`` edge, and an
+assertion in each RAM wrapper checks it. Afterwards the sequencer clears the half records and the
+written maps and releases the links, which rejoin at their next header.
+
+
+Targets
+=======
+
+No target has been measured yet. The run records in ``runs/`` will give the results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Target
+     - Where it is measured
+   * - setup, hold, ports, OCV and uncertainty in all four modes
+     - sign-off timing, against the locked limits in ``signoff/bluff_tst.limits.toml``
+   * - IR drop 2 % at 1.25 times peak power
+     - sign-off IR at the slow corner with ``ir_drop_pct`` = 1.6
+   * - current density under 40 % of the DC limit at 1.25 times peak power
+     - own script on the IR current tables, scaled by 1.25
+   * - insertion 3.5 ns and skew 0.6 ns
+     - own script at the slow corner, from the ``clk_core`` pad
+   * - utilization 52 %, pin sides, macro orientation, chains, routing layers
+     - own floorplan check in CI
+   * - seeding throughput, 512 x ceil(16 / ``LANES``) cycles
+     - the workload run prints ``FIGURE seed_cycles``, the steady interval between
+       ``trig_req`` pulses under back-to-back power-virus events
+   * - trigger latency, 6 core cycles to the pad
+     - RTL assertion on the 5 edges, output timing for the rest
+   * - scan, MBIST, no unknown control output after reset
+     - netlist simulations
