@@ -1,0 +1,192 @@
+import random
+import unittest
+from dataclasses import replace
+
+import bluff_tst_model as model
+import generate_cases
+from bluff_tst_model import GroupConfig, SeedConfig
+
+
+def view_votes(event, config, view, lanes=16):
+    layers = [event.clusters(4 * view + layer)[0] for layer in range(4)]
+    return model.seed_view(layers, config.group(view, 0), config.group(view, 1), lanes)[0]
+
+
+class LinkWords(unittest.TestCase):
+    def test_encoding(self):
+        self.assertEqual(model.header_word(0x5A), 0xA05A)
+        self.assertEqual(model.trailer_word(0x5A), 0xC05A)
+        self.assertEqual(model.strip_word(0x7FF), 0x87FF)
+        self.assertEqual(model.decode_word(0xC05A), (model.WORD_TRAILER, 0x5A))
+        self.assertEqual(model.link_cycles(0xA05A), [2, 2, 0, 0, 1, 1, 2, 2])
+
+
+class Clustering(unittest.TestCase):
+    def test_merge_and_restart(self):
+        clusters, overflow = model.cluster_strips([10, 11, 12, 14, 14, 15, 13])
+        self.assertEqual(clusters, [(22, 3), (28, 1), (29, 2), (26, 1)])
+        self.assertFalse(overflow)
+
+    def test_width_saturates(self):
+        clusters, _ = model.cluster_strips(list(range(100, 140)))
+        self.assertEqual(clusters, [(239, 15)])
+
+    def test_overflow(self):
+        clusters, overflow = model.cluster_strips(list(range(0, 258, 2)))
+        self.assertEqual(len(clusters), 128)
+        self.assertTrue(overflow)
+        self.assertEqual(clusters[-1], (508, 1))
+
+
+class Seeding(unittest.TestCase):
+    def test_arithmetic(self):
+        config = GroupConfig()
+        self.assertEqual(model.evaluate(600, 610, 1, 620, config), 21 * 32 + 4)
+        self.assertEqual(model.evaluate(1004, 1002, 1, 1002, config), 15 * 32 + 7)
+        self.assertIsNone(model.evaluate(600, 620, 1, 620, config))
+        self.assertIsNone(model.evaluate(1000, 966, 1, 932, config))
+
+    def test_vote_order(self):
+        config = replace(GroupConfig(), r=0, k=1, angle_shift=4, angle_offset=0, win_base=40,
+                         vertex_shift=0, vertex_offset=-100)
+        outer = [(100, 1), (110, 1)]
+        middle = [(104, 1)]
+        held = [(300, 1), (310, 1)]
+        first, cycles = model.seed_view([outer, middle, held, []], config, config, 16)
+        self.assertEqual([cell >> 5 for cell in first], [12, 11, 13, 12])
+        self.assertEqual(cycles, 4)
+        second, cycles = model.seed_view([[], outer, middle, held], config, config, 16)
+        self.assertEqual([cell >> 5 for cell in second], [12, 13, 11, 12])
+
+    def test_batches(self):
+        config = replace(GroupConfig(), r=0, k=0, win_base=200, vertex_shift=1, vertex_offset=-50)
+        middle = [(100 + 4 * index, 1) for index in range(10)]
+        layers = [[(100, 1), (104, 1)], middle, [(300, 1)], []]
+        wide, wide_cycles = model.seed_view(layers, config, config, 16)
+        narrow, narrow_cycles = model.seed_view(layers, config, config, 8)
+        self.assertEqual(len(wide), 20)
+        self.assertEqual(narrow[:8], wide[:8])
+        self.assertEqual(narrow[16:18], wide[8:10])
+        self.assertEqual((wide_cycles, narrow_cycles), (20, 20))
+
+    def test_power_virus(self):
+        for lanes, cycles in ((8, 1024), (12, 1024), (16, 512), (24, 512)):
+            event = generate_cases.virus_event(1)
+            group = replace(GroupConfig(), r=4, k=1, win_base=31)
+            config = SeedConfig(groups=(group,) * 4, threshold_x=1, threshold_y=1)
+            result = model.run_event(event, config, lanes)
+            self.assertEqual(result.seed_cycles, cycles)
+            self.assertEqual(model.power_virus_cycles(lanes), cycles)
+
+
+class Counting(unittest.TestCase):
+    def test_saturation(self):
+        result = model.count_votes([7] * 300 + [8] * 3, threshold=255)
+        self.assertEqual((result.peak_cell, result.peak_count, result.above), (7, 255, True))
+
+    def test_tie_keeps_earlier(self):
+        result = model.count_votes([40, 41, 41, 40, 42], threshold=9)
+        self.assertEqual((result.peak_cell, result.peak_count, result.above), (41, 2, False))
+        self.assertEqual(model.count_votes([], threshold=1), model.ViewResult(False, 0, 0))
+
+    def test_peak_case_catches_stale_compare(self):
+        case = generate_cases.case_review_peak()
+        event = case.events[0x41]
+        for view in range(2):
+            votes = view_votes(event, case.working, view)
+            good = model.count_votes(votes, 2)
+            stale = model.count_votes(votes, 2, stale_peak=True)
+            self.assertNotEqual(good.peak_cell, stale.peak_cell)
+
+    def test_forwarding_case_catches_missing_forwarding(self):
+        case = generate_cases.case_review_forwarding()
+        for tag in (0x21, 0x22):
+            for view in range(2):
+                votes = view_votes(case.events[tag], case.working, view)
+                events = [0] * len(votes)
+                good = model.summarize(votes, model.pipelined_counts(votes, events), 8)
+                self.assertEqual(good, model.count_votes(votes, 8))
+                for depth in range(3):
+                    counts = model.pipelined_counts(votes, events, forward_depth=depth)
+                    self.assertNotEqual(model.summarize(votes, counts, 8), good)
+
+    def test_boundary_case_catches_cross_event_forwarding(self):
+        case = generate_cases.case_review_boundary()
+        for first_tag in (0x31, 0x33):
+            stream = []
+            events = []
+            for tag in (first_tag, first_tag + 1):
+                votes = view_votes(case.events[tag], case.working, 0)
+                stream += votes
+                events += [tag] * len(votes)
+            follow = [index for index, tag in enumerate(events) if tag == first_tag + 1]
+            for match_event in (True, False):
+                counts = model.pipelined_counts(stream, events, match_event=match_event)
+                result = model.summarize([stream[i] for i in follow], [counts[i] for i in follow], 2)
+                expected = model.count_votes([stream[i] for i in follow], 2)
+                self.assertEqual(result == expected, match_event)
+
+
+class Frames(unittest.TestCase):
+    def test_layout(self):
+        x = model.ViewResult(True, 0x3FF, 0xA5)
+        y = model.ViewResult(True, 0x155, 0x5A)
+        frame = model.frame_word(0xC3, x, y, 0x15, 0x1E)
+        self.assertEqual(frame >> 54, 3)
+        self.assertEqual(model.frame_fields(frame), {"tag": 0xC3, "x_cell": 0x3FF, "x_count": 0xA5,
+                                                     "y_cell": 0x155, "y_count": 0x5A,
+                                                     "flags": 0x15, "sequence": 0xE})
+
+
+class Builder(unittest.TestCase):
+    def run_trace(self, trace):
+        builder = model.EventBuilder()
+        for action, link, tag in trace:
+            getattr(builder, action)(link, tag)
+        return builder
+
+    def test_mixed_tags_any_order(self):
+        rng = random.Random(5)
+        for _ in range(200):
+            per_link = []
+            for link in range(8):
+                tag = 0xD7 if link == 5 else 0x57
+                per_link.append([("header", link, tag), ("trailer", link, tag), ("header", link, 0x58)])
+            trace = []
+            while any(len(queue) > 1 for queue in per_link):
+                queue = rng.choice([queue for queue in per_link if len(queue) > 1])
+                trace.append(queue.pop(0))
+            rng.shuffle(per_link)
+            trace += [queue[0] for queue in per_link]
+            builder = self.run_trace(trace)
+            self.assertEqual(builder.drop_count, 2)
+            self.assertEqual(builder.started, [])
+            self.assertEqual(builder.record_of(0x58).joined, set(range(8)))
+
+    def test_busy_halves_drop_whole_event(self):
+        builder = self.run_trace([("header", link, 1) for link in range(8)]
+                                 + [("trailer", link, 1) for link in range(8)]
+                                 + [("header", link, 2) for link in range(8)]
+                                 + [("trailer", link, 2) for link in range(8)]
+                                 + [("header", 3, 3)])
+        builder.free(0)
+        for link in range(8):
+            if link != 3:
+                builder.header(link, 3)
+        self.assertEqual(builder.drop_count, 1)
+        self.assertIsNone(builder.record_of(3))
+        self.assertEqual(builder.drop_records, [])
+
+    def test_lost_trailer(self):
+        trace = [("header", link, 1) for link in range(8)]
+        trace += [("trailer", link, 1) for link in range(8) if link != 6]
+        trace += [("header", link, 2) for link in range(8)]
+        trace += [("trailer", link, 2) for link in range(8)]
+        builder = self.run_trace(trace)
+        self.assertEqual(builder.drop_count, 1)
+        self.assertEqual([tag for tag, _, _ in builder.started], [2])
+        self.assertEqual(builder.started[0][2], model.FLAG_DROPPED)
+
+
+if __name__ == "__main__":
+    unittest.main()
