@@ -1,0 +1,120 @@
+// Clock selection, the half-rate clock and the reset of every clock domain.
+module clock_reset (
+  input  logic       clk_core_pad,
+  input  logic [7:0] hit_clk_pad,
+  input  logic       spi_sclk_pad,
+  input  logic       spi_cs_n_pad,
+  input  logic       rst_n_pad,
+  input  logic       test_mode,
+  input  logic [7:0] link_reset,
+  input  logic       mbist_hold,
+  output logic       clk_core,
+  output logic       clk_half,
+  output logic [7:0] hit_clk,
+  output logic       spi_clk,
+  output logic       rst_n_core,
+  output logic       rst_n_half,
+  output logic [7:0] rst_n_hit,
+  output logic       rst_n_spi,
+  output logic       half_phase
+);
+
+  assign clk_core = clk_core_pad;
+
+  // CORE RESET
+  logic core_release;
+
+  synchronizer u_core_reset (
+    .clk(clk_core),
+    .rst_n(rst_n_pad),
+    .d(1'b1),
+    .q(core_release)
+  );
+
+  assign rst_n_core = test_mode ? rst_n_pad : core_release;
+
+  // HALF-RATE CLOCK
+  logic half_q;
+  logic half_selected;
+
+  always_ff @(posedge clk_core or negedge rst_n_core) begin
+    if (!rst_n_core) begin
+      half_q <= 1'b0;
+    end else begin
+      half_q <= ~half_q;
+    end
+  end
+
+  assign half_phase = ~half_q;
+
+  clock_mux u_half_mux (
+    .clk0(half_q),
+    .clk1(clk_core),
+    .select(test_mode),
+    .clk_out(half_selected)
+  );
+
+  // The generated clock clk_half is defined on this buffer's output.
+  sg13g2_buf_8 u_half_buffer (
+    .A(half_selected),
+    .X(clk_half)
+  );
+
+  logic half_release;
+
+  synchronizer u_half_reset (
+    .clk(clk_half),
+    .rst_n(rst_n_pad),
+    .d(1'b1),
+    .q(half_release)
+  );
+
+  assign rst_n_half = test_mode ? rst_n_pad : half_release;
+
+  // HIT CLOCKS AND RESETS
+  // The soft reset is registered first to give the asynchronous reset input a clean edge.
+  logic [7:0] soft_reset_q;
+  logic [7:0] hit_reset_n;
+  logic [7:0] hit_release;
+
+  always_ff @(posedge clk_core or negedge rst_n_core) begin
+    if (!rst_n_core) begin
+      soft_reset_q <= '0;
+    end else begin
+      soft_reset_q <= link_reset | {8{mbist_hold}};
+    end
+  end
+
+  for (genvar link = 0; link < 8; link++) begin : g_link
+    clock_mux u_hit_mux (
+      .clk0(hit_clk_pad[link]),
+      .clk1(clk_core),
+      .select(test_mode),
+      .clk_out(hit_clk[link])
+    );
+
+    assign hit_reset_n[link] = rst_n_pad & ~soft_reset_q[link];
+
+    synchronizer u_hit_reset (
+      .clk(hit_clk[link]),
+      .rst_n(hit_reset_n[link]),
+      .d(1'b1),
+      .q(hit_release[link])
+    );
+  end
+
+  assign rst_n_hit = test_mode ? {8{rst_n_pad}} : hit_release;
+
+  // SPI CLOCK AND RESET
+  // The SPI logic has no reset synchronizer because spi_sclk runs only inside a transaction.
+  // It leaves reset when spi_cs_n falls.
+  clock_mux u_spi_mux (
+    .clk0(spi_sclk_pad),
+    .clk1(clk_core),
+    .select(test_mode),
+    .clk_out(spi_clk)
+  );
+
+  assign rst_n_spi = test_mode ? rst_n_pad : (rst_n_pad & ~spi_cs_n_pad);
+
+endmodule

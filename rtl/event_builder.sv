@@ -1,0 +1,616 @@
+// Half allocation, drop rule and event start for the eight layers.
+module event_builder (
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  // CLUSTERERS
+  input  logic [7:0]            header_valid,
+  input  logic [7:0][7:0]       header_tag,
+  output logic [7:0]            header_ack,
+  output logic                  ack_join,       // shared by all links, qualified by header_ack
+  output logic                  ack_half,
+  input  logic [7:0]            trailer_valid,
+  input  logic [7:0][7:0]       trailer_tag,
+  input  logic [7:0][7:0]       trailer_count,
+  input  logic [7:0]            trailer_overflow,
+  output logic [7:0]            trailer_ack,
+  output logic [7:0]            abort_event,
+  input  logic [7:0]            link_error,
+
+  // SEED VIEWS, INDEX 0 = X, 1 = Y
+  output logic [1:0]            event_valid,
+  input  logic [1:0]            event_ready,
+  output logic [1:0]            event_half,
+  output logic [1:0][3:0][7:0]  event_count,
+  input  logic [1:0]            view_idle,
+  input  logic [1:0]            rmw_idle,
+  input  logic [1:0]            half_done,
+  input  logic [1:0]            done_half,
+
+  // COINCIDENCE
+  output logic                  start_valid,
+  output logic                  start_half,
+  output logic [7:0]            start_tag,
+  output logic [5:0]            start_flags,
+
+  // REGISTER FILE
+  input  logic [7:0]            link_enable,
+  input  logic [7:0]            link_reset,
+  input  logic [15:0]           timeout,
+  input  logic                  commit_pending,
+  output logic                  commit_done,
+  output logic                  count_event,
+  output logic                  count_drop,
+  output logic                  count_error,
+
+  // MBIST
+  input  logic                  mbist_hold,
+  output logic                  halves_free,
+  input  logic                  clear_records
+);
+
+  // HALF RECORDS
+  logic [1:0]             alloc;          // half holds an event or its votes
+  logic [1:0]             busy;           // record live, neither dropped nor freed
+  logic [1:0]             started;
+  logic [1:0][7:0]        tag;
+  logic [1:0][7:0]        joined;
+  logic [1:0][7:0]        done;
+  logic [1:0][7:0][7:0]   count;
+  logic [1:0][7:0]        overflow;
+  logic [1:0][16:0]       timer;          // units of 256 cycles since the claim
+  logic [1:0]             drop_request;
+  logic [1:0][1:0]        done_seen;      // [view][half]
+
+  // DROP RECORDS
+  logic [1:0]             drop_valid;
+  logic [1:0][7:0]        drop_tag;
+  logic [1:0][7:0]        passed;
+
+  // CLAIM ORDER
+  // Slots 0 and 1 are the halves, 2 and 3 the drop records, and older[i][j] is set when slot i holds the
+  // earlier claim. A drop record keeps the order of the half it came from.
+  logic [3:0][3:0]        older;
+
+  // LINK STATE
+  logic [7:0]             link_active;
+  logic [7:0]             attached;       // link writes into attached_half
+  logic [7:0]             attached_half;
+
+  assign link_active = link_enable & ~link_reset & ~{8{mbist_hold}};
+
+  // REPORT ARBITER
+  logic       report_valid;
+  logic [2:0] report_link;
+  logic       report_header;
+  logic [7:0] report_tag;
+  logic [7:0] report_count;
+  logic       report_overflow;
+  logic [2:0] round_robin;
+  logic [7:0] request;
+  logic [7:0] in_flight;
+  logic [7:0] rotated;
+  logic [2:0] offset;
+  logic [2:0] pick;
+  logic       report_take;
+  logic       report_load;
+
+  assign in_flight = header_ack | trailer_ack | (report_valid ? 8'(1) << report_link : 8'd0);
+  assign request = (header_valid | trailer_valid) & ~in_flight;
+  assign rotated = 8'({request, request} >> round_robin);
+
+  always_comb begin
+    offset = '0;
+    for (int i = 7; i >= 0; i--) begin
+      if (rotated[i]) begin
+        offset = 3'(i);
+      end
+    end
+  end
+
+  assign pick = round_robin + offset;
+
+  // Drop conversions go first, so the drops caused by one header land before the next report is judged.
+  assign report_take = report_valid && drop_request == 2'b00;
+  assign report_load = !report_valid || report_take;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      report_valid <= 1'b0;
+      round_robin <= '0;
+    end else if (report_load) begin
+      report_valid <= request != 8'd0;
+      if (request != 8'd0) begin
+        round_robin <= pick + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (report_load && request != 8'd0) begin
+      report_link <= pick;
+      report_header <= header_valid[pick];
+      report_tag <= header_valid[pick] ? header_tag[pick] : trailer_tag[pick];
+      report_count <= trailer_count[pick];
+      report_overflow <= trailer_overflow[pick];
+    end
+  end
+
+  // HEADER RULES
+  logic       report_active;
+  logic [1:0] busy_match;
+  logic [1:0] drop_match;
+  logic       join_rule;
+  logic       pass_rule;
+  logic       claim_rule;
+  logic       refuse_rule;
+  logic       join_half;
+  logic       claim_half;
+  logic       pass_slot;
+  logic       new_drop_slot;
+  logic [1:0] reference;
+  logic       new_reference;
+  logic [1:0] overtaken;
+  logic       header_join;
+
+  assign report_active = link_active[report_link];
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      busy_match[h] = busy[h] && tag[h] == report_tag && !joined[h][report_link];
+      drop_match[h] = drop_valid[h] && drop_tag[h] == report_tag;
+    end
+  end
+
+  assign join_rule = busy_match != 2'b00;
+  assign pass_rule = !join_rule && drop_match != 2'b00;
+  assign claim_rule = !join_rule && !pass_rule && alloc != 2'b11;
+  assign refuse_rule = !join_rule && !pass_rule && alloc == 2'b11;
+
+  assign join_half = busy_match[1] && !(busy_match[0] && older[0][1]);
+  assign claim_half = alloc[0];
+  assign pass_slot = !drop_match[0];
+  assign new_drop_slot = drop_valid[0] && (!drop_valid[1] || !older[2][3]);
+
+  always_comb begin
+    if (join_rule) begin
+      reference = {1'b0, join_half};
+    end else if (pass_rule) begin
+      reference = {1'b1, pass_slot};
+    end else if (claim_rule) begin
+      reference = {1'b0, claim_half};
+    end else begin
+      reference = {1'b1, new_drop_slot};
+    end
+  end
+
+  assign new_reference = claim_rule || refuse_rule;
+
+  // Every older live half that this link has not finished can no longer complete.
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      overtaken[h] = busy[h] && reference != 2'(h) && !done[h][report_link]
+                     && (new_reference || older[h][reference]);
+    end
+  end
+
+  assign header_join = (join_rule && !started[join_half]) || claim_rule;
+
+  // TRAILER CHECK
+  logic trailer_half;
+  logic trailer_hit;
+  logic trailer_match;
+
+  assign trailer_half = attached_half[report_link];
+  assign trailer_hit = attached[report_link] && report_active && busy[trailer_half];
+  assign trailer_match = tag[trailer_half] == report_tag;
+
+  // REPORT OUTCOMES
+  logic do_join;
+  logic do_pass;
+  logic do_claim;
+  logic do_refuse;
+  logic do_done;
+  logic do_mismatch;
+
+  assign do_join = report_take && report_header && report_active && join_rule;
+  assign do_pass = report_take && report_header && report_active && pass_rule;
+  assign do_claim = report_take && report_header && report_active && claim_rule;
+  assign do_refuse = report_take && report_header && report_active && refuse_rule;
+  assign do_done = report_take && !report_header && trailer_hit && trailer_match;
+  assign do_mismatch = report_take && !report_header && trailer_hit && !trailer_match;
+
+  // DROP CONVERSION
+  logic drop_half;
+  logic convert;
+  logic oldest_drop;
+  logic keep_slot;
+  logic store_drop;
+
+  assign drop_half = !drop_request[0];
+  assign convert = drop_request != 2'b00 && busy[drop_half];
+  assign oldest_drop = !older[2][3];
+
+  // The two youngest of the drop records and the dropped half are kept.
+  always_comb begin
+    if (!drop_valid[0]) begin
+      keep_slot = 1'b0;
+      store_drop = 1'b1;
+    end else if (!drop_valid[1]) begin
+      keep_slot = 1'b1;
+      store_drop = 1'b1;
+    end else begin
+      keep_slot = oldest_drop;
+      store_drop = older[{1'b1, oldest_drop}][{1'b0, drop_half}];
+    end
+  end
+
+  // COMPLETION AND START ORDER
+  logic [1:0] unstarted;
+  logic [1:0] complete;
+  logic       first_half;
+  logic       commit_sent;
+  logic       commit_hold;
+  logic       start_go;
+  logic [1:0][1:0] pending;       // [view][half] started, not yet taken by the view
+  logic       last_start;
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      unstarted[h] = busy[h] && !started[h];
+      complete[h] = (done[h] | ~link_active) == 8'hFF;
+    end
+  end
+
+  assign first_half = (unstarted == 2'b11) ? !older[0][1] : unstarted[1];
+  assign commit_hold = commit_pending && !commit_sent;
+  assign start_go = unstarted[first_half] && complete[first_half] && !drop_request[first_half]
+                    && !mbist_hold && !commit_hold && !clear_records;
+
+  // TIMEOUT
+  logic [7:0] prescale;
+  logic [1:0] expired;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prescale <= '0;
+    end else begin
+      prescale <= prescale + 8'd1;
+    end
+  end
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      expired[h] = timeout != 16'd0 && timer[h] > {1'b0, timeout};
+    end
+  end
+
+  // FREEING
+  logic [1:0][1:0] done_now;
+  logic [1:0]      free_half;
+
+  always_comb begin
+    for (int v = 0; v < 2; v++) begin
+      for (int h = 0; h < 2; h++) begin
+        done_now[v][h] = done_seen[v][h] || (half_done[v] && done_half[v] == 1'(h));
+      end
+    end
+    for (int h = 0; h < 2; h++) begin
+      free_half[h] = alloc[h] && started[h] && done_now[0][h] && done_now[1][h];
+    end
+  end
+
+  // RECORD UPDATE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      alloc <= '0;
+      busy <= '0;
+      started <= '0;
+      drop_request <= '0;
+      done_seen <= '0;
+      drop_valid <= '0;
+      attached <= '0;
+    end else if (clear_records) begin
+      alloc <= '0;
+      busy <= '0;
+      started <= '0;
+      drop_request <= '0;
+      done_seen <= '0;
+      drop_valid <= '0;
+      attached <= '0;
+    end else begin
+      for (int d = 0; d < 2; d++) begin
+        if ((passed[d] | ~link_active) == 8'hFF) begin
+          drop_valid[d] <= 1'b0;
+        end
+      end
+
+      for (int h = 0; h < 2; h++) begin
+        if (free_half[h]) begin
+          alloc[h] <= 1'b0;
+          busy[h] <= 1'b0;
+          started[h] <= 1'b0;
+          done_seen[0][h] <= 1'b0;
+          done_seen[1][h] <= 1'b0;
+        end else begin
+          done_seen[0][h] <= done_now[0][h] && started[h];
+          done_seen[1][h] <= done_now[1][h] && started[h];
+        end
+
+        if (unstarted[h] && (mbist_hold || (expired[h] && !complete[h]))) begin
+          drop_request[h] <= 1'b1;
+        end
+      end
+
+      if (start_go) begin
+        started[first_half] <= 1'b1;
+      end
+
+      for (int l = 0; l < 8; l++) begin
+        if (!link_active[l]) begin
+          attached[l] <= 1'b0;
+        end
+      end
+
+      // Header
+      if (report_take && report_header) begin
+        attached[report_link] <= report_active && header_join;
+      end
+
+      if (do_claim) begin
+        alloc[claim_half] <= 1'b1;
+        busy[claim_half] <= 1'b1;
+      end
+
+      if (do_refuse) begin
+        drop_valid[new_drop_slot] <= 1'b1;
+      end
+
+      if (report_take && report_header && report_active) begin
+        for (int h = 0; h < 2; h++) begin
+          if (overtaken[h]) begin
+            drop_request[h] <= 1'b1;
+          end
+        end
+      end
+
+      // Trailer
+      if (report_take && !report_header) begin
+        attached[report_link] <= 1'b0;
+      end
+
+      if (do_mismatch) begin
+        drop_request[trailer_half] <= 1'b1;
+      end
+
+      // Conversion
+      if (drop_request != 2'b00) begin
+        drop_request[drop_half] <= 1'b0;
+      end
+
+      if (convert) begin
+        busy[drop_half] <= 1'b0;
+        if (!started[drop_half]) begin
+          alloc[drop_half] <= 1'b0;
+        end
+        if (store_drop) begin
+          drop_valid[keep_slot] <= 1'b1;
+        end
+        for (int l = 0; l < 8; l++) begin
+          if (attached[l] && attached_half[l] == drop_half) begin
+            attached[l] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // RECORD CONTENT
+  always_ff @(posedge clk) begin
+    if (report_take && report_header) begin
+      attached_half[report_link] <= do_claim ? claim_half : join_half;
+    end
+
+    if (do_join) begin
+      joined[join_half][report_link] <= 1'b1;
+    end
+
+    if (do_pass) begin
+      passed[pass_slot][report_link] <= 1'b1;
+    end
+
+    if (do_claim) begin
+      tag[claim_half] <= report_tag;
+      joined[claim_half] <= 8'(1) << report_link;
+      done[claim_half] <= '0;
+    end
+
+    if (do_done) begin
+      done[trailer_half][report_link] <= 1'b1;
+      count[trailer_half][report_link] <= report_count;
+      overflow[trailer_half][report_link] <= report_overflow;
+    end
+
+    // Masked layers report no clusters to the views.
+    if (start_go) begin
+      for (int l = 0; l < 8; l++) begin
+        if (!link_active[l]) begin
+          count[first_half][l] <= '0;
+        end
+      end
+    end
+
+    if (do_refuse) begin
+      drop_tag[new_drop_slot] <= report_tag;
+      passed[new_drop_slot] <= 8'(1) << report_link;
+    end
+
+    if (convert && store_drop) begin
+      drop_tag[keep_slot] <= tag[drop_half];
+      passed[keep_slot] <= joined[drop_half];
+    end
+
+    for (int h = 0; h < 2; h++) begin
+      if (do_claim && claim_half == 1'(h)) begin
+        timer[h] <= '0;
+      end else if (prescale == 8'hFF && !timer[h][16]) begin
+        timer[h] <= timer[h] + 17'd1;
+      end
+    end
+  end
+
+  // AGE MATRIX
+  always_ff @(posedge clk) begin
+    if (do_claim || do_refuse) begin
+      for (int x = 0; x < 4; x++) begin
+        if (2'(x) != reference) begin
+          older[x][reference] <= 1'b1;
+          older[reference][x] <= 1'b0;
+        end
+      end
+    end
+
+    if (convert && store_drop) begin
+      for (int x = 0; x < 4; x++) begin
+        if (2'(x) != {1'b1, keep_slot} && 2'(x) != {1'b0, drop_half}) begin
+          older[{1'b1, keep_slot}][x] <= older[{1'b0, drop_half}][x];
+          older[x][{1'b1, keep_slot}] <= older[x][{1'b0, drop_half}];
+        end
+      end
+    end
+  end
+
+  // ACKNOWLEDGE AND ABORT
+  logic [7:0] drop_abort;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      header_ack <= '0;
+      trailer_ack <= '0;
+      ack_join <= 1'b0;
+      ack_half <= 1'b0;
+      drop_abort <= '0;
+    end else begin
+      header_ack <= (report_take && report_header) ? 8'(1) << report_link : 8'd0;
+      trailer_ack <= (report_take && !report_header) ? 8'(1) << report_link : 8'd0;
+      ack_join <= report_active && header_join;
+      ack_half <= claim_rule ? claim_half : join_half;
+      for (int l = 0; l < 8; l++) begin
+        drop_abort[l] <= convert && attached[l] && attached_half[l] == drop_half;
+      end
+    end
+  end
+
+  // A masked link stops writing in the same cycle, so an event that starts without it never sees a late write.
+  assign abort_event = drop_abort | ~link_active;
+
+  // VIEW OFFERS
+  logic [1:0] offer_half;
+
+  always_comb begin
+    for (int v = 0; v < 2; v++) begin
+      offer_half[v] = pending[v][!last_start] ? !last_start : last_start;
+      event_valid[v] = pending[v] != 2'b00;
+      event_half[v] = offer_half[v];
+      for (int layer = 0; layer < 4; layer++) begin
+        event_count[v][layer] = count[offer_half[v]][4 * v + layer];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending <= '0;
+      last_start <= 1'b0;
+    end else if (clear_records) begin
+      pending <= '0;
+    end else begin
+      for (int v = 0; v < 2; v++) begin
+        if (event_valid[v] && event_ready[v]) begin
+          pending[v][offer_half[v]] <= 1'b0;
+        end
+        if (start_go) begin
+          pending[v][first_half] <= 1'b1;
+        end
+      end
+      if (start_go) begin
+        last_start <= first_half;
+      end
+    end
+  end
+
+  // COMMIT
+  logic all_idle;
+
+  assign all_idle = view_idle == 2'b11 && rmw_idle == 2'b11 && pending == '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      commit_done <= 1'b0;
+      commit_sent <= 1'b0;
+    end else begin
+      commit_done <= commit_hold && all_idle;
+      commit_sent <= commit_sent ? commit_pending : commit_hold && all_idle;
+    end
+  end
+
+  // START
+  logic dropped_since;
+  logic error_since;
+  logic drop_now;
+
+  assign drop_now = convert || do_refuse;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_valid <= 1'b0;
+      dropped_since <= 1'b0;
+      error_since <= 1'b0;
+    end else begin
+      start_valid <= start_go;
+      dropped_since <= (dropped_since && !start_go) || drop_now;
+      error_since <= (error_since && !start_go) || link_error != 8'd0 || do_mismatch;
+    end
+  end
+
+  // Bit 3 (frame lost) is added by the coincidence unit.
+  always_ff @(posedge clk) begin
+    if (start_go) begin
+      start_half <= first_half;
+      start_tag <= tag[first_half];
+      start_flags <= {1'b0, error_since, 1'b0, dropped_since, link_active != 8'hFF,
+                      (overflow[first_half] & link_active) != 8'd0};
+    end
+  end
+
+  // COUNTERS
+  // Link errors of several links can coincide, so they queue here and leave as one pulse a cycle.
+  logic [4:0] error_backlog;
+  logic [3:0] error_arrivals;
+
+  always_comb begin
+    error_arrivals = 4'((do_done && report_overflow) || do_mismatch);
+    for (int l = 0; l < 8; l++) begin
+      error_arrivals = error_arrivals + 4'(link_error[l]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_backlog <= '0;
+      count_drop <= 1'b0;
+    end else begin
+      if ({1'b0, error_backlog} + 6'(error_arrivals) - 6'(count_error) > 6'd31) begin
+        error_backlog <= 5'd31;
+      end else begin
+        error_backlog <= error_backlog + 5'(error_arrivals) - 5'(count_error);
+      end
+      count_drop <= drop_now;
+    end
+  end
+
+  assign count_error = error_backlog != 5'd0;
+  assign count_event = start_valid;
+  assign halves_free = alloc == 2'b00;
+
+endmodule

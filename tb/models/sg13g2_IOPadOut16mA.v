@@ -1,0 +1,9 @@
+// Behavioural model of the kit's output pad for project simulations.
+module sg13g2_IOPadOut16mA (
+  output wire pad,
+  input  wire c2p
+);
+
+  assign pad = c2p;
+
+endmodule
