@@ -1,0 +1,171 @@
+LANES ?= 8
+NUM_CORES ?= 8
+CPU_SET ?= 0-7
+BENCH_TOP ?= bluff_tst_tb
+BENCH_ARGS ?= +test=start
+SIGNOFF_CONFIG = signoff/bluff_tst.toml
+
+include flow/config.mk
+include tools/tools.mk
+
+comma := ,
+space := $(subst ,, )
+PIN = taskset -c $(CPU_SET)
+
+# KIT
+KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+TECH_LEF = $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+SLOW_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
+# The layout is read with the flow platform's views, whose technology LEF has the via rules.
+PLATFORM_LEF = $(FLOW_HOME)/platforms/$(PLATFORM)/lef
+LAYOUT_LEFS = $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(PLATFORM_LEF)/sg13g2_io.lef \
+  $(PLATFORM_LEF)/bondpad_70x70.lef $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(sram).lef)
+
+# SOURCES
+RTL_FILES = $(filter %_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+CONSTRAINTS = $(sort $(wildcard constraints/*.sdc))
+MODES = func mbist shift capture
+
+# BUILD FOLDERS
+SYNTH_OUT = build/synth
+FLOW_OUT = build/flow
+ORFS_HOME = $(FLOW_OUT)/orfs
+RESULTS = $(ORFS_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/base
+NETLIST = $(SYNTH_OUT)/$(DESIGN_NAME).v
+ORFS = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+  WORK_HOME=$(ORFS_HOME) FLOW_VARIANT=base OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES)
+
+# STAGES
+# A stage runs again only when the content of its inputs or its settings change. Its stamp holds
+# the hash of both and is written once the stage has passed.
+# $(1) input files, $(2) settings, $(3) stamp
+define staged
+	@mkdir -p $(dir $(3)); \
+	hash=$$( { printf '%s\n' '$(strip $(2))'; for file in $(1); do printf '%s\n' $$file; cat $$file || echo missing; done; } \
+	  | sha256sum | cut -c1-64 ); \
+	if [ "$$(cat $(3) 2>/dev/null)" = "$$hash" ]; then \
+	  echo "$@: inputs unchanged"; \
+	else \
+	  rm -f $(3) && $(MAKE) --no-print-directory do-$@ && echo $$hash > $(3); \
+	fi
+endef
+
+.PHONY: all synth constraints floorplan place check-floorplan check-floorplan-selftest equivalence early \
+  cases bench ci clean-flow
+
+all: place
+
+# SYNTHESIS
+# Pads, clock gates and delay cells appear only where the RTL instantiates them, and those
+# instances are kept as written.
+SYNTH_DONT_USE = sg13g2_IOPad* sg13g2_slgcp_1 sg13g2_lgcp_1 sg13g2_sighold sg13g2_dlygate4sd* sg13g2_dfrbp_2
+SYNTH_KEEP_FILTER = ref_name == sg13g2_slgcp_1 || ref_name == sg13g2_dlygate4sd3_1 || ref_name == sg13g2_mux2_1
+synth:
+	$(call staged,$(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) tools/tools.mk,\
+	  LANES=$(LANES) $(SYNTH_VERSION) $(SLOW_LIBS) $(SYNTH_DONT_USE),$(SYNTH_OUT)/inputs.sha256)
+
+do-synth:
+	rm -rf $(SYNTH_OUT)/stages
+	DESIGN_NAME=$(DESIGN_NAME) SYNTH_OUTPUT=$(SYNTH_OUT) SYNTH_LIBS="$(SLOW_LIBS)" TECH_LEF=$(TECH_LEF) \
+	  NUM_CORES=$(NUM_CORES) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_KEEP_FILTER="$(SYNTH_KEEP_FILTER)" \
+	  RTL_FILES="$(RTL_FILES)" LANES=$(LANES) SDC_FILE=constraints/func.sdc \
+	  $(PIN) $(SYNTH_RUN) > $(SYNTH_OUT)/synth.log 2>&1 || { tail -30 $(SYNTH_OUT)/synth.log; exit 1; }
+	cat $(SYNTH_OUT)/cell_count.txt
+
+# CONSTRAINTS
+# Each mode's constraints are read on the synthesized netlist: every name must match and
+# check_setup must find no gap.
+constraints: synth
+	$(call staged,$(NETLIST) $(CONSTRAINTS) flow/check_constraints.tcl,$(MODES) $(PNR_VERSION),$(FLOW_OUT)/constraints.sha256)
+
+do-constraints:
+	@mkdir -p $(FLOW_OUT)/constraints
+	for mode in $(MODES); do \
+	  CHECK_LIBS="$(SLOW_LIBS)" CHECK_NETLIST=$(NETLIST) CHECK_SDC=constraints/$$mode.sdc DESIGN_NAME=$(DESIGN_NAME) \
+	    $(PIN) $(PNR_CMD) flow/check_constraints.tcl > $(FLOW_OUT)/constraints/$$mode.log 2>&1 \
+	    || { tail -40 $(FLOW_OUT)/constraints/$$mode.log; exit 1; }; \
+	  tail -1 $(FLOW_OUT)/constraints/$$mode.log; \
+	done
+
+# FLOORPLAN
+# The flow starts from the synthesized netlist and the functional constraints.
+FLOW_SCRIPTS = $(sort $(wildcard flow/*.tcl)) flow/config.mk
+floorplan: synth constraints
+	$(call staged,$(NETLIST) $(CONSTRAINTS) $(FLOW_SCRIPTS),$(PNR_VERSION) $(DIE_AREA) $(CORE_AREA),$(FLOW_OUT)/floorplan.sha256)
+
+do-floorplan:
+	mkdir -p $(RESULTS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	echo "source $(CONSTRAINTS_SDC)" > $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+	STAGE_ODB=$(RESULTS)/2_floorplan.odb STAGE_DEF=$(RESULTS)/2_floorplan.def $(PIN) $(PNR_CMD) flow/write_def.tcl
+
+# PLACEMENT
+place: floorplan
+	$(call staged,$(RESULTS)/2_floorplan.odb $(FLOW_SCRIPTS),$(PNR_VERSION),$(FLOW_OUT)/place.sha256)
+
+do-place:
+	$(ORFS) do-place
+	STAGE_ODB=$(RESULTS)/3_place.odb STAGE_DEF=$(RESULTS)/3_place.def $(PIN) $(PNR_CMD) flow/write_def.tcl
+	STAGE_ODB=$(RESULTS)/3_place.odb REPORT_LIBS="$(SLOW_LIBS)" PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM) \
+	  $(PIN) $(PNR_CMD) flow/report_timing.tcl > $(FLOW_OUT)/place_timing.txt 2>&1
+	grep -A1 "^worst slack\|^tns" $(FLOW_OUT)/place_timing.txt
+
+# FLOORPLAN CHECK
+# The plan's 52% at RTL freeze, within three points.
+UTILIZATION_MIN ?= 0.49
+UTILIZATION_MAX ?= 0.55
+CHECK_FLOORPLAN = CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_NETLIST=$(NETLIST) UTILIZATION_MIN=$(UTILIZATION_MIN) \
+  UTILIZATION_MAX=$(UTILIZATION_MAX) $(PIN) openroad -exit -no_init -threads $(NUM_CORES)
+check-floorplan: place
+	CHECK_DEF=$(RESULTS)/3_place.def $(CHECK_FLOORPLAN) flow/check_floorplan.tcl
+
+# A copy of the placed layout with one macro turned from MX to R0 must fail the check.
+check-floorplan-selftest: place
+	mkdir -p $(FLOW_OUT)/selftest
+	sed '/u_list_x1.u_macro /s/ FS ;/ N ;/' $(RESULTS)/3_place.def > $(FLOW_OUT)/selftest/rotated.def
+	! cmp -s $(RESULTS)/3_place.def $(FLOW_OUT)/selftest/rotated.def
+	if CHECK_DEF=$(FLOW_OUT)/selftest/rotated.def $(CHECK_FLOORPLAN) flow/check_floorplan.tcl \
+	  > $(FLOW_OUT)/selftest/rotated.log 2>&1; then \
+	  echo "the check passed a rotated macro"; exit 1; fi
+	grep "FAULT macro u_core.u_list_x1.u_macro is R0, not MX" $(FLOW_OUT)/selftest/rotated.log
+
+# EQUIVALENCE
+EQUIV_OUT = $(FLOW_OUT)/equivalence
+EQUIV_CLOCKS = clk_core spi_sclk $(foreach view,x y,$(foreach layer,0 1 2 3,hit_$(view)$(layer)_clk))
+IO_SLOW_LIB = $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+equivalence: place
+	$(call staged,$(RESULTS)/3_place.odb $(RTL_FILES) $(EQUIV_PAD_MODEL) tools/tools.mk,\
+	  LANES=$(LANES) $(SLOW_LIBS) $(EQUIV_REMOVED_PORTS),$(EQUIV_OUT)/inputs.sha256)
+
+do-equivalence:
+	rm -rf $(EQUIV_OUT)/inputs && mkdir -p $(EQUIV_OUT)/inputs
+	STAGE_ODB=$(RESULTS)/3_place.odb STAGE_NETLIST=$(EQUIV_OUT)/inputs/netlist.v $(PIN) $(PNR_CMD) flow/write_netlist.tcl
+	$(PIN) $(call EQUIV_REFERENCE,$(EQUIV_OUT)/inputs/reference.v,$(SLOW_LIBS),$(RTL_FILES))
+	cp -r $(SYNTH_OUT)/stages $(EQUIV_OUT)/inputs/stages
+	cp $(EQUIV_PAD_MODEL) $(EQUIV_OUT)/inputs/
+	$(call EQUIV_TRIM_LIB,$(IO_SLOW_LIB),$(EQUIV_OUT)/inputs/io_outputs.lib)
+	$(call EQUIV_JOB,$(EQUIV_OUT)/job.yaml,inputs/reference.v,inputs/netlist.v,inputs/stages,\
+	  $(filter-out $(IO_SLOW_LIB),$(SLOW_LIBS)) inputs/io_outputs.lib,$(EQUIV_CLOCKS),inputs/$(notdir $(EQUIV_PAD_MODEL)))
+	( $(call EQUIV_RUN,$(EQUIV_OUT)) ) > $(EQUIV_OUT)/run.log 2>&1 || { tail -20 $(EQUIV_OUT)/run.log; exit 1; }
+	tail -1 $(EQUIV_OUT)/run.log
+
+# SIGN-OFF BEFORE ROUTING
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def
+
+# TESTS
+cases:
+	python3 model/generate_cases.py
+
+bench:
+	$(PIN) $(SIM_RUN)
+
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	$(MAKE) --no-print-directory synth place equivalence early check-floorplan check-floorplan-selftest
+
+clean-flow:
+	rm -rf $(FLOW_OUT) $(SYNTH_OUT)

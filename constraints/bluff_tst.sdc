@@ -1,0 +1,137 @@
+set functional [expr {$mode in {func mbist}}]
+if {$functional} {
+  set core_period 7.407
+  set core_uncertainty 0.2223
+} else {
+  set core_period 40.0
+  set core_uncertainty 1.2
+}
+
+# MODE
+if {$functional} {
+  # In functional and MBIST modes every clock comes from its own pad and every reset from its
+  # synchronizer.
+  set_case_analysis 0 [get_ports test_mode]
+  # Scan shift is off outside the test modes.
+  set_case_analysis 0 [get_ports scan_en]
+} else {
+  # In the test modes the clock muxes put every register on clk_core, and resets come straight
+  # from rst_n.
+  set_case_analysis 1 [get_ports test_mode]
+  if {$mode eq "shift"} {
+    # In shift mode every scan flop takes its scan input.
+    set_case_analysis 1 [get_ports scan_en]
+  } else {
+    # In capture mode every scan flop takes its functional input.
+    set_case_analysis 0 [get_ports scan_en]
+  }
+}
+
+# CORE CLOCK
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+set_clock_uncertainty -setup $core_uncertainty [get_clocks clk_core]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
+
+# HALF-RATE CLOCK
+# The divided clock is named on the buffer behind the divider and its test mux, because the
+# tree builder fails on a generated clock at the divider's own output.
+set half_pin [get_pins u_core.u_clocks.u_half_buffer/X]
+if {$functional} {
+  create_generated_clock -name clk_half -source [get_ports clk_core] -divide_by 2 $half_pin
+  set_clock_uncertainty -setup 0.4445 [get_clocks clk_half]
+  set_clock_uncertainty -hold 0.05 [get_clocks clk_half]
+}
+
+# HIT LINKS
+set hit_clocks {}
+foreach view {x y} {
+  foreach layer {0 1 2 3} {
+    set port hit_${view}${layer}
+    if {$functional} {
+      create_clock -name ${port}_clk -period 10.0 [get_ports ${port}_clk]
+      set_clock_uncertainty -setup 0.3 [get_clocks ${port}_clk]
+      set_clock_uncertainty -hold 0.05 [get_clocks ${port}_clk]
+      set_input_delay -clock ${port}_clk -max 4.5 [get_ports ${port}_data*]
+      set_input_delay -clock ${port}_clk -min 0.0 [get_ports ${port}_data*]
+      lappend hit_clocks ${port}_clk
+    } else {
+      # Test ports take a fifth of the test clock period on each side.
+      set_input_delay -clock clk_core -max [expr {0.2 * $core_period}] [get_ports ${port}_data*]
+      set_input_delay -clock clk_core -min 0.0 [get_ports ${port}_data*]
+    }
+  }
+}
+
+# TRIGGER
+set trigger_outputs [get_ports {trig_req trig_data*}]
+set_load 10.0 [get_ports trig_clk]
+set_load 10.0 $trigger_outputs
+if {$functional} {
+  create_generated_clock -name trig_clk -source $half_pin -master_clock clk_half -divide_by 1 [get_ports trig_clk]
+  set_clock_uncertainty -setup 0.4445 [get_clocks trig_clk]
+  set_clock_uncertainty -hold 0.05 [get_clocks trig_clk]
+  set_output_delay -clock trig_clk -max 6.0 $trigger_outputs
+  set_output_delay -clock trig_clk -min 0.0 $trigger_outputs
+} else {
+  create_generated_clock -name trig_clk -source $half_pin -master_clock clk_core -divide_by 1 [get_ports trig_clk]
+  set_clock_uncertainty -setup $core_uncertainty [get_clocks trig_clk]
+  set_clock_uncertainty -hold 0.05 [get_clocks trig_clk]
+  set_output_delay -clock clk_core -max [expr {0.2 * $core_period}] $trigger_outputs
+  set_output_delay -clock clk_core -min 0.0 $trigger_outputs
+}
+
+# SPI
+set spi_inputs [get_ports {spi_cs_n spi_mosi}]
+set_load 10.0 [get_ports spi_miso]
+if {$functional} {
+  create_clock -name spi_sclk -period 100.0 [get_ports spi_sclk]
+  set_clock_uncertainty -setup 3.0 [get_clocks spi_sclk]
+  set_clock_uncertainty -hold 0.05 [get_clocks spi_sclk]
+  set_input_delay -clock spi_sclk -max 40.0 $spi_inputs
+  set_input_delay -clock spi_sclk -min 0.0 $spi_inputs
+  set_output_delay -clock spi_sclk -max 40.0 [get_ports spi_miso]
+  set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
+} else {
+  set_input_delay -clock clk_core -max [expr {0.2 * $core_period}] $spi_inputs
+  set_input_delay -clock clk_core -min 0.0 $spi_inputs
+  set_output_delay -clock clk_core -max [expr {0.2 * $core_period}] [get_ports spi_miso]
+  set_output_delay -clock clk_core -min 0.0 [get_ports spi_miso]
+}
+
+# RESET
+# rst_n is asynchronous in every mode. Its paths to the reset pins are bounded to one core
+# period, with no hold check, so that the release reaches every synchronizer within a cycle.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# CLOCK CROSSINGS
+if {$functional} {
+  set core_clocks [get_clocks {clk_core clk_half}]
+
+  # Link FIFO words and pointers cross to clk_core through synchronizers. The bound of one
+  # core period keeps the Gray pointer bits within one sampling edge of each other.
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks $hit_clocks] -to $core_clocks
+  set_false_path -hold -from [get_clocks $hit_clocks] -to $core_clocks
+
+  # Read pointers and link soft resets cross back to each link clock through synchronizers.
+  set_max_delay $core_period -ignore_clock_latency -from $core_clocks -to [get_clocks $hit_clocks]
+  set_false_path -hold -from $core_clocks -to [get_clocks $hit_clocks]
+
+  # SPI writes reach clk_core by a toggle handshake, with the data held until the next toggle.
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks spi_sclk] -to $core_clocks
+  set_false_path -hold -from [get_clocks spi_sclk] -to $core_clocks
+
+  # The read holding register is loaded by clk_core and stands still while spi_sclk shifts it out.
+  set_max_delay $core_period -ignore_clock_latency -from $core_clocks -to [get_clocks spi_sclk]
+  set_false_path -hold -from $core_clocks -to [get_clocks spi_sclk]
+}
+
+# DRIVERS AND LIMITS
+set_input_transition 1.0 [all_inputs]
+set_max_fanout 8 [current_design]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05

@@ -1,0 +1,127 @@
+export DESIGN_NAME = bluff_tst
+export PLATFORM = ihp-sg13g2
+export FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+# INPUTS
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+export CORNERS = slow fast
+
+# Later steps read the SDC that the flow writes out. The clock tree step reads the original again
+# under a name of its own.
+export CONSTRAINTS_SDC ?= $(abspath $(FLOW_DIR)/../constraints/func.sdc)
+
+export DONT_USE_CELLS += sg13g2_IOPad* sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_sighold
+export DONT_BUFFER_PORTS = 1
+export NUM_CORES ?= 8
+
+# FLOORPLAN
+# The core is 3:1 and holds the scan-replaced cells and the macros at 52%: 0.79 mm2 of cells at
+# 8 lanes and 0.65 mm2 of SRAM need 2.77 mm2. Each side of the die adds the core margin, the pad
+# row, the bond pad and the seal ring offset.
+export CORE_WIDTH ?= 2884
+export CORE_HEIGHT ?= 961
+export CORE_MARGIN = 35
+export IO_LENGTH = 180
+export IO_BONDPAD_SIZE = 70
+export IO_SEALRING_OFFSET = 70
+# Core corners lie on the site and row grid. The pad rows hold whole filler cells, so the die is
+# rounded up to whole microns.
+OUTLINE := $(shell python3 -c "import math; \
+  side = $(CORE_MARGIN) + $(IO_LENGTH) + $(IO_BONDPAD_SIZE) + $(IO_SEALRING_OFFSET); \
+  x = math.ceil(side / 0.48) * 0.48; y = math.ceil(side / 3.78) * 3.78; \
+  w = round($(CORE_WIDTH) / 0.48) * 0.48; h = round($(CORE_HEIGHT) / 3.78) * 3.78; \
+  print(math.ceil(x + w + side), math.ceil(y + h + side), f'{x:.2f} {y:.2f} {x + w:.2f} {y + h:.2f}')")
+export DIE_AREA = 0 0 $(word 1,$(OUTLINE)) $(word 2,$(OUTLINE))
+export CORE_AREA = $(wordlist 3,6,$(OUTLINE))
+
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# PADS
+# Pads by instance name, west to east on the long edges and south to north on the short ones.
+export IO_SOUTH_PINS = \
+  u_pad_iovdd_s0 \
+  u_pad_hit_x0_clk u_pad_hit_x0_data_0 u_pad_hit_x0_data_1 \
+  u_pad_vdd_s0 \
+  u_pad_hit_x1_clk u_pad_hit_x1_data_0 u_pad_hit_x1_data_1 \
+  u_pad_vss_s0 \
+  u_pad_hit_x2_clk u_pad_hit_x2_data_0 u_pad_hit_x2_data_1 \
+  u_pad_hit_x3_clk u_pad_hit_x3_data_0 u_pad_hit_x3_data_1 \
+  u_pad_vdd_s1 \
+  u_pad_hit_y0_clk u_pad_hit_y0_data_0 u_pad_hit_y0_data_1 \
+  u_pad_hit_y1_clk u_pad_hit_y1_data_0 u_pad_hit_y1_data_1 \
+  u_pad_vss_s1 \
+  u_pad_hit_y2_clk u_pad_hit_y2_data_0 u_pad_hit_y2_data_1 \
+  u_pad_vdd_s2 \
+  u_pad_hit_y3_clk u_pad_hit_y3_data_0 u_pad_hit_y3_data_1 \
+  u_pad_iovss_s0
+export IO_NORTH_PINS = \
+  u_pad_spi_sclk u_pad_spi_cs_n u_pad_spi_mosi u_pad_spi_miso \
+  u_pad_iovdd_n0 \
+  u_pad_vss_n0 \
+  u_pad_rst_n \
+  u_pad_vdd_n0 \
+  u_pad_test_mode \
+  u_pad_vss_n1 \
+  u_pad_scan_en \
+  u_pad_vdd_n1 \
+  u_pad_vss_n2 \
+  u_pad_iovss_n0 \
+  u_pad_trig_clk u_pad_trig_req u_pad_trig_data_0 u_pad_trig_data_1
+export IO_WEST_PINS = u_pad_iovdd_w0 u_pad_clk_core u_pad_iovss_w0
+export IO_EAST_PINS = u_pad_iovdd_e0 u_pad_iovss_e0
+export FOOTPRINT_TCL = $(FLOW_DIR)/pads.tcl
+
+# MACROS
+# Both rows run west to east: four list macros and the vote macro of one view.
+export MACRO_ROW_X = u_core.u_list_x0.u_macro u_core.u_list_x1.u_macro u_core.u_list_x2.u_macro \
+  u_core.u_list_x3.u_macro u_core.u_vote_x.u_macro
+export MACRO_ROW_Y = u_core.u_list_y0.u_macro u_core.u_list_y1.u_macro u_core.u_list_y2.u_macro \
+  u_core.u_list_y3.u_macro u_core.u_vote_y.u_macro
+# Gaps in um: row end, L0-L1, L1-L2, L2-L3, L3-vote, row end.
+export MACRO_ROW_GAPS = 20 30 60 30 60 20
+# The x row stands above a cell strip for the link receivers and FIFOs.
+export MACRO_STRIP_HEIGHT ?= 60
+# The flow's macro placer adds no halo of its own to the fixed rows.
+export MACRO_PLACE_HALO = 0 0
+export MACRO_HALO = 10 10
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/check_macros.tcl
+
+# KEPT CELLS
+# Clock gates, delay lines, clock and scan muxes and the half-rate clock buffer are kept as written.
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/preserve.tcl
+export DONT_TOUCH_MASTERS = sg13g2_slgcp_1 sg13g2_dlygate4sd3_1
+export DONT_TOUCH_INSTANCES = u_core.u_clocks.u_half_buffer *_mux.u_cell u_core.u_scan_out_*.u_cell
+
+# SCAN
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
+
+# POWER GRID
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/check_grid.tcl
+export GRID_STRAP_WIDTH ?= 2.2
+export GRID_STRAP_PITCH ?= 75.6
+export GRID_MACRO_STRAP_WIDTH ?= 2.0
+export GRID_MACRO_STRAP_PITCH ?= 10.0
+
+# PLACEMENT
+export PLACE_DENSITY ?= 0.60
+# Timing-driven placement starts by removing every buffer, synthesized fan-out trees included.
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/check_setup.tcl
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN ?= 0.1
+export SETUP_SLACK_MARGIN ?= 0.0
