@@ -42,3 +42,20 @@ sdc = ["constraints/shift.sdc"]
 [[mode]]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
+
+# TEST-MODE PORTS
+# Scan shift and capture run at 25 MHz from the tester; each side of a port takes a fifth of the period.
+[[timing.port]]
+name = ["hit_*_data*", "spi_cs_n", "spi_mosi"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = ["trig_req", "trig_data*", "spi_miso"]
+modes = ["shift", "capture"]
+output_ns = [0.0, 8.0]
+
+# SPI data out drives the same board as the trigger outputs
+[[timing.port]]
+name = ["spi_miso"]
+load_ff = 10000.0
