@@ -90,6 +90,7 @@
     "top": "bluff_tst_tb",
     "files": [
       "tb/bench_pkg.sv",
+      "tb/test_program_pkg.sv",
       "tb/link_driver.sv",
       "tb/spi_master.sv",
       "tb/frame_monitor.sv",
@@ -109,7 +110,7 @@
       "+test=spi",
       "+test=mbist +seed=4",
       "+case=workload",
-      "+case=directed +seed=5 +verilator+rand+reset+2 +verilator+seed+5"
+      "+test=start +seed=5 +verilator+rand+reset+2 +verilator+seed+5"
     ]
   },
   "spec": "doc/specification.rst",
