@@ -749,14 +749,16 @@ CASES = {
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--list", metavar="CASE")
+    parser.add_argument("--out", metavar="DIR", default=str(CASE_DIR))
     arguments = parser.parse_args()
     if arguments.list:
         print(CASES[arguments.list]().listing())
         return 0
-    CASE_DIR.mkdir(parents=True, exist_ok=True)
+    out = Path(arguments.out)
+    out.mkdir(parents=True, exist_ok=True)
     for name, build in CASES.items():
         case = build()
-        (CASE_DIR / f"{name}.hex").write_text(case.text())
+        (out / f"{name}.hex").write_text(case.text())
         print(f"{name}: {len(case.lines)} commands, {case.frames} frames, "
               f"{case.builder.event_count} events")
     return 0
