@@ -223,8 +223,8 @@ A header of tag T on an enabled link that is not in reset is handled as follows:
 #. Otherwise T is new. A free half is claimed for T and the link joins it. If no half is free, a
    drop record is made for T (the older drop record is replaced if both are in use), the drop is
    counted and the link discards.
-#. Then every half holding an unstarted event older than T (every other unstarted busy half, if T
-   was new) in which this link has not yet received its trailer is dropped. The drop is counted, the half becomes a
+#. Then every half holding an event older than T (every other busy half, if T was new) in which
+   this link has not yet received its trailer is dropped. The drop is counted, the half becomes a
    drop record, and links still writing into it discard until their next header.
 
 A trailer on a link that has joined the event sets that layer's done flag. A trailer whose tag
@@ -238,8 +238,9 @@ A half whose event is not complete within ``TIMEOUT`` x 256 core cycles of its c
 ``TIMEOUT`` = 0 disables the timeout.
 
 Every drop increments ``DROP_COUNT``. An event dropped before its start gives no trigger and no
-frame, and its half is free at once. A started event is never dropped. It runs its votes and
-reports its result, and its half is free after them.
+frame, and its half is free at once. An event can be dropped after its start only when a link is
+enabled while it runs. It then still runs its votes and reports its result, and its half is free
+after them.
 
 Start
 -----
@@ -682,6 +683,6 @@ Requests that meet
      - Acts at once. An event not yet started no longer waits for the layer, which counts 0 and
        sets error flag 1. Started events are not affected.
    * - ``LINK_ENABLE`` bit set during an event
-     - Acts at once. The link joins at its next header. An unstarted event that it has not
+     - Acts at once. The link joins at its next header. An event in progress that it has not
        joined waits for it and is dropped when a later header arrives, or by the timeout. A
-       started event is not affected.
+       started event still reports its result and is counted as dropped.
