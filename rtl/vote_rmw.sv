@@ -179,9 +179,12 @@ module vote_rmw (
   assign v2_old = v2_base[{v2_cell[1:0], 3'b000} +: 8];
   assign v2_new = (&v2_old) ? v2_old : v2_old + 8'd1;
 
+  // Each byte lane is written through a constant slice. Yosys writes a variable slice on the left
+  // side out as a part-select with a negative base, and Verilator evaluates that wrongly.
   always_comb begin
-    v2_word = v2_base;
-    v2_word[{v2_cell[1:0], 3'b000} +: 8] = v2_new;
+    for (int lane = 0; lane < 4; lane++) begin
+      v2_word[8*lane +: 8] = (v2_cell[1:0] == 2'(lane)) ? v2_new : v2_base[8*lane +: 8];
+    end
   end
 
   // sticky threshold flag
