@@ -7,7 +7,9 @@ concrete cases through the data flow, the hazards and the budgets, and kept only
 could be shown with a failing case. It found eleven. A second review of the revised design found
 five more, rows 12 to 16. Every fault is fixed in the Bluff-TST specification and the Bluff-TST
 interface, and each row names the test or run that covers it. Directed cases are files in
-``tests/cases`` that the testbench runs and checks against the reference model.
+``tests/cases`` that the testbench runs and checks against the reference model. Bench runs are
+numbered in the order of ``design.json``: 1 directed and review cases, 2 split, lost, commit and
+close cases, 3 and 4 random traffic, 5 resets, 6 SPI, 7 MBIST, 8 workload, 9 random start.
 
 The review also recomputed the SRAM output capture margin, the pad count per edge, the hit and
 SPI port budgets, the clock insertion budget, the supply current density and the IR limit, and
@@ -33,14 +35,14 @@ Later changes to the architecture get the same review and add rows here.
      - high
      - Forward from V3, W1 and W2, youngest first.
      - directed case ``review_forwarding``
-     - test written
+     - passes in bench run 1 (commit 3229b4c)
    * - 2
      - The last vote of event N to word 129 is still in flight when the first vote of event N+1
        to word 129 reaches V2. It forwards N's word, so N+1 starts from N's count.
      - high
      - Every vote carries its event parity. Forwarding and map bits match on parity.
      - directed case ``review_boundary``
-     - test written
+     - passes in bench run 1 (commit 3229b4c)
    * - 3
      - With the peak compared in V2 and updated in V3, two adjacent votes that each make a new
        maximum leave the older peak in place (cell 300 with 4 instead of cell 200 with 5). Ties
@@ -48,7 +50,7 @@ Later changes to the architecture get the same review and add rows here.
      - high
      - Compare and update the peak in one stage, V3. Set the threshold flag from each new count.
      - directed case ``review_peak``
-     - test written
+     - passes in bench run 1 (commit 3229b4c)
    * - 4
      - With drops decided per link at header arrival, a half that frees between the headers of
        two links lets some layers drop event E while others write it. Layers of two events then
@@ -57,7 +59,7 @@ Later changes to the architecture get the same review and add rows here.
      - Claim a half once per event tag for all layers. Start only events that every enabled
        layer has completed, and drop and count the others.
      - directed case ``review_split``
-     - test written
+     - passes in bench runs 2 and 5 (commit 3229b4c)
    * - 5
      - The latency budget stopped at the output register. With that register at edge 6,
        ``trig_req`` reaches its pad at 49.8 ns (6.7 core cycles), because the pad takes up to
@@ -66,7 +68,7 @@ Later changes to the architecture get the same review and add rows here.
      - Set the threshold flags in V2, register them at edge 3 and load their AND into the
        half-rate output register by edge 5. The pad is reached by 43.5 ns.
      - RTL assertion on the 5 edges, sign-off output timing of ``trig_req``
-     - test written
+     - assertion holds in every bench run; output timing not run yet
    * - 6
      - An end marker in a slot of its own makes 513 slots for the 512 votes of the power-virus
        event. The pair generator stalls once per event and misses 512 cycles.
@@ -74,7 +76,7 @@ Later changes to the architecture get the same review and add rows here.
      - Carry the end as a flag on the last vote. It takes its own slot only when the last pairs
        gave no accept.
      - workload run, ``FIGURE seed_cycles``
-     - test written
+     - 1,024 cycles at LANES = 8, which is 512 x ceil(16 / 8); the locked 512 is open
    * - 7
      - A release synchronizer clocked by ``spi_sclk`` takes the first two edges of the first
        transaction after reset. ``spi_sclk`` stops between transactions, so that write is lost
@@ -85,7 +87,7 @@ Later changes to the architecture get the same review and add rows here.
        only, and give the least time from ``spi_cs_n`` falling to the first
        ``spi_sclk`` edge.
      - spi run
-     - test written
+     - passes in bench run 6 (commit 3229b4c)
    * - 8
      - MBIST started during traffic switches ``BIST_EN`` while the vote macros are accessed,
        against the macro's timing rule, and leaves the March patterns as vote counts that give
@@ -94,7 +96,7 @@ Later changes to the architecture get the same review and add rows here.
      - Put every link in reset and wait for free halves and idle views. Hold ``MEN`` low for a
        cycle around each ``BIST_EN`` edge, and clear the half records and maps at the end.
      - mbist run, ``MEN`` assertion in the RAM wrappers
-     - test written
+     - passes in bench run 7 (commit 3229b4c)
    * - 9
      - At the estimated 33,700 cells, choosing the lane count nearest 32,000 cells gives 14
        lanes. Every count from 8 to 15 needs 1,024 cycles for the power-virus event, against a
@@ -103,7 +105,7 @@ Later changes to the architecture get the same review and add rows here.
      - Count logic cells without synthesis buffers and ties, keep ``LANES`` within 8 to 24, and
        lock the throughput goal at 512 x ceil(16 / ``LANES``) once ``LANES`` is chosen.
      - first-synthesis record in ``runs/``
-     - test written
+     - done, ``runs/first_synthesis.rst``
    * - 10
      - Trigger data and ``trig_clk`` leave the same half-rate edge through the same pad type,
        and the pad rises slower than it falls. Hold at the board is -0.43 ns at the fast corner
@@ -113,7 +115,7 @@ Later changes to the architecture get the same review and add rows here.
      - Put a fixed delay of about 0.5 ns (fast) and 1.1 ns (slow) before the ``trig_req`` and
        ``trig_data`` pads, counted in the sum of row 5. Hold the pad pins to their table range.
      - sign-off output hold at the fast and slow corners
-     - test written
+     - not run yet (needs the routed layout)
    * - 11
      - Area counted after clock tree and repair is 15 to 20 % above the freeze netlist, and the
        scan swap shrinks it further. The core (2.67 to 2.81 mm wide) then falls near or under a
@@ -122,7 +124,7 @@ Later changes to the architecture get the same review and add rows here.
      - Define utilization on the scan-replaced netlist plus macros. Tighten the macro row to
        2,603 um, and move the vote macros to the short edges before changing utilization.
      - own floorplan check in CI
-     - test written
+     - passes in CI at 52.0% (``runs/placement.rst``)
    * - 12
      - A link that loses a header or a trailer never completes its layer. The half stays claimed
        for ever and every later event is dropped.
@@ -131,7 +133,7 @@ Later changes to the architecture get the same review and add rows here.
        timeout drops an event that stays incomplete. Drop records stay until every enabled link
        has passed them. A mask change applies to the next start at once.
      - directed case ``review_lost``
-     - test written
+     - passes in bench run 2 (commit 3229b4c)
    * - 13
      - With a single written map, the clear at the end of one event races the first votes of the
        next, so votes of one event can count in the next.
@@ -139,7 +141,7 @@ Later changes to the architecture get the same review and add rows here.
      - Keep only two maps, one per parity. Free a half only after its end-flagged vote has left
        W2 in both views and that parity's map is cleared.
      - directed case ``review_boundary``
-     - test written
+     - passes in bench run 1 (commit 3229b4c)
    * - 14
      - Copying the registers at every event boundary can take a set that SPI has only partly
        written, and judges pairs still in flight by the new cone.
@@ -147,18 +149,18 @@ Later changes to the architecture get the same review and add rows here.
      - Add a commit bit. The next start waits until both views are idle, and then the whole set
        is copied.
      - directed case ``review_commit``
-     - test written
+     - passes in bench run 2 (commit 3229b4c)
    * - 15
      - Two triggered events that end close together give a single trigger request.
      - high
      - Make ``trig_req`` a pulse of one ``trig_clk`` cycle, and space the end-flagged votes of
        each view at least 4 core cycles apart.
      - directed case ``review_close``
-     - test written
+     - passes in bench run 2 (commit 3229b4c)
    * - 16
      - A link receiver reset in mid-traffic cannot find the word boundary again.
      - high
      - Start every word with a 1, send at least eight all-zero cycles before every header, and
        let the receiver wait for such a gap after reset.
      - resets run, link framing test
-     - test written
+     - passes in bench run 5 (commit 3229b4c)
