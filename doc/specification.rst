@@ -155,8 +155,8 @@ Units
 
 SRAMs, clock gates (``sg13g2_slgcp_1``), clock muxes (``sg13g2_mux2_1``), synchronizers (two
 flops) and the trigger delay line (``sg13g2_dlygate4sd3_1`` chain) sit behind wrappers of their
-own. ``LANES`` is a parameter of ``bluff_tst_core`` and ``seed_view``, 16 by default and 8 to 24
-allowed.
+own. ``LANES`` is a parameter of ``bluff_tst``, ``bluff_tst_core`` and ``seed_view``, legal from 8 to
+24. The first synthesis set it to 8 (see Cell budget).
 
 
 Seeding
@@ -387,6 +387,11 @@ macro area, over the core area. Clock tree, repair buffers, filler and decap are
 The outline is fixed from the measured area at RTL freeze. Clock tree and repair then add 15 to
 20 % of cell area, which brings the final density to about 57 % (estimate).
 
+At 8 lanes the placed, scan-replaced netlist measures 0.788 mm2 of cells, so the core is
+(0.788 + 0.653) / 0.52 = 2.77 mm2, or 2,884 x 961 um at 3:1, and the floorplan check reads
+52.0 % (run record "Placement"). The flow places the 70 um bond pads outside the pad row, which
+adds 70 um a side to the estimate above: the die is 3,595 x 1,671 um.
+
 Macro rows
 ----------
 
@@ -575,6 +580,11 @@ Cell budget
 After the first synthesis we set ``LANES`` within 8 to 24 to bring the count nearest 32,000,
 counting logic cells without synthesis buffers and ties. The throughput goal is then locked at
 512 x ceil(16 / ``LANES``) cycles, so any value from 8 to 15 doubles it.
+
+The first synthesis gave 43,346 logic cells at 16 lanes and 35,621 at 8, about 966 cells for
+each lane of both views. No legal value comes nearer to 32,000 than 8, so ``LANES`` is 8 and the
+power-virus event takes 1,024 cycles. The overshoot against the budget above lies mostly in the
+vote FIFOs, the event builder and the written maps (run record "First synthesis").
 
 
 Errors and drops
