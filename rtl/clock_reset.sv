@@ -93,7 +93,8 @@ module clock_reset (
       .clk_out(hit_clk[link])
     );
 
-    assign hit_reset_n[link] = rst_n_pad & ~soft_reset_q[link];
+    // In test mode the soft reset is blocked, because its register then carries scan data.
+    assign hit_reset_n[link] = rst_n_pad & (test_mode | ~soft_reset_q[link]);
 
     synchronizer u_hit_reset (
       .clk(hit_clk[link]),
