@@ -1,0 +1,238 @@
+# OWN CHECKS
+CHECK_OUT = build/checks
+CHECK_THREADS ?= 4
+# The checks keep off the cores that the flow is pinned to.
+CHECK_CPU_SET ?= 8-11
+CHECK_PIN = taskset -c $(CHECK_CPU_SET)
+OWN_CHECKS = clock-insertion scan-shift reset-x mbist-netlist current-density ir-rails
+
+# INPUTS
+# Every check reads what the flow and the sign-off run left in build/ and rebuilds nothing.
+FINAL_DEF ?= build/flow/final/$(DESIGN_NAME).def
+FINAL_SPEF ?= $(RESULTS)/6_final.spef
+# The sign-off run's own export (its layout/final.v) may be given instead.
+FINAL_NETLIST ?= $(RESULTS)/6_final.v
+SIGNOFF_OUT ?= build/signoff/$(DESIGN_NAME)
+IR_TABLES ?= $(SIGNOFF_OUT)/ir
+IR_REPORT ?= $(SIGNOFF_OUT)/report.json
+# Sign-off takes the power at the slow corner, so its tables hold the rails at 1.08 V.
+IR_SUPPLY_V ?= 1.08
+PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
+
+# Fails with a message when a file that a check reads is missing.
+# $(1) files
+define need_files
+	@for file in $(1); do \
+	  if [ ! -s "$$file" ]; then echo "FAIL missing input $$file"; exit 1; fi; \
+	done
+endef
+
+# Runs a check whose last line must start with PASS, keeping its log and command.
+# $(1) log, $(2) command
+define run_check
+	@mkdir -p $(dir $(1))
+	@printf '%s\n' '$(2)' > $(1).cmd
+	@$(2) > $(1) 2>&1; status=$$?; \
+	grep -E "$(SUMMARY)" $(1) | head -40; \
+	if [ $$status -ne 0 ] || ! tail -1 $(1) | grep -q "^PASS"; then echo "$@ failed, see $(1)"; exit 1; fi
+endef
+
+# Runs a netlist bench, which passes when it exits cleanly and its last line is BENCH PASS.
+# $(1) log, $(2) command
+define run_bench
+	@mkdir -p $(dir $(1))
+	@printf '%s\n' '$(2)' > $(1).cmd
+	@$(2) > $(1) 2>&1; status=$$?; \
+	grep -E "$(SUMMARY)" $(1) | head -40; \
+	if [ $$status -ne 0 ] || [ "$$(tail -1 $(1))" != "BENCH PASS" ]; then echo "$@ failed, see $(1)"; exit 1; fi
+endef
+
+# Runs a self-test: the check must fail, and its log must name the expected fault.
+# $(1) log, $(2) command, $(3) pattern of the expected fault
+define expect_failure
+	@mkdir -p $(dir $(1))
+	@printf '%s\n' '$(2)' > $(1).cmd
+	@if $(2) > $(1) 2>&1 && tail -1 $(1) | grep -q "^PASS\|^BENCH PASS"; then \
+	  echo "$@: the check passed a bad input, see $(1)"; exit 1; fi; \
+	if ! grep -q "$(3)" $(1); then echo "$@: the check failed without '$(3)', see $(1)"; exit 1; fi; \
+	grep "$(3)" $(1) | head -5; echo "$@: the bad input failed as expected"
+endef
+
+SUMMARY = ^(PASS|FAIL|FAULT|BENCH|ERROR|insertion|skew|clock pins|parasitics|chain|VDD|VSS|net |rail|sources|STATUS|MBIST|ID read|outputs watched|shifted)|OVER
+
+.PHONY: own-checks own-checks-selftest $(OWN_CHECKS) $(addsuffix -selftest,$(OWN_CHECKS))
+
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed"
+
+own-checks-selftest:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== $$check-selftest"; $(MAKE) --no-print-directory $$check-selftest || failed="$$failed $$check-selftest"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "self-tests failed:$$failed"; exit 1; fi; \
+	echo "self-tests passed"
+
+# CLOCK INSERTION
+# Insertion delay from the clk_core pad to every register and SRAM clock pin, and the skew
+# between them, at the slow corner.
+CLOCK_INSERTION_MAX ?= 3.5
+CLOCK_SKEW_MAX ?= 0.6
+CLOCK_STA = CLOCK_LEFS="$(LAYOUT_LEFS)" CLOCK_LIBS="$(SLOW_LIBS)" CLOCK_SDC=constraints/func.sdc \
+  CLOCK_RC=$(PLATFORM_DIR)/setRC.tcl CLOCK_RCX_RULES=$(PLATFORM_DIR)/IHP_rcx_patterns.rules \
+  CLOCK_INSERTION_MAX=$(CLOCK_INSERTION_MAX) CLOCK_SKEW_MAX=$(CLOCK_SKEW_MAX) \
+  $(CHECK_PIN) openroad -exit -no_init -threads $(CHECK_THREADS)
+
+clock-insertion:
+	$(call need_files,$(FINAL_DEF))
+	$(call run_check,$(CHECK_OUT)/clock_insertion/run.log,\
+	  CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(FINAL_SPEF) $(CLOCK_STA) checks/clock_insertion.tcl)
+
+# The placed layout has no clock tree yet.
+clock-insertion-selftest:
+	$(call expect_failure,$(CHECK_OUT)/clock_insertion/selftest.log,\
+	  CLOCK_DEF=$(RESULTS)/3_place.def CLOCK_SPEF= $(CLOCK_STA) checks/clock_insertion.tcl,^FAULT)
+
+# NETLIST SIMULATION
+# Cells are modelled from the kit's Liberty, which gives no function for the clock gate, so that
+# one comes from the project's model. SRAMs use the kit's functional model.
+# The Makefile sets its own kit paths after this file is read, and rule prerequisites need them now.
+CHECK_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_LIBERTY = $(CHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CELL_MODELS = $(CHECK_OUT)/models/cells.v
+NETLIST_FILES = $(CHECK_OUT)/models/netlist.f
+SRAM_MODELS = $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(foreach sram,$(SRAMS),$(CHECK_KIT)/sg13g2_sram/verilog/$(sram).v)
+NETLIST_MODELS = $(CELL_MODELS) tb/models/sg13g2_slgcp_1.v $(sort $(wildcard tb/models/sg13g2_IOPad*.v)) \
+  tb/netlist_bondpad.sv $(SRAM_MODELS)
+
+$(CELL_MODELS): $(CELL_LIBERTY)
+	@mkdir -p $(dir $@)
+	yosys -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@"
+
+$(NETLIST_FILES): $(CELL_MODELS) checks/checks.mk
+	printf '%s\n' +define+FUNCTIONAL $(NETLIST_MODELS) > $@
+
+# Netlist simulations run through the tool layer's SIM_NETLIST, with the arguments
+# $(1) file list, $(2) sources, $(3) top, $(4) plusargs.
+define need_simulator
+	@if [ -z '$(value SIM_NETLIST)' ]; then echo "FAIL SIM_NETLIST is not defined in tools/tools.mk"; exit 1; fi
+endef
+
+# SCAN SHIFT
+# The chains are traced in the netlist from each output select back to its input pad, then
+# flushed in test mode with a random pattern.
+SCAN_OUT = $(CHECK_OUT)/scan_shift
+SCAN_BENCH = tb/netlist_scan_tb.sv
+SCAN_TRACE = python3 checks/scan_chains.py --top $(DESIGN_NAME) --models $(NETLIST_MODELS)
+
+scan-shift: $(NETLIST_FILES)
+	$(call need_files,$(FINAL_NETLIST))
+	$(need_simulator)
+	$(call run_check,$(SCAN_OUT)/chains.log,\
+	  $(SCAN_TRACE) --netlist $(FINAL_NETLIST) --plusargs $(SCAN_OUT)/chains.args)
+	$(call run_bench,$(SCAN_OUT)/run.log,\
+	  $(CHECK_PIN) $(call SIM_NETLIST,$(NETLIST_FILES),$(FINAL_NETLIST) $(SCAN_BENCH),netlist_scan_tb,$$(cat $(SCAN_OUT)/chains.args)))
+
+# One flop in the middle of chain 3 has its scan enable tied low, so it breaks the chain
+# although every scan connection is still in place.
+scan-shift-selftest: $(NETLIST_FILES)
+	$(call need_files,$(FINAL_NETLIST))
+	$(need_simulator)
+	@mkdir -p $(SCAN_OUT)/selftest
+	$(SCAN_TRACE) --netlist $(FINAL_NETLIST) --plusargs $(SCAN_OUT)/selftest/chains.args \
+	  --broken $(SCAN_OUT)/selftest/broken.v --broken-chain 3 > $(SCAN_OUT)/selftest/chains.log 2>&1 || true
+	grep "tied low" $(SCAN_OUT)/selftest/chains.log
+	$(call expect_failure,$(SCAN_OUT)/selftest/run.log,\
+	  $(CHECK_PIN) $(call SIM_NETLIST,$(NETLIST_FILES),$(SCAN_OUT)/selftest/broken.v $(SCAN_BENCH),netlist_scan_tb,$$(cat $(SCAN_OUT)/selftest/chains.args)),\
+	  chain 3: cycle)
+
+# RESET FROM X
+RESET_OUT = $(CHECK_OUT)/reset_x
+RESET_BENCH = tb/netlist_spi.sv tb/netlist_reset_tb.sv
+
+reset-x: $(NETLIST_FILES)
+	$(call need_files,$(FINAL_NETLIST))
+	$(need_simulator)
+	$(call run_bench,$(RESET_OUT)/run.log,\
+	  $(CHECK_PIN) $(call SIM_NETLIST,$(NETLIST_FILES),$(FINAL_NETLIST) $(RESET_BENCH),netlist_reset_tb,))
+
+# The trigger request register loses its reset in a copy of the netlist.
+reset-x-selftest: $(NETLIST_FILES)
+	$(call need_files,$(FINAL_NETLIST))
+	$(need_simulator)
+	@mkdir -p $(RESET_OUT)/selftest
+	sed '/u_coinc\.trig_req_q\$$/,/;/ s/\.RESET_B([^)]*)/.RESET_B(1'"'"'b1)/' $(FINAL_NETLIST) > $(RESET_OUT)/selftest/unreset.v
+	! cmp -s $(FINAL_NETLIST) $(RESET_OUT)/selftest/unreset.v
+	$(call expect_failure,$(RESET_OUT)/selftest/run.log,\
+	  $(CHECK_PIN) $(call SIM_NETLIST,$(NETLIST_FILES),$(RESET_OUT)/selftest/unreset.v $(RESET_BENCH),netlist_reset_tb,),\
+	  trig_req x)
+
+# MBIST
+# All ten macros pass, and a macro whose read port is held at zero is flagged alone.
+MBIST_OUT = $(CHECK_OUT)/mbist_netlist
+MBIST_BENCH = tb/netlist_spi.sv tb/netlist_mbist_tb.sv
+MBIST_FAULTY ?= 8
+MBIST_FAULTY_FLAG := $(shell printf '%x' $$((1 << $(MBIST_FAULTY))))
+
+mbist-netlist: $(NETLIST_FILES)
+	$(call need_files,$(FINAL_NETLIST))
+	$(need_simulator)
+	$(call run_bench,$(MBIST_OUT)/clean.log,\
+	  $(CHECK_PIN) $(call SIM_NETLIST,$(NETLIST_FILES),$(FINAL_NETLIST) $(MBIST_BENCH),netlist_mbist_tb,))
+	$(call run_bench,$(MBIST_OUT)/faulty.log,\
+	  $(CHECK_PIN) $(call SIM_NETLIST,$(NETLIST_FILES),$(FINAL_NETLIST) $(MBIST_BENCH),netlist_mbist_tb,\
+	  +faulty_macro=$(MBIST_FAULTY) +expect_fail=$(MBIST_FAULTY_FLAG)))
+
+# A faulty macro must not pass a run that expects no fail.
+mbist-netlist-selftest: $(NETLIST_FILES)
+	$(call need_files,$(FINAL_NETLIST))
+	$(need_simulator)
+	$(call expect_failure,$(MBIST_OUT)/selftest.log,\
+	  $(CHECK_PIN) $(call SIM_NETLIST,$(NETLIST_FILES),$(FINAL_NETLIST) $(MBIST_BENCH),netlist_mbist_tb,+faulty_macro=3),\
+	  MBIST_FAIL read as 0008)
+
+# CURRENT DENSITY
+# Sign-off's current tables at 1.25 times the workload's power, against 40% of the technology
+# LEF's DC limits.
+DENSITY_OUT = $(CHECK_OUT)/current_density
+DENSITY_CHECK = python3 checks/current_density.py --def $(FINAL_DEF) --lef $(LAYOUT_LEFS) --nets VDD VSS \
+  --scale 1.25 --share 0.40
+
+current-density:
+	$(call need_files,$(FINAL_DEF) $(IR_TABLES)/VDD.current.csv $(IR_TABLES)/VSS.current.csv)
+	$(call run_check,$(DENSITY_OUT)/run.log,$(DENSITY_CHECK) --tables $(IR_TABLES))
+
+# One TopMetal2 segment carries a thousand times its current in a copy of the tables.
+current-density-selftest:
+	$(call need_files,$(FINAL_DEF) $(IR_TABLES)/VDD.current.csv $(IR_TABLES)/VSS.current.csv)
+	@mkdir -p $(DENSITY_OUT)/selftest
+	cp $(IR_TABLES)/VSS.current.csv $(DENSITY_OUT)/selftest/
+	awk -F, 'BEGIN { OFS = "," } NR > 1 && !done && $$1 == "TopMetal2" && $$4 == "TopMetal2" { $$7 = $$7 * 1000; done = 1 } \
+	  { print }' $(IR_TABLES)/VDD.current.csv > $(DENSITY_OUT)/selftest/VDD.current.csv
+	$(call expect_failure,$(DENSITY_OUT)/selftest/run.log,$(DENSITY_CHECK) --tables $(DENSITY_OUT)/selftest,TopMetal2.*OVER)
+
+# IR DROP
+# Static drop per rail at 1.25 times the workload's power, against 2% of the supply at the sign-off corner.
+IR_OUT = $(CHECK_OUT)/ir_rails
+IR_CHECK = python3 checks/ir_rails.py --power VDD --ground VSS --supply $(IR_SUPPLY_V) --nominal $(IR_SUPPLY_V) \
+  --limit-pct 2 --scale 1.25
+
+ir-rails:
+	$(call need_files,$(IR_REPORT) $(IR_TABLES)/VDD.voltage.csv $(IR_TABLES)/VSS.voltage.csv)
+	$(call run_check,$(IR_OUT)/run.log,$(IR_CHECK) --tables $(IR_TABLES) --report $(IR_REPORT))
+
+# One VSS pin sits 30 mV above ground in a copy of the tables.
+ir-rails-selftest:
+	$(call need_files,$(IR_REPORT) $(IR_TABLES)/VDD.voltage.csv $(IR_TABLES)/VSS.voltage.csv)
+	@mkdir -p $(IR_OUT)/selftest
+	cp $(IR_TABLES)/VDD.voltage.csv $(IR_OUT)/selftest/
+	awk -F, 'BEGIN { OFS = "," } NR == 2 { $$6 = $$6 + 0.030 } { print }' $(IR_TABLES)/VSS.voltage.csv \
+	  > $(IR_OUT)/selftest/VSS.voltage.csv
+	$(call expect_failure,$(IR_OUT)/selftest/run.log,\
+	  $(IR_CHECK) --tables $(IR_OUT)/selftest --report $(IR_REPORT),^VSS.*OVER)

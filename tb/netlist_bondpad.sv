@@ -1,0 +1,6 @@
+`timescale 1ns / 1ps
+
+module bondpad_70x70 (
+  inout wire pad
+);
+endmodule
