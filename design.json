@@ -110,7 +110,8 @@
       "+test=spi",
       "+test=mbist +seed=4",
       "+case=workload",
-      "+test=start +seed=5 +verilator+rand+reset+2 +verilator+seed+5"
+      "+test=start +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+      "+case=sweep,link_errors +seed=6"
     ]
   },
   "spec": "doc/specification.rst",

@@ -57,6 +57,10 @@ def trailer_word(tag):
     return link_word(WORD_TRAILER, tag & 0xFF)
 
 
+def reserved_word(value):
+    return link_word(WORD_RESERVED, value & 0x1FFF)
+
+
 def decode_word(word):
     assert word & 0x8000
     return (word >> 13) & 3, word & 0x1FFF
@@ -264,13 +268,15 @@ def summarize(cells, new_counts, threshold, stale_peak=False):
     return ViewResult(above, peak_cell, peak_count)
 
 
-def pipelined_counts(cells, events, forward_depth=3, match_event=True):
+def pipelined_counts(cells, events, forward_depth=3, match_event=True, stale_words=()):
     """New count of every vote of a stream through the read-modify-write pipeline.
 
     A read sees the words written by votes at least four ahead of it in the stream, and
     only those of its own event. forward_depth says how many of the three younger
-    pending writes are forwarded (3 is the design), and match_event=False forwards
-    across an event boundary. It exists only to show that the cases catch these faults."""
+    pending writes are forwarded (3 is the design), match_event=False forwards across
+    an event boundary, and a read of a word in stale_words takes what an earlier event
+    left there, as a written-map bit that reads set would. These exist only to show that
+    the cases catch these faults."""
     written = []
     new_counts = []
     for index, cell in enumerate(cells):
@@ -288,7 +294,7 @@ def pipelined_counts(cells, events, forward_depth=3, match_event=True):
             value = (0, 0, 0, 0)
             for older in range(index - 4, -1, -1):
                 if written[older][0] >> 2 == word:
-                    if events[older] == events[index]:
+                    if events[older] == events[index] or word in stale_words:
                         value = written[older][1]
                     break
         value = list(value)
@@ -514,6 +520,11 @@ class EventBuilder:
         if overflow:
             self.error_count += 1
         self.try_start()
+
+    def link_error(self):
+        """A reserved word: counted, and flagged in the next event that starts."""
+        self.error_count += 1
+        self.sticky |= FLAG_LINK_ERROR
 
     def timeout(self, half):
         record = self.halves[half]

@@ -610,6 +610,106 @@ def case_review_close():
     return case
 
 
+# ARRAY SWEEP
+
+SWEEP_EVENTS = 16
+
+
+def sweep_config():
+    """G1 of both views puts each pair's votes at one angle (d / 4) and the vertex of each middle
+    cluster (b - 100). G2 gets no pairs, because layer 3 stays empty."""
+    group = replace(GroupConfig(), r=0, k=1, q=0, win_base=16, win_scale=0, angle_offset=0,
+                    angle_shift=2, vertex_offset=-100, vertex_shift=0)
+    return SeedConfig(groups=(group, GroupConfig(), group, GroupConfig()), threshold_x=1, threshold_y=1)
+
+
+def sweep_event(tag, lead):
+    """One vote in every word of both arrays, at byte 2: 32 pairs of eight accepts each. A held
+    cluster outside the cone gives one more pair without a vote, ahead of the others (lead) or
+    behind them."""
+    held = [116 + 4 * angle for angle in range(32)]
+    held = [80] + held if lead else held + [276]
+    layers = {0: [116], 1: [102 + 4 * group for group in range(8)], 2: held}
+    return make_event(tag, both_views(layers))
+
+
+def case_sweep():
+    case = Case("sweep")
+    config = sweep_config()
+    case.configure(config)
+    for lead in (False, True):
+        layers = [sweep_event(0, lead).clusters(layer)[0] for layer in range(4)]
+        votes, cycles = model.seed_view(layers, config.group(0, 0), config.group(0, 1), 8)
+        check(sorted(cell >> 2 for cell in votes) == list(range(256)), "one vote per word")
+        check(cycles == 257, "sweep length")
+
+    # Each sweep reaches the chip while the one before it still seeds, so the halves alternate and
+    # both written maps see every word. From the second sweep on, each first read of a word finds
+    # the count that the sweep before it left in the array, which only a clear map bit keeps out.
+    # The leading pair delays every read by one cycle in every other sweep of a half, so the cycle
+    # count from the clear of a map to the reads behind it is odd in some sweeps and even in others.
+    for index in range(SWEEP_EVENTS):
+        case.pace(1)
+        result = case.event(sweep_event(0xC0 + index, index // 2 % 2 == 1))
+        check(result.vote_counts == (256, 256), "sweep vote count")
+        check(result.x == result.y == model.ViewResult(True, 2, 1), "sweep peak")
+    case.finish([(model.REG_DROP_COUNT, 0), (model.REG_ERROR_COUNT, 0)])
+    return case
+
+
+# LINK ERRORS
+
+def case_link_errors():
+    case = Case("link_errors")
+    tag = 0x90
+
+    # A reserved word on each link in turn, from just behind the header to just before the
+    # trailer, is discarded and counted, and flags its event.
+    for link in range(8):
+        event = bundle_event(tag, 1000 + 40 * link, 3000 - 40 * link)
+        words = event.words(link)
+        position = 1 + link % (len(words) - 1)
+        words = words[:position] + [model.reserved_word(0x1A5 * (link + 1))] + words[position:]
+        case.send(event, words={link: words})
+        for each in range(8):
+            case.header(each, tag)
+        case.builder.link_error()
+        for each in range(8):
+            case.trailer(each, tag)
+        result = case.take(tag)
+        check(result.trigger and result.flags == model.FLAG_LINK_ERROR, "reserved word flag")
+        case.pace(0)
+        case.spi_read(model.REG_ERROR_COUNT, case.builder.error_count)
+        tag += 1
+
+    # A trailer with another tag on each link in turn drops its event, and the next frame
+    # carries both the drop and the error.
+    for link in range(8):
+        bad = bundle_event(tag, 1200 + 40 * link, 2800 - 40 * link)
+        wrong = tag ^ 0x40
+        case.send(bad, words={link: bad.words(link)[:-1] + [model.trailer_word(wrong)]})
+        for each in range(8):
+            case.header(each, tag)
+        for each in range(8):
+            case.trailer(each, wrong if each == link else tag)
+        check(case.builder.drop_count == link + 1, "bad trailer drops")
+        case.wait_links()
+        case.wait_core(SETTLE_CYCLES)
+        tag += 1
+
+        good = bundle_event(tag, 1400 + 40 * link, 2600 - 40 * link)
+        result = case.event(good)
+        check(result.flags == model.FLAG_DROPPED | model.FLAG_LINK_ERROR, "flags after a bad trailer")
+        case.pace(0)
+        case.spi_read(model.REG_ERROR_COUNT, case.builder.error_count)
+        case.spi_read(model.REG_DROP_COUNT, case.builder.drop_count)
+        tag += 1
+
+    check(case.builder.error_count == 16, "every error counted")
+    case.finish([(model.REG_TRIGGER_COUNT, case.coincidence.triggers)])
+    return case
+
+
 # RANDOM
 
 def random_group(rng, variant):
@@ -740,6 +840,8 @@ CASES = {
     "review_lost": case_review_lost,
     "review_commit": case_review_commit,
     "review_close": case_review_close,
+    "sweep": case_sweep,
+    "link_errors": case_link_errors,
     "random_1": lambda: case_random("random_1", 1, 1, 0x10),
     "random_2": lambda: case_random("random_2", 2, 2, 0xF0),
     "workload": case_workload,

@@ -126,6 +126,26 @@ class Counting(unittest.TestCase):
                 expected = model.count_votes([stream[i] for i in follow], 2)
                 self.assertEqual(result == expected, match_event)
 
+    def test_sweep_case_catches_a_set_map_bit(self):
+        case = generate_cases.case_sweep()
+        tags = sorted(case.events)[:2]
+        for view in range(2):
+            stream = []
+            events = []
+            for tag in tags:
+                votes = view_votes(case.events[tag], case.working, view)
+                stream += votes
+                events += [tag] * len(votes)
+            second = [index for index, tag in enumerate(events) if tag == tags[1]]
+            cells = [stream[index] for index in second]
+            counts = model.pipelined_counts(stream, events)
+            good = model.summarize(cells, [counts[index] for index in second], 1)
+            self.assertEqual(good, model.count_votes(cells, 1))
+            self.assertEqual(sorted(cell >> 2 for cell in cells), list(range(256)))
+            for word in list(range(0, 256, 15)) + [245]:
+                counts = model.pipelined_counts(stream, events, stale_words={word})
+                self.assertNotEqual(model.summarize(cells, [counts[index] for index in second], 1), good)
+
 
 class Frames(unittest.TestCase):
     def test_layout(self):
@@ -186,6 +206,14 @@ class Builder(unittest.TestCase):
         self.assertEqual(builder.drop_count, 1)
         self.assertEqual([tag for tag, _, _ in builder.started], [2])
         self.assertEqual(builder.started[0][2], model.FLAG_DROPPED)
+
+    def test_link_error_flags_the_next_start(self):
+        builder = self.run_trace([("header", link, 1) for link in range(8)])
+        builder.link_error()
+        for link in range(8):
+            builder.trailer(link, 1)
+        self.assertEqual(builder.started, [(1, 0, model.FLAG_LINK_ERROR)])
+        self.assertEqual((builder.error_count, builder.drop_count), (1, 0))
 
 
 if __name__ == "__main__":
