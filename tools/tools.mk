@@ -11,6 +11,8 @@ PNR_CMD = $(PNR_EXE) -exit -no_init -threads $(NUM_CORES)
 
 # SIMULATION
 SIM_CMD = poppy sim
+# Netlist simulation: $(1) file list, $(2) sources, $(3) top, $(4) plusargs
+SIM_NETLIST = $(SIM_CMD) -f $(1) $(2) --top $(3) --threads $(CHECK_THREADS) $(4)
 SIM_RUN = $(SIM_CMD) -f tb/bench.f -f tb/models.f $(RTL_FILES) --top $(BENCH_TOP) --threads $(NUM_CORES) $(BENCH_ARGS)
 
 # EQUIVALENCE
@@ -43,7 +45,8 @@ endef
 
 # The job compares the placed netlist with the RTL register by register, guided by the stages of
 # synthesis. Every clock is listed, so the pulse rule is off and crossings go unchecked. Scan is
-# held off, and its outputs are taken off both designs once chains are stitched. The reference
+# held off, and test_mode holds the output pads on functional data, since the stitched chain ends
+# reach them only through the scan output muxes. The reference
 # leaves some values as x (see reference.v.found), which may match either value.
 # $(1) job file, $(2) reference, $(3) netlist, $(4) stages folder, $(5) liberty files, $(6) clocks,
 # $(7) pad model
@@ -61,7 +64,7 @@ printf '%s\n' \
   "three_state: logic" \
   "clock: [$(subst $(space),$(comma) ,$(strip $(6)))]" \
   "control_rule: off" \
-  "constants: {scan_en: 0}" \
+  "constants: {scan_en: 0, test_mode: 0}" \
   "hints: ['$(4)']" \
   "threads: $(NUM_CORES)" \
   "budget_wall_s: $(EQUIV_BUDGET_S)" \
