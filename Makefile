@@ -7,6 +7,7 @@ SIGNOFF_CONFIG = signoff/bluff_tst.toml
 
 include flow/config.mk
 include tools/tools.mk
+-include checks/checks.mk
 
 comma := ,
 space := $(subst ,, )
@@ -52,10 +53,10 @@ define staged
 	fi
 endef
 
-.PHONY: all synth constraints floorplan place check-floorplan check-floorplan-selftest equivalence early \
+.PHONY: ci model-check signoff-ci cases-check all synth constraints floorplan place cts route final signoff check-floorplan check-floorplan-selftest equivalence early \
   cases bench ci clean-flow
 
-all: place
+all: final
 
 # SYNTHESIS
 # Pads, clock gates and delay cells appear only where the RTL instantiates them, and those
@@ -109,9 +110,60 @@ place: floorplan
 do-place:
 	$(ORFS) do-place
 	STAGE_ODB=$(RESULTS)/3_place.odb STAGE_DEF=$(RESULTS)/3_place.def $(PIN) $(PNR_CMD) flow/write_def.tcl
-	STAGE_ODB=$(RESULTS)/3_place.odb REPORT_LIBS="$(SLOW_LIBS)" PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM) \
-	  $(PIN) $(PNR_CMD) flow/report_timing.tcl > $(FLOW_OUT)/place_timing.txt 2>&1
-	grep -A1 "^worst slack\|^tns" $(FLOW_OUT)/place_timing.txt
+	$(call report_timing,3_place,placement,0)
+
+# Timing at the slow corner, written beside the stage's database.
+# $(1) stage, $(2) parasitics (placement, global_routing or extracted), $(3) propagated clocks
+define report_timing
+	STAGE_ODB=$(RESULTS)/$(1).odb REPORT_LIBS="$(SLOW_LIBS)" PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM) \
+	  REPORT_PARASITICS=$(2) REPORT_TREE=$(3) \
+	  $(PIN) $(PNR_CMD) flow/report_timing.tcl > $(FLOW_OUT)/$(1)_timing.txt 2>&1
+	grep -A1 "^worst slack\|^tns" $(FLOW_OUT)/$(1)_timing.txt
+endef
+
+# CLOCK TREE
+cts: place
+	$(call staged,$(RESULTS)/3_place.odb $(FLOW_SCRIPTS),$(PNR_VERSION),$(FLOW_OUT)/cts.sha256)
+
+do-cts:
+	$(ORFS) do-cts
+	STAGE_ODB=$(RESULTS)/4_cts.odb STAGE_DEF=$(RESULTS)/4_cts.def $(PIN) $(PNR_CMD) flow/write_def.tcl
+	$(call report_timing,4_cts,placement,1)
+
+# ROUTING
+route: cts
+	$(call staged,$(RESULTS)/4_cts.odb $(FLOW_SCRIPTS),$(PNR_VERSION),$(FLOW_OUT)/route.sha256)
+
+do-route:
+	$(ORFS) do-grt
+	STAGE_ODB=$(RESULTS)/5_1_grt.odb STAGE_DEF=$(RESULTS)/5_1_grt.def $(PIN) $(PNR_CMD) flow/write_def.tcl
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	STAGE_ODB=$(RESULTS)/5_route.odb STAGE_DEF=$(RESULTS)/5_route.def $(PIN) $(PNR_CMD) flow/write_def.tcl
+	$(call report_timing,5_route,extracted,1)
+
+# FINAL LAYOUT
+# The final database, its DEF and the merged GDS, to which the seal ring along the die's edge and
+# metal fill inside it are added. The kit's fill scripts work only inside a seal ring. Activ and
+# poly fill are left out: on a die of this size that step does not end in useful time.
+FINAL = $(FLOW_OUT)/final
+KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KIT_LAYOUT_SCRIPTS = $(KIT_KLAYOUT)/tech/scripts
+KLAYOUT_KIT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) $(PIN) klayout -n sg13g2 -zz
+final: route
+	$(call staged,$(RESULTS)/5_route.odb $(FLOW_SCRIPTS),$(PNR_VERSION) $(DIE_AREA),$(FLOW_OUT)/final.sha256)
+
+do-final:
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	mkdir -p $(FINAL)
+	STAGE_ODB=$(RESULTS)/6_final.odb STAGE_DEF=$(FINAL)/$(DESIGN_NAME).def $(PIN) $(PNR_CMD) flow/write_def.tcl
+	$(KLAYOUT_KIT) -r $(KIT_LAYOUT_SCRIPTS)/sealring.py -rd input=$(abspath $(RESULTS)/6_final.gds) \
+	  -rd width=$(word 3,$(DIE_AREA)) -rd height=$(word 4,$(DIE_AREA)) -rd output=$(abspath $(FINAL)/sealed.gds) \
+	  > $(FINAL)/sealring.log 2>&1 || { tail -20 $(FINAL)/sealring.log; exit 1; }
+	$(KLAYOUT_KIT) -r $(KIT_LAYOUT_SCRIPTS)/filler.py -rd output_file=$(abspath $(FINAL)/$(DESIGN_NAME).gds) \
+	  -rd no_activ $(abspath $(FINAL)/sealed.gds) > $(FINAL)/filler.log 2>&1 || { tail -20 $(FINAL)/filler.log; exit 1; }
+	rm $(FINAL)/sealed.gds
+	$(call report_timing,6_final,extracted,1)
 
 # FLOORPLAN CHECK
 # The plan's 52% at RTL freeze, within three points.
@@ -156,6 +208,21 @@ do-equivalence:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def
 
+# SIGN-OFF
+# Every stage to the GDS, then the sign-off command, then the project's own checks, some of which
+# read the sign-off run's current and voltage tables. A failure of either fails the target, but
+# both run.
+SIGNOFF_OUT = build/signoff/$(DESIGN_NAME)
+signoff: final
+	@status=0; \
+	$(PIN) timeout 7200 signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	if $(MAKE) --no-print-directory -n own-checks > /dev/null 2>&1; then \
+	  $(MAKE) --no-print-directory own-checks || status=1; \
+	else \
+	  echo "no own-checks target: the project's own checks did not run"; status=1; \
+	fi; \
+	exit $$status
+
 # TESTS
 cases:
 	python3 model/generate_cases.py
@@ -163,9 +230,30 @@ cases:
 bench:
 	$(PIN) $(SIM_RUN)
 
+# The committed cases must be what the model generates now.
+cases-check:
+	rm -rf build/cases_check
+	python3 model/generate_cases.py --out build/cases_check > /dev/null
+	diff -r build/cases_check tests/cases
+
+model-check:
+	python3 model/test_model.py
+
+signoff-ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+
+# Each step runs even after an earlier one failed, and the last line counts them.
+CI_STEPS = model-check cases-check signoff-ci synth place equivalence early check-floorplan \
+  check-floorplan-selftest
+
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
-	$(MAKE) --no-print-directory synth place equivalence early check-floorplan check-floorplan-selftest
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean-flow:
 	rm -rf $(FLOW_OUT) $(SYNTH_OUT)

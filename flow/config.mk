@@ -118,10 +118,20 @@ export PLACE_DENSITY ?= 0.60
 # Timing-driven placement starts by removing every buffer, synthesized fan-out trees included.
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/check_setup.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # CLOCK TREE
+# clk_core gets its own trunk and H-tree before the tree builder runs, with a repeater at least
+# every step (um). The kit's fanout limit of 8 binds the clock buffers too.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
+export CLOCK_TRUNK_CELL = sg13g2_buf_16
+export CLOCK_TRUNK_STEP = 250
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN ?= 0.1
 export SETUP_SLACK_MARGIN ?= 0.0
+
+# ROUTING
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -4,3 +4,27 @@ read_sdc $::env(CONSTRAINTS_SDC)
 estimate_parasitics -placement
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
+
+# CLOCK ROUTING RULE
+# Every clock net above the leaves, that is every one that reaches no register or macro, is routed
+# at twice the width and spacing. The rule is given after repair, which may rebuild these nets.
+create_ndr -name clock_double -width *2 -spacing *2
+set ruled 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && ([$master isBlock] || [string match sg13g2_*df* [$master getName]])} {
+      set leaf 1
+      break
+    }
+  }
+  if {!$leaf} {
+    assign_ndr -ndr clock_double -net [$net getName]
+    incr ruled
+  }
+}
+puts "clock nets at double width and spacing: $ruled"

@@ -4,8 +4,10 @@ Runs
 
 One row for each run that decided something. Slack is in ns at the slow corner
 (1.08 V, 125 C) in the functional mode, with scan flops, 5% derates and 3%
-setup uncertainty. Hold is before the clock tree. Area is the standard-cell area
-that the floorplan check counts, without macros. DRC is not reached yet.
+setup uncertainty. Hold is before the clock tree on placed rows and after it on
+routed ones, where the mode is named if it is not the functional one. Area is
+the standard-cell area that the floorplan check counts, without macros, or on
+routed rows every cell but fill. DRC on routed rows is the router's count.
 
 .. list-table::
    :header-rows: 1
@@ -65,5 +67,34 @@ that the floorplan check counts, without macros. DRC is not reached yet.
      - n/a
      - 788,056
 
+   * - `clock_tree_routing`_ stock tree, routed (partial sign-off)
+     - working tree on 5e7bca7
+     - GDS with seal ring and fill
+     - -0.693 (sign-off)
+     - n/a
+     - -1.269 (shift, sign-off)
+     - 0
+     - 0 (router)
+     - n/a
+   * - `clock_tree_routing`_ trunk and H-tree, routed (whole sign-off)
+     - working tree on 5e7bca7
+     - GDS with seal ring and fill
+     - -0.235 (sign-off)
+     - -0.235 (sign-off)
+     - -0.399 (shift, sign-off)
+     - 0
+     - 0 (router)
+     - 905,902 (every cell, fill left out)
+   * - `clock_tree_routing`_ H-tree, constraints restored, routed (no sign-off)
+     - working tree on 5e7bca7
+     - GDS with seal ring and fill
+     - -0.999 (spi_miso)
+     - -0.999
+     - 0.171
+     - 0
+     - 0 (router)
+     - 903,965 (every cell, fill left out)
+
 .. _first_synthesis: first_synthesis.rst
 .. _placement: placement.rst
+.. _clock_tree_routing: clock_tree_routing.rst

@@ -2,6 +2,11 @@ include = "signoff/bluff_tst.limits.toml"
 design = "design.json"
 patience = 3
 
+# The layout's views are the flow platform's, pads and bond pads included.
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+  "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+
 [files]
 synth = "build/synth/bluff_tst.v"
 def = "build/flow/final/bluff_tst.def"
@@ -59,3 +64,15 @@ output_ns = [0.0, 8.0]
 [[timing.port]]
 name = ["spi_miso"]
 load_ff = 10000.0
+
+# PADS
+[[timing.macro_pin]]
+name = ["u_pad_trig_clk/pad", "u_pad_trig_req/pad", "u_pad_trig_data_0/pad", "u_pad_trig_data_1/pad", "u_pad_spi_miso/pad"]
+reason = "the board's 10 pF lies above the output pads' Liberty limit of 2.1 pF, within their tables' range"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["hit_x0_data[0]", "hit_x2_data[0]", "hit_y0_data[0]", "hit_y2_data[0]", "trig_data[0]", "trig_data[1]", "trig_req", "spi_miso"]
+stage = "layout"
+reason = "four scan chains are stitched after placement; scan_en = 0 keeps every flop on its functional input, and test_mode = 0 keeps the output pads on functional data"

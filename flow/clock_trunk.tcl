@@ -1,0 +1,150 @@
+# clk_core runs from its west pad along a trunk of placed buffers to the centre of the logic band,
+# then through an H-tree to eight regions, two rows of four. The tree builder then grows a local
+# tree under each region's tap and under every gate and clock mux behind them.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set ::clock_trunk_master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_CELL)]
+set ::clock_trunk_step [expr {round($::env(CLOCK_TRUNK_STEP) * $dbu)}]
+
+set pad [$block findInst u_pad_clk_core]
+set root [[$pad findITerm p2c] getNet]
+set root_loads {}
+foreach iterm [$root getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend root_loads $iterm
+  }
+}
+
+# LOGIC BAND
+# The band lies between the top of the x macro row and the bottom of the y macro row.
+set band_bottom [$core yMin]
+set band_top [$core yMax]
+foreach name $::env(MACRO_ROW_X) {
+  set band_bottom [expr {max($band_bottom, [[[$block findInst $name] getBBox] yMax])}]
+}
+foreach name $::env(MACRO_ROW_Y) {
+  set band_top [expr {min($band_top, [[[$block findInst $name] getBBox] yMin])}]
+}
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set centre_y [expr {($band_bottom + $band_top) / 2}]
+
+# BUFFERS
+set ::clock_trunk_count 0
+proc trunk_buffer {net x y} {
+  set block [ord::get_db_block]
+  set name clock_trunk_$::clock_trunk_count
+  incr ::clock_trunk_count
+  set inst [odb::dbInst_create $block $::clock_trunk_master $name]
+  set width [$::clock_trunk_master getWidth]
+  $inst setLocation [expr {$x - $width / 2}] $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm X] connect $output
+  return $output
+}
+
+# A straight run from one point to another, with a repeater at least every step, ending in a
+# buffer at the far point.
+proc trunk_run {net x0 y0 x1 y1} {
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {max(1, int(ceil(double($length) / $::clock_trunk_step)))}]
+  for {set index 1} {$index <= $count} {incr index} {
+    set x [expr {$x0 + ($x1 - $x0) * $index / $count}]
+    set y [expr {$y0 + ($y1 - $y0) * $index / $count}]
+    set net [trunk_buffer $net $x $y]
+  }
+  return $net
+}
+
+# TRUNK
+set pad_box [[$pad findITerm p2c] getBBox]
+set start_x [$core xMin]
+set start_y [expr {([$pad_box yMin] + [$pad_box yMax]) / 2}]
+set net [trunk_buffer $root $start_x $start_y]
+set net [trunk_run $net $start_x $start_y $start_x $centre_y]
+set net [trunk_run $net $start_x $centre_y $centre_x $centre_y]
+
+# H-TREE
+# Two horizontal levels split the core into four columns, and a vertical level splits each
+# column into a lower and an upper region of the band.
+set quarter [expr {[$core dx] / 4}]
+set eighth [expr {[$core dx] / 8}]
+set rise [expr {($band_top - $band_bottom) / 4}]
+set taps {}
+foreach side {-1 1} {
+  set x1 [expr {$centre_x + $side * $quarter}]
+  set level1 [trunk_run $net $centre_x $centre_y $x1 $centre_y]
+  foreach half {-1 1} {
+    set x2 [expr {$x1 + $half * $eighth}]
+    set level2 [trunk_run $level1 $x1 $centre_y $x2 $centre_y]
+    foreach row {-1 1} {
+      set y3 [expr {$centre_y + $row * $rise}]
+      lappend taps [list [trunk_run $level2 $x2 $centre_y $x2 $y3] $x2 $y3]
+    }
+  }
+}
+
+# REGIONS
+# Every load of the pad's net moves to the nearest tap.
+foreach iterm $root_loads {
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  foreach tap $taps {
+    lassign $tap tap_net tap_x tap_y
+    set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $tap_net
+      set best_distance $distance
+    }
+  }
+  set inst [$iterm getInst]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $best
+  $inst setDoNotTouch $kept
+}
+
+# TREES BELOW
+# The tree builder takes the taps and every other net that reaches a register or macro clock
+# pin (behind gates and clock muxes), and leaves the trunk and H-tree as they are. Inverters are
+# first copied to their registers, and the nets behind the copies get no tree of their own.
+repair_clock_inverters
+set clock_nets [lmap tap $taps { [lindex $tap 0] getName }]
+foreach tap $taps {
+  puts "clock tap [[lindex $tap 0] getName] at [expr {double([lindex $tap 1]) / $dbu}] [expr {double([lindex $tap 2]) / $dbu}]: [expr {[llength [[lindex $tap 0] getITerms]] - 1}] loads"
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && ![string match sg13g2_*df* [$master getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![string match *CLK [[$iterm getMTerm] getName]] || [$net getName] in $clock_nets} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match sg13g2_inv* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    if {[string match clock_trunk_* [$net getName]] || $net eq $root} {
+      error "register [$inst getName] hangs on the clock trunk"
+    }
+    lappend clock_nets [$net getName]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match clock_trunk_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+global_connect
+puts "clock trunk: $::clock_trunk_count buffers, [llength $clock_nets] nets for the tree builder"
+set ::env(CTS_ARGS) [list -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -clk_nets $clock_nets]
