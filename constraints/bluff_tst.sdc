@@ -82,7 +82,8 @@ if {$functional} {
 
 # SPI
 set spi_inputs [get_ports {spi_cs_n spi_mosi}]
-set_load 10.0 [get_ports spi_miso]
+# The SPI master sits on the same board; 5 pF stays within the tri-state pad's tables.
+set_load 5.0 [get_ports spi_miso]
 if {$functional} {
   create_clock -name spi_sclk -period 100.0 [get_ports spi_sclk]
   set_clock_uncertainty -setup 3.0 [get_clocks spi_sclk]

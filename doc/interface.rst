@@ -397,8 +397,10 @@ cycles while ``spi_cs_n`` is low, a 16-bit command followed by 16 bits of data.
      - ignored
 
 ``spi_mosi`` is sampled on the rising edge of ``spi_sclk``. ``spi_miso`` is 0 during the command.
-For a read, the chip drives bit 15 of the register after the falling edge that follows the 16th
-rising edge and the remaining bits after the next falling edges. The value is taken in the core
+For a read, the chip drives bit 15 of the register after the 16th rising edge and each further
+bit after the next rising edge, so the master samples every bit on the rising edge that follows
+its launch, a whole period later. ``spi_miso`` holds the previous bit for at least the pad's
+clock-to-output delay after each rising edge. The value is taken in the core
 clock domain once the address is complete, between the 8th and the 16th rising edge. For a write,
 ``spi_miso`` in the data phase is not specified.
 

@@ -68,12 +68,18 @@ module spi_slave (
   end
 
   // READ DATA OUT
-  // read_data is a core register that settles long before the data phase starts.
-  always_ff @(negedge clk or negedge rst_n_spi) begin
+  // read_data is a core register that settles long before the data phase starts. Each bit is
+  // launched on the rising edge after which the master samples the previous one, so MISO stays
+  // valid for a whole sclk period and shares the rising-edge clock of the other SPI flops.
+  logic data_phase;
+
+  assign data_phase = (bit_count >= 6'd15) && (bit_count <= 6'd30);
+
+  always_ff @(posedge clk or negedge rst_n_spi) begin
     if (!rst_n_spi) begin
       miso <= 1'b0;
     end else begin
-      miso <= (bit_count[5:4] == 2'b01) ? read_data[~bit_count[3:0]] : 1'b0;
+      miso <= data_phase ? read_data[4'(6'd30 - bit_count)] : 1'b0;
     end
   end
 

@@ -60,10 +60,10 @@ name = ["trig_req", "trig_data*", "spi_miso"]
 modes = ["shift", "capture"]
 output_ns = [0.0, 8.0]
 
-# SPI data out drives the same board as the trigger outputs
+# SPI data out drives the master on the same board, within the tri-state pad's tables
 [[timing.port]]
 name = ["spi_miso"]
-load_ff = 10000.0
+load_ff = 5000.0
 
 # PADS
 [[timing.macro_pin]]
