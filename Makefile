@@ -240,7 +240,7 @@ model-check:
 	python3 model/test_model.py
 
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 # Each step runs even after an earlier one failed, and the last line counts them.
 CI_STEPS = model-check cases-check signoff-ci synth place equivalence early check-floorplan \

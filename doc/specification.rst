@@ -657,10 +657,39 @@ assertion in each RAM wrapper checks it. Afterwards the sequencer clears the hal
 written maps and releases the links, which rejoin at their next header.
 
 
+RTL freeze
+==========
+
+The RTL is frozen from commit b502561 on. After it, an RTL change needs a reason from a report, a
+review or a failing test, and its commit message gives that reason. The freeze netlist at
+``LANES`` = 8 sets the outline:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Value
+   * - scan-replaced cell area
+     - 0.788 mm2
+   * - macro area
+     - 0.653 mm2
+   * - core at 52 %, 3:1
+     - 2,884 x 961 um (2.77 mm2)
+   * - utilization by the definition above
+     - 52.0 %
+   * - die
+     - 3,595 x 1,671 um
+   * - macro row against core width
+     - 2,602.6 um in 2,884 um, 281 um to spare
+
+The figures come from the floorplan check on the placed design (run record "Placement").
+
+
 Targets
 =======
 
-No target has been measured yet. The run records in ``runs/`` will give the results.
+The run records in ``runs/`` give the measured results.
 
 .. list-table::
    :header-rows: 1
