@@ -51,6 +51,7 @@ module clusterer
   logic        cluster_open;
   logic [10:0] first;
   logic [10:0] last;
+  logic [11:0] after_last;
 
   logic [1:0]  word_type;
   logic [10:0] strip;
@@ -64,7 +65,7 @@ module clusterer
   assign strip = word[10:0];
   assign word_ready = state == DISCARD || state == ACTIVE;
   assign pop = word_valid && word_ready;
-  assign strip_extends = cluster_open && {1'b0, strip} == {1'b0, last} + 12'd1;
+  assign strip_extends = cluster_open && {1'b0, strip} == after_last;
 
   // A strip that does not extend the open cluster closes it, and so does the trailer.
   assign close = pop && state == ACTIVE && cluster_open && !abort_event
@@ -138,6 +139,7 @@ module clusterer
 
     if (pop && state == ACTIVE && word_type == TYPE_STRIP) begin
       last <= strip;
+      after_last <= {1'b0, strip} + 12'd1;
       if (!strip_extends) begin
         first <= strip;
       end

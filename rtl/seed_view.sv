@@ -34,8 +34,8 @@ module seed_view
 );
 
   // The queue must cover every pair between the credit check and the
-  // arbiter, eight at this pipeline depth, or the lanes see bubbles.
-  localparam int DEPTH     = 8;
+  // returned credit, nine at this pipeline depth, or the lanes see bubbles.
+  localparam int DEPTH     = 9;
   localparam int LANE_BITS = $clog2(LANES);
   localparam int COPIES    = (LANES + 3) / 4;
 

@@ -119,7 +119,15 @@ module vote_fifo #(
     end
   end
 
-  assign credit_return = {1'b0, result_valid & ~write} + {1'b0, pop};
+  // Credits go back one cycle late, to keep the pop decision off the generator's counter path.
+  // That cycle costs one queue entry (DEPTH in seed_view).
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credit_return <= 2'd0;
+    end else begin
+      credit_return <= {1'b0, result_valid & ~write} + {1'b0, pop};
+    end
+  end
 
   // QUEUE STATE
 
