@@ -58,7 +58,7 @@ routed rows every cell but fill. DRC on routed rows is the router's count.
      - n/a
      - 788,025
    * - `placement`_ 8 lanes, core 2,884 x 961
-     - this commit
+     - 85fd4d1
      - detailed placement
      - -0.121
      - -0.121
@@ -66,9 +66,8 @@ routed rows every cell but fill. DRC on routed rows is the router's count.
      - 0.0995
      - n/a
      - 788,056
-
    * - `clock_tree_routing`_ stock tree, routed (partial sign-off)
-     - working tree on 5e7bca7
+     - ef3029f
      - GDS with seal ring and fill
      - -0.693 (sign-off)
      - n/a
@@ -77,7 +76,7 @@ routed rows every cell but fill. DRC on routed rows is the router's count.
      - 0 (router)
      - n/a
    * - `clock_tree_routing`_ trunk and H-tree, routed (whole sign-off)
-     - working tree on 5e7bca7
+     - ef3029f
      - GDS with seal ring and fill
      - -0.235 (sign-off)
      - -0.235 (sign-off)
@@ -86,7 +85,7 @@ routed rows every cell but fill. DRC on routed rows is the router's count.
      - 0 (router)
      - 905,902 (every cell, fill left out)
    * - `clock_tree_routing`_ H-tree, constraints restored, routed (no sign-off)
-     - working tree on 5e7bca7
+     - ef3029f
      - GDS with seal ring and fill
      - -0.999 (spi_miso)
      - -0.999
