@@ -93,7 +93,17 @@ routed rows every cell but fill. DRC on routed rows is the router's count.
      - 0
      - 0 (router)
      - 903,965 (every cell, fill left out)
+   * - `rtl_fixes`_ credit register, placement
+     - d572093
+     - detailed placement
+     - -0.445
+     - -1.875
+     - -0.500
+     - n/a
+     - n/a
+     - 802,079
 
 .. _first_synthesis: first_synthesis.rst
 .. _placement: placement.rst
 .. _clock_tree_routing: clock_tree_routing.rst
+.. _rtl_fixes: rtl_fixes.rst
