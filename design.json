@@ -19,6 +19,7 @@
     "rtl/pair_generator.sv",
     "rtl/prediction.sv",
     "rtl/register_file.sv",
+    "rtl/reset_mux.sv",
     "rtl/residual_lane.sv",
     "rtl/scan_out_mux.sv",
     "rtl/seed_view.sv",

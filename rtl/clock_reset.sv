@@ -31,7 +31,13 @@ module clock_reset (
     .q(core_release)
   );
 
-  assign rst_n_core = test_mode ? rst_n_pad : core_release;
+  // A kit mux keeps the raw reset off the released one, which synthesis merged into one gate.
+  reset_mux u_core_reset_mux (
+    .reset0(core_release),
+    .reset1(rst_n_pad),
+    .select(test_mode),
+    .reset_out(rst_n_core)
+  );
 
   // HALF-RATE CLOCK
   logic half_q;
@@ -69,7 +75,12 @@ module clock_reset (
     .q(half_release)
   );
 
-  assign rst_n_half = test_mode ? rst_n_pad : half_release;
+  reset_mux u_half_reset_mux (
+    .reset0(half_release),
+    .reset1(rst_n_pad),
+    .select(test_mode),
+    .reset_out(rst_n_half)
+  );
 
   // HIT CLOCKS AND RESETS
   // The soft reset is registered first to give the asynchronous reset input a clean edge.
@@ -102,9 +113,14 @@ module clock_reset (
       .d(1'b1),
       .q(hit_release[link])
     );
-  end
 
-  assign rst_n_hit = test_mode ? {8{rst_n_pad}} : hit_release;
+    reset_mux u_hit_reset_mux (
+      .reset0(hit_release[link]),
+      .reset1(rst_n_pad),
+      .select(test_mode),
+      .reset_out(rst_n_hit[link])
+    );
+  end
 
   // SPI CLOCK AND RESET
   // The SPI logic has no reset synchronizer because spi_sclk runs only inside a transaction.

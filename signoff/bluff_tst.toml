@@ -68,7 +68,7 @@ load_ff = 5000.0
 # PADS
 [[timing.macro_pin]]
 name = ["u_pad_trig_clk/pad", "u_pad_trig_req/pad", "u_pad_trig_data_0/pad", "u_pad_trig_data_1/pad", "u_pad_spi_miso/pad"]
-reason = "the board's 10 pF lies above the output pads' Liberty limit of 2.1 pF, within their tables' range"
+reason = "the board's 10 pF on the trigger outputs and 5 pF on spi_miso lie above the output pads' Liberty limit of 2.1 pF, within their tables' range"
 
 # SCAN
 [[inserted]]
@@ -76,3 +76,72 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["hit_x0_data[0]", "hit_x2_data[0]", "hit_y0_data[0]", "hit_y2_data[0]", "trig_data[0]", "trig_data[1]", "trig_req", "spi_miso"]
 stage = "layout"
 reason = "four scan chains are stitched after placement; scan_en = 0 keeps every flop on its functional input, and test_mode = 0 keeps the output pads on functional data"
+
+# CROSSINGS
+# Test modes run every domain on clk_core with the resets taken straight from rst_n.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "in test mode every reset bypasses its synchronizer, and the tester holds rst_n high through shift and capture"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode", "scan_en"]
+reason = "the tester sets both pins before the clocks start and holds them for the whole mode"
+
+# The SPI registers have no reset synchronizer, because spi_sclk runs only inside a transaction.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi.*"]
+modes = ["func", "mbist"]
+reason = "no transaction starts within 200 ns after rst_n rises, so the SPI registers leave reset with spi_sclk at rest, and the shift logic then stays in reset until spi_cs_n falls"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "mbist"]
+reason = "rst_n is asserted asynchronously and released through a two-flop synchronizer in each free-running clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_clocks.soft_reset_q"]
+reason = "a link soft reset asserts its hit-clock reset synchronizer and is released through its two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_fifo_*.write_gray", "u_core.u_fifo_*.lost_toggle"]
+reason = "the link FIFO's Gray write pointer and its lost-word toggle enter clk_core through two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_fifo_*.read_gray"]
+reason = "the link FIFO's Gray read pointer returns to its hit clock through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_fifo_*.memory"]
+reason = "a FIFO word is written on the hit-clock edge that advances the Gray write pointer and is read only once that pointer has passed its synchronizer, and the full flag keeps the word unchanged until the read pointer has come back"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi.write_toggle", "u_core.u_spi.address_toggle"]
+reason = "the SPI write and address toggles enter clk_core through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi.write_address", "u_core.u_spi.write_data"]
+reason = "both are loaded on the sclk edge that flips the write toggle and hold until the next write, so clk_core takes them only on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi.read_address"]
+to = ["u_core.u_regs.read_data"]
+reason = "loaded on the sclk edge that flips the address toggle and held until the next transaction, so the holding register loads it only on the synchronized toggle"
+
+[[crossing]]
+scheme = "static"
+from = ["u_core.u_regs.read_data"]
+to = ["u_core.u_spi.miso"]
+reason = "the holding register loads within four core cycles after the eighth sclk edge and then stands still until the next transaction, while MISO first takes it at the sixteenth edge, at least 700 ns later"
