@@ -8,6 +8,9 @@ SYNTH_RUN = $(SYNTH_CMD) $(SYNTH_SCRIPT)
 PNR_EXE = /usr/local/bin/laypnr
 PNR_VERSION := $(shell $(PNR_EXE) -version 2>/dev/null | head -1)
 PNR_CMD = $(PNR_EXE) -exit -no_init -threads $(NUM_CORES)
+# The tree builder spends skew on data paths unless it is bounded (310 to 410 ps under each tap
+# without a bound). The clock trunk hook adds these options to the tree builder's own.
+export CLOCK_TREE_OPTIONS = -max_skew 0.1
 
 # SIMULATION
 SIM_CMD = poppy sim
