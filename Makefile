@@ -123,7 +123,7 @@ endef
 
 # CLOCK TREE
 cts: place
-	$(call staged,$(RESULTS)/3_place.odb $(FLOW_SCRIPTS),$(PNR_VERSION),$(FLOW_OUT)/cts.sha256)
+	$(call staged,$(RESULTS)/3_place.odb $(FLOW_SCRIPTS),$(PNR_VERSION) $(CLOCK_TREE_OPTIONS),$(FLOW_OUT)/cts.sha256)
 
 do-cts:
 	$(ORFS) do-cts

@@ -1,6 +1,6 @@
 # clk_core runs from its west pad along a trunk of placed buffers to the centre of the logic band,
-# then through an H-tree to eight regions, two rows of four. The tree builder then grows a local
-# tree under each region's tap and under every gate and clock mux behind them.
+# then through an H-tree to eight regions, two rows of four. The tree builder then grows the trees
+# below the taps.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set core [$block getCoreArea]
@@ -87,6 +87,36 @@ foreach side {-1 1} {
   }
 }
 
+# CLOCK GATES
+# Each clock gate moves to the middle of the registers that it clocks, so that the tree behind it
+# is no deeper than its fan-out needs. Placement left the register file's working gate at the west
+# end of its 336 registers, which span 1.1 mm.
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    continue
+  }
+  set master [$inst getMaster]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst setLocation [expr {$sum_x / $count - [$master getWidth] / 2}] [expr {$sum_y / $count - [$master getHeight] / 2}]
+  $inst setDoNotTouch $kept
+}
+detailed_placement
+
 # REGIONS
 # Every load of the pad's net moves to the nearest tap.
 foreach iterm $root_loads {
@@ -109,15 +139,26 @@ foreach iterm $root_loads {
   $iterm connect $best
   $inst setDoNotTouch $kept
 }
-
-# TREES BELOW
-# The tree builder takes the taps and every other net that reaches a register or macro clock
-# pin (behind gates and clock muxes), and leaves the trunk and H-tree as they are. Inverters are
-# first copied to their registers, and the nets behind the copies get no tree of their own.
-repair_clock_inverters
-set clock_nets [lmap tap $taps { [lindex $tap 0] getName }]
 foreach tap $taps {
   puts "clock tap [[lindex $tap 0] getName] at [expr {double([lindex $tap 1]) / $dbu}] [expr {double([lindex $tap 2]) / $dbu}]: [expr {[llength [[lindex $tap 0] getITerms]] - 1}] loads"
+}
+
+# TREES BELOW
+# The tree builder grows one tree below the taps for each clock, through the clock gates and test
+# muxes, and balances the branches behind them against the rest. It may hang a gate or mux right
+# on a tap. The trunk and H-tree are kept as placed: their cells and every net above the taps are
+# left untouched.
+set tap_nets [lmap tap $taps { [lindex $tap 0] getName }]
+foreach inst [$block getInsts] {
+  if {[string match clock_trunk_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+$root setDoNotTouch 1
+foreach net [$block getNets] {
+  if {[string match clock_trunk_* [$net getName]] && [$net getName] ni $tap_nets} {
+    $net setDoNotTouch 1
+  }
 }
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -126,25 +167,17 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || ![string match *CLK [[$iterm getMTerm] getName]] || [$net getName] in $clock_nets} {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    if {$driver ne "NULL" && [string match sg13g2_inv* [[[$driver getInst] getMaster] getName]]} {
-      continue
-    }
-    if {[string match clock_trunk_* [$net getName]] || $net eq $root} {
+    if {$net ne "NULL" && [string match *CLK [[$iterm getMTerm] getName]] && [$net isDoNotTouch]} {
       error "register [$inst getName] hangs on the clock trunk"
     }
-    lappend clock_nets [$net getName]
-  }
-}
-foreach inst [$block getInsts] {
-  if {[string match clock_trunk_* [$inst getName]]} {
-    $inst setDoNotTouch 1
   }
 }
 global_connect
-puts "clock trunk: $::clock_trunk_count buffers, [llength $clock_nets] nets for the tree builder"
+puts "clock trunk: $::clock_trunk_count buffers, [llength $tap_nets] taps"
 set ::env(CTS_ARGS) [list -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -clk_nets $clock_nets]
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)]
+
+# Options of the tree builder that OpenROAD lacks come from the tool layer.
+if {[info exists ::env(CLOCK_TREE_OPTIONS)]} {
+  lappend ::env(CTS_ARGS) {*}$::env(CLOCK_TREE_OPTIONS)
+}

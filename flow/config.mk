@@ -122,16 +122,22 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # CLOCK TREE
 # clk_core gets its own trunk and H-tree before the tree builder runs, with a repeater at least
-# every step (um). The kit's fanout limit of 8 binds the clock buffers too.
+# every step (um). At the slow corner a repeater every 500 um takes about 0.14 ns, against 0.22 ns
+# for two at 250 um. The kit's fanout limit of 8 binds the clock buffers too.
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
 export CLOCK_TRUNK_CELL = sg13g2_buf_16
-export CLOCK_TRUNK_STEP = 250
+export CLOCK_TRUNK_STEP = 500
+# Leaf clusters of up to 100 um gave 0.52 ns of routed skew, against 0.60 at 60 um and 0.66 at
+# 40 um, with a quarter fewer clock buffers.
 export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 60
+export CTS_CLUSTER_DIAMETER = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN ?= 0.1
+# Sign-off found hold 0.13 ns below the flow's estimate at the fast corner, on a hit port in shift.
+export HOLD_SLACK_MARGIN ?= 0.15
 export SETUP_SLACK_MARGIN ?= 0.0
 
 # ROUTING
+# Repair after global routing meets hold in the test modes too.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/modes.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,6 +1,5 @@
 # Port budgets follow the built tree, so the constraints are read again before timing repair.
-set ::clock_tree_built 1
-read_sdc $::env(CONSTRAINTS_SDC)
+source $::env(FLOW_DIR)/modes.tcl
 estimate_parasitics -placement
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement

@@ -63,11 +63,48 @@ foreach inst $flops {
   lappend units [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $members]
 }
 
+# FIRST FLOPS
+# Each chain starts on the flop of its input pad's own link that stands nearest the pad. In
+# functional mode the pad's path to that flop is then timed within the link clock. Ending on a
+# flop of clk_core, it would be a crossing bounded to one core period, with too little room for
+# the delay that hold needs in shift mode, where the flop's clock comes over 2 ns after the pad's.
+set domains [dict create]
+foreach pin [all_registers -clock_pins] {
+  dict set domains [string map {\\ {}} [get_full_name $pin]] [lmap clock [get_property $pin clocks] { get_name $clock }]
+}
+set heads {}
+foreach input $scan_inputs {
+  if {![regexp {^u_pad_(hit_[xy][0-3])_data_0$} $input -> link]} {
+    error "scan input pad $input belongs to no link"
+  }
+  set pad_box [[[$block findInst $input] findITerm p2c] getBBox]
+  set pad_x [expr {([$pad_box xMin] + [$pad_box xMax]) / 2}]
+  set pad_y [expr {([$pad_box yMin] + [$pad_box yMax]) / 2}]
+  set best ""
+  foreach unit $units {
+    lassign $unit x y members
+    set key [string map {\\ {}} [[lindex $members 0] getName]]/CLK
+    if {[llength $members] != 1 || ![dict exists $domains $key] || [dict get $domains $key] ne "${link}_clk"} {
+      continue
+    }
+    set distance [expr {abs($x - $pad_x) + abs($y - $pad_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $unit
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no flop of ${link}_clk to start the chain from $input"
+  }
+  lappend heads [lindex $best 2]
+  set units [lsearch -all -inline -not -exact $units $best]
+}
+
 # CHAINS
 # Units are split by x into chains of equal length (a synchronizer may make one a flop longer),
 # then ordered in bands from south to north, alternately eastward and westward.
 set units [lsort -integer -index 0 $units]
-set total [llength $flops]
+set total [expr {[llength $flops] - [llength $heads]}]
 set chains {}
 set current {}
 set count 0
@@ -83,11 +120,9 @@ foreach unit $units {
 }
 lappend chains $current
 
-# The first band runs away from the chain's input pad, so that the pad's net to the first scan
-# input stays short: in functional mode it is a crossing from the hit clock, bounded to one core
-# period.
+# The first band starts at the end nearest the chain's input pad and first flop.
 set ordered {}
-foreach chain $chains input $scan_inputs {
+foreach chain $chains input $scan_inputs head $heads {
   set pad_box [[[$block findInst $input] findITerm p2c] getBBox]
   set pad_x [expr {([$pad_box xMin] + [$pad_box xMax]) / 2}]
   set xs [lmap unit $chain { lindex $unit 0 }]
@@ -103,7 +138,7 @@ foreach chain $chains input $scan_inputs {
   }
   set banded [lsort -integer -index 1 $banded]
   set banded [lsort -integer -index 0 $banded]
-  set members {}
+  set members $head
   foreach unit $banded {
     lappend members {*}[lindex $unit 2]
   }

@@ -94,7 +94,26 @@ routed rows every cell but fill. DRC on routed rows is the router's count.
      - 0
      - 0 (router)
      - 903,965 (every cell, fill left out)
+   * - `clock_skew_hold`_ earlier flow rebuilt, routed (partial sign-off)
+     - working tree on b502561
+     - GDS with seal ring and fill
+     - 0.725 (sign-off)
+     - 0
+     - -2.135 (shift, sign-off)
+     - n/a
+     - n/a
+     - n/a
+   * - `clock_skew_hold`_ balanced tree, hold in all modes, routed (partial sign-off)
+     - working tree on b502561
+     - GDS with seal ring and fill
+     - 0.442 (sign-off)
+     - 0
+     - 0.023 (shift, fast, sign-off)
+     - 0
+     - 0 (router)
+     - 885,723 (every cell, fill left out)
 
 .. _first_synthesis: first_synthesis.rst
 .. _placement: placement.rst
 .. _clock_tree_routing: clock_tree_routing.rst
+.. _clock_skew_hold: clock_skew_hold.rst
