@@ -143,14 +143,18 @@ do-route:
 
 # FINAL LAYOUT
 # The final database, its DEF and the merged GDS, to which the seal ring along the die's edge and
-# metal fill inside it are added. The kit's fill scripts work only inside a seal ring. Activ and
-# poly fill are left out: on a die of this size that step does not end in useful time.
+# fill inside it are added. flow/fill.py draws the Activ, GatPoly and Metal1 to Metal5 fillers,
+# since the kit's Activ and poly step does not end in useful time on a die of this size and its
+# metal step leaves the core below the local density limit. The kit's script adds the TopMetal
+# fillers. Both work only inside a seal ring. The kit's seal ring script hands its
+# width to the ring's y extent and its height to x, so the die's height goes in as width. The fill
+# step stops if the ring and the die differ.
 FINAL = $(FLOW_OUT)/final
 KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_LAYOUT_SCRIPTS = $(KIT_KLAYOUT)/tech/scripts
 KLAYOUT_KIT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) $(PIN) klayout -n sg13g2 -zz
 final: route
-	$(call staged,$(RESULTS)/5_route.odb $(FLOW_SCRIPTS),$(PNR_VERSION) $(DIE_AREA),$(FLOW_OUT)/final.sha256)
+	$(call staged,$(RESULTS)/5_route.odb $(FLOW_SCRIPTS) flow/fill.py,$(PNR_VERSION) $(DIE_AREA),$(FLOW_OUT)/final.sha256)
 
 do-final:
 	$(ORFS) do-finish
@@ -158,11 +162,16 @@ do-final:
 	mkdir -p $(FINAL)
 	STAGE_ODB=$(RESULTS)/6_final.odb STAGE_DEF=$(FINAL)/$(DESIGN_NAME).def $(PIN) $(PNR_CMD) flow/write_def.tcl
 	$(KLAYOUT_KIT) -r $(KIT_LAYOUT_SCRIPTS)/sealring.py -rd input=$(abspath $(RESULTS)/6_final.gds) \
-	  -rd width=$(word 3,$(DIE_AREA)) -rd height=$(word 4,$(DIE_AREA)) -rd output=$(abspath $(FINAL)/sealed.gds) \
+	  -rd width=$(word 4,$(DIE_AREA)) -rd height=$(word 3,$(DIE_AREA)) -rd output=$(abspath $(FINAL)/sealed.gds) \
 	  > $(FINAL)/sealring.log 2>&1 || { tail -20 $(FINAL)/sealring.log; exit 1; }
+	$(PIN) klayout -zz -r flow/fill.py -rd input=$(FINAL)/sealed.gds -rd output=$(FINAL)/filled.gds \
+	  -rd width=$(word 3,$(DIE_AREA)) -rd height=$(word 4,$(DIE_AREA)) > $(FINAL)/fill.log 2>&1 \
+	  || { tail -20 $(FINAL)/fill.log; exit 1; }
+	cat $(FINAL)/fill.log
 	$(KLAYOUT_KIT) -r $(KIT_LAYOUT_SCRIPTS)/filler.py -rd output_file=$(abspath $(FINAL)/$(DESIGN_NAME).gds) \
-	  -rd no_activ $(abspath $(FINAL)/sealed.gds) > $(FINAL)/filler.log 2>&1 || { tail -20 $(FINAL)/filler.log; exit 1; }
-	rm $(FINAL)/sealed.gds
+	  -rd no_activ -rd no_metal $(abspath $(FINAL)/filled.gds) > $(FINAL)/filler.log 2>&1 \
+	  || { tail -20 $(FINAL)/filler.log; exit 1; }
+	rm $(FINAL)/sealed.gds $(FINAL)/filled.gds
 	$(call report_timing,6_final,extracted,1)
 
 # FLOORPLAN CHECK

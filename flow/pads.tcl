@@ -73,4 +73,27 @@ foreach inst [$block getInsts] {
 }
 place_bondpad -bond bondpad_70x70 -offset [list 5.0 [expr {-$::env(IO_BONDPAD_SIZE)}]] $pads
 
+# PORTS
+# The bond pad's pin runs through Metal2 to TopMetal2 on one footprint. Signal ports are put on
+# its Metal5, the routing's top layer, and supply ports stay on TopMetal2 with the pad grid.
+set port_layer [[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    set boxes {}
+    foreach box [$bpin getBoxes] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set status [$bpin getPlacementStatus]
+    odb::dbBPin_destroy $bpin
+    set moved [odb::dbBPin_create $bterm]
+    foreach box [lsort -unique $boxes] {
+      odb::dbBox_create $moved $port_layer {*}$box
+    }
+    $moved setPlacementStatus $status
+  }
+}
+
 remove_io_rows

@@ -94,7 +94,17 @@ routed rows every cell but fill. DRC on routed rows is the router's count.
      - 0
      - 0 (router)
      - 903,965 (every cell, fill left out)
+   * - `gds_decks`_ seal ring, fill and ports (decks only)
+     - working tree on b502561
+     - GDS with seal ring and fill
+     - 0.570 (flow report)
+     - 0.000
+     - -0.581
+     - 1 track
+     - 0 (router), 0 (decks, Pad.fR noted)
+     - 1,554,857 with macros
 
 .. _first_synthesis: first_synthesis.rst
 .. _placement: placement.rst
 .. _clock_tree_routing: clock_tree_routing.rst
+.. _gds_decks: gds_decks.rst

@@ -1,0 +1,95 @@
+import klayout.db as db
+
+# INPUT
+layout = db.Layout()
+layout.read(input)
+top = layout.top_cell()
+um = round(1 / layout.dbu)
+
+activ_fill_layer = layout.layer(1, 22)
+poly_fill_layer = layout.layer(5, 22)
+edge_seal_layer = layout.layer(39, 0)
+seal_boundary_layer = layout.layer(39, 4)
+device_layers = [layout.layer(number, 0) for number in (1, 5, 6, 7, 14, 26, 31, 46)]
+
+# KEEP-OUT
+# Every instance that holds a device layer is kept clear as a whole, together with a margin, so
+# no cell is flattened. The seal ring is an instance too: only the area inside it is filled.
+with_devices = {}
+
+
+def holds_devices(cell):
+    index = cell.cell_index()
+    if index not in with_devices:
+        with_devices[index] = any(not cell.begin_shapes_rec(layer).at_end() for layer in device_layers)
+    return with_devices[index]
+
+
+seal = db.Region()
+seal_boundary = db.Region()
+blocked = db.Region()
+for instance in top.each_inst():
+    cell = instance.cell
+    if cell.name.startswith("sealring"):
+        seal.insert(db.Region(cell.begin_shapes_rec(edge_seal_layer)).transformed(instance.cplx_trans))
+        seal_boundary.insert(db.Region(cell.begin_shapes_rec(seal_boundary_layer)).transformed(instance.cplx_trans))
+    elif holds_devices(cell):
+        blocked.insert(instance.bbox())
+for layer in device_layers:
+    blocked.insert(top.shapes(layer))
+die = db.Box(0, 0, round(float(width) * um), round(float(height) * um))
+if seal_boundary.bbox() != die:
+    raise RuntimeError(f"the seal ring spans {seal_boundary.bbox()}, not the die {die}")
+
+inside = seal.merged().holes().sized(-6 * um)
+free = inside - blocked.merged().sized(1 * um)
+
+# ACTIV AND GATPOLY
+# One tile holds an Activ and a GatPoly filler 1.1 um apart, and tiles stand 1.1 um apart, so
+# the fillers keep GFil.d and AFil.c to each other as well. GatPoly takes the larger share
+# because the cells bring far less poly than Activ.
+tile = layout.create_cell("FEOL_FILL")
+tile_box = db.Box(0, 0, round(9.7 * um), round(6.0 * um))
+tile.shapes(activ_fill_layer).insert(db.DBox(0.55, 0.55, 3.15, 5.45).to_itype(layout.dbu))
+tile.shapes(poly_fill_layer).insert(db.DBox(4.25, 0.55, 9.15, 5.45).to_itype(layout.dbu))
+top.fill_region(free, tile.cell_index(), tile_box, db.Point(0, 0))
+count = sum(instance.size() for instance in top.each_inst() if instance.cell_index == tile.cell_index())
+print(f"FEOL: {count} tiles in {free.area() / um / um * 1e-6:.3f} mm2")
+
+# METAL1 TO METAL5
+# Large squares first, then squares of 1 um in what is left, on one grid. The kit's script keeps
+# 1.5 to 2 um between its squares, which leaves the routed core below the 25% that MFil.h asks of
+# every window. Metal2 is the sparsest there and gets the closest spacing. Metal4 and Metal5 get
+# smaller large squares, since their straps bring them near the global limit of 60%.
+# layer: clearance to the layer's own shapes, large square, its pitch, small square pitch
+metal_fill = {
+    8: (0.6, 2.5, 3.2, 1.6),
+    10: (0.45, 2.5, 3.2, 1.45),
+    30: (0.6, 2.5, 3.2, 1.6),
+    50: (0.6, 2.0, 3.2, 1.6),
+    67: (0.6, 2.0, 3.2, 1.6),
+}
+transistors = db.Region(top.begin_shapes_rec(layout.layer(26, 0))).sized(round(1.1 * um))
+blocked_everywhere = transistors + db.Region(top.begin_shapes_rec(layout.layer(160, 0)))
+for number, (clearance, large, large_pitch, small_pitch) in metal_fill.items():
+    metal = db.Region()
+    for datatype in (0, 2, 23, 24):
+        metal.insert(db.Region(top.begin_shapes_rec(layout.layer(number, datatype))))
+    small_margin = (small_pitch - 1.0) / 2
+    open_area = inside - metal.merged().sized(round((clearance - small_margin) * um)) - blocked_everywhere
+    total = 0
+    for size, pitch in ((large, large_pitch), (1.0, small_pitch)):
+        square = layout.create_cell(f"METAL{number}_FILL_{round(size * 1000)}")
+        margin = (pitch - size) / 2
+        square.shapes(layout.layer(number, 22)).insert(db.DBox(margin, margin, margin + size, margin + size).to_itype(layout.dbu))
+        left = db.Region()
+        top.fill_region(open_area, square.cell_index(), db.Box(0, 0, round(pitch * um), round(pitch * um)),
+                        db.Point(0, 0), left)
+        total += sum(instance.size() for instance in top.each_inst() if instance.cell_index == square.cell_index()) * size * size
+        open_area = left
+    print(f"layer {number}: {total * 1e-6:.3f} mm2 of fill")
+
+# OUTPUT
+options = db.SaveLayoutOptions()
+options.write_context_info = False
+layout.write(output, options)
