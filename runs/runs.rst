@@ -120,9 +120,19 @@ routed rows every cell but fill. DRC on routed rows is the router's count.
      - 0
      - 0 (router)
      - 885,723 (every cell, fill left out)
+   * - `gds_decks`_ seal ring, fill and ports (decks only)
+     - e231997
+     - GDS with seal ring and fill
+     - 0.570 (flow report)
+     - 0.000
+     - -0.581
+     - 1 track
+     - 0 (router), 0 (decks, Pad.fR noted)
+     - 1,554,857 with macros
 
 .. _first_synthesis: first_synthesis.rst
 .. _placement: placement.rst
 .. _clock_tree_routing: clock_tree_routing.rst
 .. _rtl_fixes: rtl_fixes.rst
 .. _clock_skew_hold: clock_skew_hold.rst
+.. _gds_decks: gds_decks.rst
