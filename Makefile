@@ -206,6 +206,8 @@ do-equivalence:
 	STAGE_ODB=$(RESULTS)/3_place.odb STAGE_NETLIST=$(EQUIV_OUT)/inputs/netlist.v $(PIN) $(PNR_CMD) flow/write_netlist.tcl
 	$(PIN) $(call EQUIV_REFERENCE,$(EQUIV_OUT)/inputs/reference.v,$(SLOW_LIBS),$(RTL_FILES))
 	cp -r $(SYNTH_OUT)/stages $(EQUIV_OUT)/inputs/stages
+	# Each stage of synthesis gets the input pad's model, so the checker can read the stages as hints.
+	for stage in $(EQUIV_OUT)/inputs/stages/*.v; do cat $(EQUIV_PAD_MODEL) >> $$stage; done
 	cp $(EQUIV_PAD_MODEL) $(EQUIV_OUT)/inputs/
 	$(call EQUIV_TRIM_LIB,$(IO_SLOW_LIB),$(EQUIV_OUT)/inputs/io_outputs.lib)
 	$(call EQUIV_JOB,$(EQUIV_OUT)/job.yaml,inputs/reference.v,inputs/netlist.v,inputs/stages,\
