@@ -129,6 +129,15 @@ routed rows every cell but fill. DRC on routed rows is the router's count.
      - 1 track
      - 0 (router), 0 (decks, Pad.fR noted)
      - 1,554,857 with macros
+   * - `final_signoff`_ merged layout, whole sign-off
+     - 65edf66
+     - GDS with seal ring and fill
+     - met (sign-off)
+     - 0
+     - -0.0086 (shift and capture, fast, sign-off)
+     - 0
+     - 0 (router); decks see the record
+     - 1,546,037 with macros, 56% (flow report)
 
 .. _first_synthesis: first_synthesis.rst
 .. _placement: placement.rst
@@ -136,3 +145,4 @@ routed rows every cell but fill. DRC on routed rows is the router's count.
 .. _rtl_fixes: rtl_fixes.rst
 .. _clock_skew_hold: clock_skew_hold.rst
 .. _gds_decks: gds_decks.rst
+.. _final_signoff: final_signoff.rst
