@@ -42,7 +42,7 @@ Sign-off results:
    * - goals
      - open, 1,024 seeding cycles at 8 lanes against the locked 512
    * - drc
-     - see below
+     - not finished when recorded, see below
 
 ::
 
@@ -68,10 +68,19 @@ Own checks on the same layout:
      - pass: worst 35.6% of the limit (VDD Metal1 at the east end of a
        rail), vias at most 9.0% (TopVia2)
    * - IR per rail at 1.25 x (``make ir-rails``)
-     - VDD 1.43% and VSS 1.46% of 1.08 V after scaling by 1.25, against 2%
+     - not run: it reads the run's report, which the unfinished drc held
+       back; the sign-off drops scaled by 1.25 give VDD 1.43% and VSS 1.46%
+       of 1.08 V, against 2%
    * - clock insertion and skew (``make clock-insertion``)
      - insertion 1.527 to 2.209 ns (3.5 ns allowed); skew 0.682 ns, over
        the 0.6 ns target
+
+The DRC deck runs in parts. The density rules and extra-rule parts 1, 2 and 5
+had ended with no marker (``drc/density.lyrdb``, ``extra1``, ``extra2``,
+``extra5``). The main rules and extra parts 0, 3 and 4 were still running
+after 20 minutes when this record was written, so drc is not judged here. On
+the layout of commit e231997, with the same seal ring and fill, the main rules
+and the density rules had passed (``runs/gds_decks.rst``).
 
 The skew grew from 0.547 ns on the clock-tree layout of commit c5f583c to
 0.682 ns here, after the pad and RTL changes moved the placement. The next
