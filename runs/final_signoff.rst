@@ -75,12 +75,12 @@ Own checks on the same layout:
      - insertion 1.527 to 2.209 ns (3.5 ns allowed); skew 0.682 ns, over
        the 0.6 ns target
 
-The DRC deck runs in parts. The density rules and extra-rule parts 1, 2 and 5
-had ended with no marker (``drc/density.lyrdb``, ``extra1``, ``extra2``,
-``extra5``). The main rules and extra parts 0, 3 and 4 were still running
-after 20 minutes when this record was written, so drc is not judged here. On
-the layout of commit e231997, with the same seal ring and fill, the main rules
-and the density rules had passed (``runs/gds_decks.rst``).
+The DRC deck runs in parts. The front-end, well, back-end and density rules
+and extra-rule parts 1, 2, 3 and 5 ended with no marker but the 672 Pad.fR
+markers of the kit's bond pad against its I/O cells, which sign-off notes and
+does not count (375 on Metal2, 54 on each of Metal3 to TopMetal1, 81 on
+TopMetal2). Extra parts 0 and 4 were still running after 38 minutes when this
+record was written, so drc has no verdict from this run.
 
 The skew grew from 0.547 ns on the clock-tree layout of commit c5f583c to
 0.682 ns here, after the pad and RTL changes moved the placement. The next
