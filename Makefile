@@ -53,7 +53,7 @@ define staged
 	fi
 endef
 
-.PHONY: ci model-check signoff-ci cases-check all synth constraints floorplan place cts route final signoff check-floorplan check-floorplan-selftest equivalence early \
+.PHONY: ci model-check signoff-ci cases-check all synth constraints floorplan place cts route eco final signoff check-floorplan check-floorplan-selftest equivalence early \
   cases bench ci clean-flow
 
 all: final
@@ -92,7 +92,8 @@ do-constraints:
 
 # FLOORPLAN
 # The flow starts from the synthesized netlist and the functional constraints.
-FLOW_SCRIPTS = $(sort $(wildcard flow/*.tcl)) flow/config.mk
+# The ECO script feeds only its own stage.
+FLOW_SCRIPTS = $(sort $(filter-out flow/eco.tcl,$(wildcard flow/*.tcl))) flow/config.mk
 floorplan: synth constraints
 	$(call staged,$(NETLIST) $(CONSTRAINTS) $(FLOW_SCRIPTS),$(PNR_VERSION) $(DIE_AREA) $(CORE_AREA),$(FLOW_OUT)/floorplan.sha256)
 
@@ -141,6 +142,33 @@ do-route:
 	STAGE_ODB=$(RESULTS)/5_route.odb STAGE_DEF=$(RESULTS)/5_route.def $(PIN) $(PNR_CMD) flow/write_def.tcl
 	$(call report_timing,5_route,extracted,1)
 
+# HOLD ECO
+# The routed design is timed in shift mode at the fast corner with one corner loaded, and every
+# register input that an input port reaches with a hold slack below the target gets buffers in
+# front of it, one for each step of delay that it lacks (see flow/eco.tcl for the reason). The functional mode is then timed at the slow corner, and the
+# stage fails if setup or hold misses there.
+FAST_LIBS = $(FLOW_HOME)/platforms/$(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+  $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib)
+ECO_OUT = $(FLOW_OUT)/eco
+ECO_PORT_HOLD_TARGET ?= 0.17
+ECO_HOLD_CELL ?= sg13g2_buf_1
+ECO_HOLD_STEP ?= 0.04
+eco: route
+	$(call staged,$(RESULTS)/5_route.odb flow/eco.tcl flow/report_timing.tcl $(CONSTRAINTS),\
+	  $(PNR_VERSION) $(FAST_LIBS) $(ECO_PORT_HOLD_TARGET) $(ECO_HOLD_CELL) $(ECO_HOLD_STEP),$(ECO_OUT)/inputs.sha256)
+
+do-eco:
+	mkdir -p $(ECO_OUT)
+	ECO_INPUT=$(RESULTS)/5_route.odb ECO_OUTPUT=$(RESULTS)/5_4_eco.odb ECO_LIBS="$(FAST_LIBS)" \
+	  ECO_SDC=constraints/shift.sdc ECO_RCX_RULES=$(FLOW_HOME)/platforms/$(PLATFORM)/rcx_patterns.rules \
+	  ECO_PORT_HOLD_TARGET=$(ECO_PORT_HOLD_TARGET) ECO_HOLD_CELL=$(ECO_HOLD_CELL) ECO_HOLD_STEP=$(ECO_HOLD_STEP) \
+	  ECO_DRC_REPORT=$(ECO_OUT)/drc.rpt PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM) \
+	  $(PIN) $(PNR_CMD) flow/eco.tcl > $(ECO_OUT)/eco.log 2>&1 || { tail -30 $(ECO_OUT)/eco.log; exit 1; }
+	grep "^ECO" $(ECO_OUT)/eco.log
+	$(call report_timing,5_4_eco,extracted,1)
+	awk '/^worst slack/ { seen++; if ($$4 < 0) bad++ } END { exit !(seen == 2 && !bad) }' $(FLOW_OUT)/5_4_eco_timing.txt
+
 # FINAL LAYOUT
 # The final database, its DEF and the merged GDS, to which the seal ring along the die's edge and
 # fill inside it are added. flow/fill.py draws the Activ, GatPoly and Metal1 to Metal5 fillers,
@@ -153,11 +181,14 @@ FINAL = $(FLOW_OUT)/final
 KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_LAYOUT_SCRIPTS = $(KIT_KLAYOUT)/tech/scripts
 KLAYOUT_KIT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) $(PIN) klayout -n sg13g2 -zz
-final: route
-	$(call staged,$(RESULTS)/5_route.odb $(FLOW_SCRIPTS) flow/fill.py,$(PNR_VERSION) $(DIE_AREA),$(FLOW_OUT)/final.sha256)
+final: eco
+	$(call staged,$(RESULTS)/5_4_eco.odb $(FLOW_SCRIPTS) flow/fill.py,$(PNR_VERSION) $(DIE_AREA),$(FLOW_OUT)/final.sha256)
 
+# The flow's final steps start from the ECO's database, in place of its own copy of the routed one.
 do-final:
-	$(ORFS) do-finish
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/6_1_fill.odb
+	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc
+	$(ORFS) do-6_final.sdc do-6_report elapsed
 	$(ORFS) do-gds
 	mkdir -p $(FINAL)
 	STAGE_ODB=$(RESULTS)/6_final.odb STAGE_DEF=$(FINAL)/$(DESIGN_NAME).def $(PIN) $(PNR_CMD) flow/write_def.tcl
