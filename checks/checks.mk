@@ -9,7 +9,9 @@ OWN_CHECKS = clock-insertion scan-shift reset-x mbist-netlist current-density ir
 # INPUTS
 # Every check reads what the flow and the sign-off run left in build/ and rebuilds nothing.
 FINAL_DEF ?= build/flow/final/$(DESIGN_NAME).def
-FINAL_SPEF ?= $(RESULTS)/6_final.spef
+# The clock check reads sign-off's slow-corner parasitics, which give the clock more delay than
+# the flow's own extraction.
+CLOCK_SPEF ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
 # The sign-off run's own export (its layout/final.v) may be given instead.
 FINAL_NETLIST ?= $(RESULTS)/6_final.v
 SIGNOFF_OUT ?= build/signoff/$(DESIGN_NAME)
@@ -58,7 +60,7 @@ define expect_failure
 	grep "$(3)" $(1) | head -5; echo "$@: the bad input failed as expected"
 endef
 
-SUMMARY = ^(PASS|FAIL|FAULT|BENCH|ERROR|insertion|skew|clock pins|parasitics|chain|VDD|VSS|net |rail|sources|STATUS|MBIST|ID read|outputs watched|shifted)|OVER
+SUMMARY = ^(PASS|FAIL|FAULT|BENCH|ERROR|insertion|skew|tree|derated|clock pins|parasitics|chain|VDD|VSS|net |rail|sources|STATUS|MBIST|ID read|outputs watched|shifted)|OVER
 
 .PHONY: own-checks own-checks-selftest $(OWN_CHECKS) $(addsuffix -selftest,$(OWN_CHECKS))
 
@@ -89,14 +91,19 @@ CLOCK_STA = CLOCK_LEFS="$(LAYOUT_LEFS)" CLOCK_LIBS="$(SLOW_LIBS)" CLOCK_SDC=cons
   $(CHECK_PIN) openroad -exit -no_init -threads $(CHECK_THREADS)
 
 clock-insertion:
-	$(call need_files,$(FINAL_DEF))
+	$(call need_files,$(FINAL_DEF) $(CLOCK_SPEF))
 	$(call run_check,$(CHECK_OUT)/clock_insertion/run.log,\
-	  CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(FINAL_SPEF) $(CLOCK_STA) checks/clock_insertion.tcl)
+	  CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(CLOCK_SPEF) $(CLOCK_STA) checks/clock_insertion.tcl)
 
-# The placed layout has no clock tree yet.
+# The placed layout has no clock tree yet. The final layout, held to a skew of 0.4 ns in place of
+# the specification's 0.6, must fail on skew alone.
 clock-insertion-selftest:
 	$(call expect_failure,$(CHECK_OUT)/clock_insertion/selftest.log,\
 	  CLOCK_DEF=$(RESULTS)/3_place.def CLOCK_SPEF= $(CLOCK_STA) checks/clock_insertion.tcl,^FAULT)
+	$(call need_files,$(FINAL_DEF) $(CLOCK_SPEF))
+	$(call expect_failure,$(CHECK_OUT)/clock_insertion/selftest_skew.log,\
+	  CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(CLOCK_SPEF) \
+	  $(subst CLOCK_SKEW_MAX=$(CLOCK_SKEW_MAX),CLOCK_SKEW_MAX=0.4,$(CLOCK_STA)) checks/clock_insertion.tcl,^FAULT skew)
 
 # NETLIST SIMULATION
 # Cells are modelled from the kit's Liberty, which gives no function for the clock gate, so that

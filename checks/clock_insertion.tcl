@@ -40,8 +40,8 @@ foreach net [$block getNets] {
 }
 set spef [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
 source [need_file [need CLOCK_RC]]
-if {$spef ne "" && [file exists $spef]} {
-  read_spef $spef
+if {$spef ne ""} {
+  read_spef [need_file $spef]
   puts "parasitics: $spef"
 } elseif {$routed} {
   extract_parasitics -ext_model_file [need_file [need CLOCK_RCX_RULES]]
@@ -78,69 +78,87 @@ if {[llength $pins] == 0} {
 # at a clock pin is its insertion delay. A pin behind an inverting path sees its falling
 # edge first, about half a period ahead of the rising one.
 set period [get_property $clock period]
-set late {}
-set early {}
-set unclocked {}
-set inverted {}
-set others 0
-foreach pin $pins {
-  set name [get_full_name $pin]
-  set names [lmap found [get_property $pin clocks] {get_name $found}]
-  if {[llength $names] == 0} {
-    lappend unclocked $name
-    continue
-  }
-  if {"clk_core" ni $names} {
-    if {[string match */u_macro/* $name]} {
+
+# Returns the late and early arrivals at the clock pins, each sorted worst first.
+proc arrivals {pins period} {
+  set late {}
+  set early {}
+  set unclocked {}
+  set inverted {}
+  set others 0
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    set names [lmap found [get_property $pin clocks] {get_name $found}]
+    if {[llength $names] == 0} {
       lappend unclocked $name
+      continue
     }
-    incr others
-    continue
+    if {"clk_core" ni $names} {
+      if {[string match */u_macro/* $name]} {
+        lappend unclocked $name
+      }
+      incr others
+      continue
+    }
+    set maximum [get_property $pin arrival_max_rise]
+    set minimum [get_property $pin arrival_min_rise]
+    if {![string is double -strict $maximum] || ![string is double -strict $minimum] || $maximum > 1e20} {
+      lappend unclocked $name
+      continue
+    }
+    if {[get_property $pin arrival_max_fall] < $maximum - $period / 4} {
+      lappend inverted $name
+      continue
+    }
+    lappend late [list $maximum $name]
+    lappend early [list $minimum $name]
   }
-  set maximum [get_property $pin arrival_max_rise]
-  set minimum [get_property $pin arrival_min_rise]
-  if {![string is double -strict $maximum] || ![string is double -strict $minimum] || $maximum > 1e20} {
-    lappend unclocked $name
-    continue
+  if {[llength $inverted]} {
+    puts "FAIL [llength $inverted] clock pins see an inverted clk_core, which this check does not judge, for example [lrange $inverted 0 4]"
+    exit 1
   }
-  if {[get_property $pin arrival_max_fall] < $maximum - $period / 4} {
-    lappend inverted $name
-    continue
+  if {[llength $unclocked]} {
+    puts "FAIL [llength $unclocked] clock pins of registers or SRAMs get no clk_core arrival, for example [lrange $unclocked 0 4]"
+    exit 1
   }
-  lappend late [list $maximum $name]
-  lappend early [list $minimum $name]
-}
-if {[llength $inverted]} {
-  puts "FAIL [llength $inverted] clock pins see an inverted clk_core, which this check does not judge, for example [lrange $inverted 0 4]"
-  exit 1
-}
-if {[llength $unclocked]} {
-  puts "FAIL [llength $unclocked] clock pins of registers or SRAMs get no clk_core arrival, for example [lrange $unclocked 0 4]"
-  exit 1
+  if {[llength $late] == 0} {
+    puts "FAIL no register or SRAM is clocked by clk_core"
+    exit 1
+  }
+  set ::others $others
+  return [list [lsort -real -index 0 -decreasing $late] [lsort -real -index 0 -increasing $early]]
 }
 
-if {[llength $late] == 0} {
-  puts "FAIL no register or SRAM is clocked by clk_core"
-  exit 1
-}
-
-set late [lsort -real -index 0 -decreasing $late]
-set early [lsort -real -index 0 -increasing $early]
+# The constraints derate early paths by 0.95 and late ones by 1.05 for on-chip variation. The
+# insertion delay is judged on the late arrival with that derate. The skew is judged on the tree's
+# own arrivals without it: with it, the spread between the latest late and the earliest early
+# arrival also holds a tenth of the whole insertion delay (about 0.2 ns here), which sign-off's
+# slack check already charges to the timed paths, less the common part of each pair's clock path.
+lassign [arrivals $pins $period] late early
 set insertion_max [lindex $late 0 0]
-set insertion_min [lindex $early 0 0]
+set derated_min [lindex $early 0 0]
+set derated_skew [expr {$insertion_max - $derated_min}]
+unset_timing_derate
+lassign [arrivals $pins $period] tree_late tree_early
+set tree_max [lindex $tree_late 0 0]
+set insertion_min [lindex $tree_early 0 0]
 # The skew spans every sink of the tree, not only the pairs on timed paths.
-set skew [expr {$insertion_max - $insertion_min}]
+set skew [expr {$tree_max - $insertion_min}]
+set others $::others
 set insertion_limit [need CLOCK_INSERTION_MAX]
 set skew_limit [need CLOCK_SKEW_MAX]
 
 puts "clock pins of clk_core: [llength $late] (with $macros on SRAMs); on other clocks: $others"
-puts [format "insertion max %.3f ns at %s" $insertion_max [lindex $late 0 1]]
-puts [format "insertion min %.3f ns at %s" $insertion_min [lindex $early 0 1]]
-puts [format "skew          %.3f ns" $skew]
-foreach entry [lrange $late 0 4] {
+puts [format "insertion max %.3f ns at %s, late, with the 1.05 derate" $insertion_max [lindex $late 0 1]]
+puts [format "tree arrivals %.3f to %.3f ns without the derates" $insertion_min $tree_max]
+puts [format "skew          %.3f ns between %s and %s, without the derates" $skew [lindex $tree_early 0 1] \
+  [lindex $tree_late 0 1]]
+puts [format "derated spread %.3f ns from the earliest early arrival (0.95) to the latest late one (1.05), not judged" \
+  $derated_skew]
+foreach entry [lrange $tree_late 0 4] {
   puts [format "  late  %.3f %s" {*}$entry]
 }
-foreach entry [lrange $early 0 4] {
+foreach entry [lrange $tree_early 0 4] {
   puts [format "  early %.3f %s" {*}$entry]
 }
 report_clock_latency -clocks clk_core -digits 3
