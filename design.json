@@ -112,7 +112,8 @@
       "+test=mbist +seed=4",
       "+case=workload",
       "+test=start +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
-      "+case=sweep,link_errors +seed=6"
+      "+case=sweep,link_errors +seed=6",
+      "+test=test_mode +seed=7"
     ]
   },
   "spec": "doc/specification.rst",

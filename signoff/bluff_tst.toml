@@ -77,6 +77,14 @@ ports = ["hit_x0_data[0]", "hit_x2_data[0]", "hit_y0_data[0]", "hit_y2_data[0]",
 stage = "layout"
 reason = "four scan chains are stitched after placement; scan_en = 0 keeps every flop on its functional input, and test_mode = 0 keeps the output pads on functional data"
 
+# EXTRA BENCH
+# One cycle of scan_en opens every clock gate. In the RTL the working register bank then takes the
+# shadow registers; a netlist with scan chains shifts instead, so this run stays off the netlists.
+[[extra_bench]]
+top = "bluff_tst_tb"
+files = ["tb/bench_pkg.sv", "tb/test_program_pkg.sv", "tb/link_driver.sv", "tb/spi_master.sv", "tb/frame_monitor.sv", "tb/bluff_tst_tb.sv"]
+plusargs = ["+test=scan_enable"]
+
 # CROSSINGS
 # Test modes run every domain on clk_core with the resets taken straight from rst_n.
 [[crossing]]

@@ -7,7 +7,7 @@ module bluff_tst_tb;
   // PORTS
 
   logic       clk_core = 1'b0;
-  logic [7:0] hit_clk = '0;
+  wire  [7:0] hit_clk;
   wire  [1:0] hit_data [8];
   wire        spi_sclk;
   wire        spi_cs_n;
@@ -85,6 +85,7 @@ module bluff_tst_tb;
   bit      clocks_ready = 0;
   realtime hit_phase [8];
   realtime core_phase = 0.0;
+  bit      hit_from_core = 0;       // every hit clock pin carries a copy of clk_core
 
   // CLOCKS
 
@@ -94,13 +95,17 @@ module bluff_tst_tb;
     forever #(period_ns / 2.0) clk_core = ~clk_core;
   end
 
+  logic [7:0] hit_free = '0;
+
   for (genvar link = 0; link < 8; link++) begin : g_hit_clock
     initial begin
       wait (clocks_ready);
       #(hit_phase[link]);
-      forever #5.0 hit_clk[link] = ~hit_clk[link];
+      forever #5.0 hit_free[link] = ~hit_free[link];
     end
   end
+
+  assign hit_clk = hit_from_core ? {8{clk_core}} : hit_free;
 
   // ACTIVITY
 
@@ -115,7 +120,7 @@ module bluff_tst_tb;
   // the outputs move just after the rising core edge, so the falling edge sees them settled
   always @(negedge clk_core) begin
     active_output = trig_req === 1'b1 || trig_data !== 2'b00;
-    if (u_monitor.armed && rst_n && trig_req === 1'b1 && !request_level)
+    if (u_monitor.armed && !u_monitor.paused && rst_n && trig_req === 1'b1 && !request_level)
       pulse_cycles.push_back(core_cycles);
     request_level = trig_req === 1'b1;
   end
@@ -205,11 +210,11 @@ module bluff_tst_tb;
     u_monitor.clear();
     pulse_cycles.delete();
     #(5.0);
-    if (u_monitor.armed && (trig_req !== 1'b0 || trig_data !== 2'b00))
+    if (u_monitor.armed && !u_monitor.paused && (trig_req !== 1'b0 || trig_data !== 2'b00))
       report_mismatch($sformatf("trig_req %b trig_data %b 5 ns into rst_n, expected 0", trig_req,
                                 trig_data));
     #(95.0);
-    if (u_monitor.armed && (trig_req !== 1'b0 || trig_data !== 2'b00))
+    if (u_monitor.armed && !u_monitor.paused && (trig_req !== 1'b0 || trig_data !== 2'b00))
       report_mismatch($sformatf("trig_req %b trig_data %b at the end of rst_n, expected 0", trig_req,
                                 trig_data));
     hold_links_for_release();
@@ -236,6 +241,8 @@ module bluff_tst_tb;
   //   86 random idle before headers: [31:0] most cycles
   //   87 check: [31:0] trig_req pulses since reset, [32] skip that count
   //   88 wait for MBIST done by polling STATUS
+  //   89 test mode: [0] test_mode, changed while clk_core is low (entry) or high (exit)
+  //   8A scan_en high for one clk_core rising edge
   logic [63:0] commands [0:65535];
   string       notes [int];
 
@@ -380,6 +387,36 @@ module bluff_tst_tb;
                                       read_value));
         end
 
+        // Entry and exit fall in the clk_core phase in which the clock muxes give clk_half no extra
+        // rising edge. The hit clock pins follow clk_core from the first entry on, so the hit clock
+        // muxes then switch between two equal clocks. The trigger pads carry the scan chain ends in
+        // test mode, so the monitor ignores them until two cycles after the exit.
+        8'h89: begin
+          if (command[0]) begin
+            u_monitor.paused = 1;
+            @(negedge clk_core);
+            #(1.0);
+            test_mode = 1'b1;
+            hit_from_core = 1;
+          end else begin
+            @(posedge clk_core);
+            #(1.0);
+            test_mode = 1'b0;
+            repeat (2) @(posedge clk_core);
+            #(1.0);
+            u_monitor.paused = 0;
+          end
+        end
+
+        8'h8A: begin
+          @(negedge clk_core);
+          #(1.0);
+          scan_en = 1'b1;
+          @(negedge clk_core);
+          #(1.0);
+          scan_en = 1'b0;
+        end
+
         8'hFF: finished = 1;
 
         default: begin
@@ -497,6 +534,10 @@ module bluff_tst_tb;
         plan.build_mbist();
       else if (test_name == "start")
         plan.build_start();
+      else if (test_name == "test_mode")
+        plan.build_test_mode();
+      else if (test_name == "scan_enable")
+        plan.build_scan_enable();
       else
         report_mismatch($sformatf("unknown test %s", test_name));
       plan.emit({8'hFF, 56'h0});

@@ -10,6 +10,7 @@ module frame_monitor
 );
 
   bit          armed = 0;           // set once the bench has applied rst_n
+  bit          paused = 0;          // the pads carry scan chain ends in test mode
   bit          verbose = 0;
   int unsigned frames = 0;          // complete frames since the last reset or clear
   int unsigned triggers = 0;        // trig_req pulses since the last reset or clear
@@ -105,7 +106,7 @@ module frame_monitor
   // The board samples on the next rising edge of trig_clk. Sampling on the falling edge sees the same
   // value and keeps the decoding free of races in a simulation without delays.
   always @(negedge trig_clk) begin
-    if (armed && rst_n) begin
+    if (armed && !paused && rst_n) begin
       if ($isunknown({trig_req, trig_data}))
         report_mismatch($sformatf("trig_req %b trig_data %b unknown after reset", trig_req, trig_data));
 
@@ -149,7 +150,7 @@ module frame_monitor
   // Finding 10: trig_req and trig_data leave the same half-rate edge as trig_clk, behind a short delay,
   // so they may change only while trig_clk is high.
   always @(trig_req or trig_data) begin
-    if (armed && rst_n && trig_clk !== 1'b1)
+    if (armed && !paused && rst_n && trig_clk !== 1'b1)
       report_mismatch($sformatf("trig_req %b trig_data %b changed while trig_clk is low", trig_req,
                                 trig_data));
   end

@@ -584,6 +584,123 @@ package test_program_pkg;
       emit_check("second event");
     endfunction
 
+    // TEST: TEST MODE
+
+    function void emit_test_mode(input bit level);
+      emit({8'h89, 55'h0, level});
+    endfunction
+
+    // A changed threshold in each view and a changed cone in group G1 of each view.
+    function void emit_configuration();
+      emit_write(THRESHOLD_X, 16'h000C);
+      emit_write(THRESHOLD_Y, 16'h000A);
+      emit_write(GROUP_BASE + 7'd5, 16'h0013);
+      emit_write(GROUP_BASE + 7'd39, 16'h00FE);
+      emit_commit();
+      emit_read(STATUS, 16'hFFFF, 16'h0000);
+      shadow_threshold[0] = 12;
+      shadow_threshold[1] = 10;
+      shadow_set[0][5] = 16'h0013;
+      shadow_set[2][7] = 16'h00FE;
+    endfunction
+
+    // The trigger pads carry the scan chain ends in test mode, and clk_half is then clk_core, so
+    // each event is sent in test mode from an idle chip, which leaves test mode once the links are
+    // idle, before the event reaches the trigger logic. Its frame is read in functional mode.
+    function void build_test_mode();
+      note("configuration in functional mode");
+      emit_reset();
+      emit_configuration();
+      emit_strong(8'h80, 300, 500);
+      emit_settle();
+      emit_check("event in functional mode");
+
+      note("event sent in test mode");
+      emit_test_mode(1);
+      emit_strong(8'h81, 320, 520);
+      emit({8'h06, 56'h0});
+      emit_test_mode(0);
+      emit_settle();
+      emit_check("event sent in test mode");
+      emit_read(ERROR_COUNT, 16'hFFFF, 16'h0000);
+      emit_read(DROP_COUNT, 16'hFFFF, 16'h0000);
+
+      // rst_n falls at the end of the header of the first of three events, whose rest every receiver
+      // must discard. By the release each link has sent 14 words since power-on, so a FIFO write side
+      // that kept its pointer through rst_n would hand old words to the cleared read side. The exit waits
+      // until the reset synchronizers have let go, so that it asserts no reset of its own. The other
+      // two events come in after the exit and take one half each.
+      note("rst_n in test mode in mid-traffic");
+      emit_test_mode(1);
+      for (int count = 0; count < 3; count++) begin
+        strong_event(1900 + 16 * count, 1700 - 16 * count);
+        emit_event(8'h90 + 8'(count));
+      end
+      emit_wait(8);
+      emit_reset();
+      emit_wait(4);
+      emit_test_mode(0);
+      for (int count = 1; count < 3; count++) begin
+        strong_event(1900 + 16 * count, 1700 - 16 * count);
+        void'(emit_expectation(8'h90 + 8'(count), 6'h00, 6'h00, 0));
+      end
+      emit_settle();
+      emit_check("events after rst_n in test mode");
+      emit_read(EVENT_COUNT, 16'hFFFF, 16'h0002);
+      emit_read(ERROR_COUNT, 16'hFFFF, 16'h0000);
+      emit_read(DROP_COUNT, 16'hFFFF, 16'h0000);
+
+      note("configuration after rst_n in test mode");
+      emit_configuration();
+      emit_strong(8'h98, 1800, 1600);
+      emit_settle();
+      emit_check("event after rst_n in test mode");
+      emit_read(TRIGGER_COUNT, 16'hFFFF, 16'h0003);
+    endfunction
+
+    // TEST: SCAN ENABLE ON THE WORKING SET
+
+    // scan_en opens the clock gate of the working set, which then takes the shadow registers as
+    // COMMIT would. A netlist with scan chains shifts them instead, so this test suits the RTL alone.
+    function void build_scan_enable();
+      note("shadow threshold without COMMIT");
+      emit_reset();
+      emit_write(THRESHOLD_X, 16'h0040);
+      emit_read(STATUS, 16'hFFFF, 16'h0000);
+      emit_strong(8'hB0, 300, 500);
+      emit_settle();
+      emit_check("shadow threshold without COMMIT");
+
+      note("scan_en for one cycle");
+      emit_test_mode(1);
+      emit({8'h8A, 56'h0});
+      emit_test_mode(0);
+      shadow_threshold[0] = 64;
+      strong_event(310, 510);
+      if (emit_expectation(8'hB1, 6'h00, 6'h00, 0))
+        report_mismatch("bench event B1 triggers above the new threshold");
+      emit_event(8'hB1);
+      emit_settle();
+      emit_check("threshold taken on scan_en");
+
+      note("shadow threshold back to the reset value");
+      emit_write(THRESHOLD_X, 16'h0008);
+      strong_event(320, 520);
+      if (emit_expectation(8'hB2, 6'h00, 6'h00, 0))
+        report_mismatch("bench event B2 triggers above the working threshold");
+      emit_event(8'hB2);
+      emit_settle();
+      emit_check("second threshold without COMMIT");
+      emit_test_mode(1);
+      emit({8'h8A, 56'h0});
+      emit_test_mode(0);
+      shadow_threshold[0] = 8;
+      emit_strong(8'hB3, 330, 530);
+      emit_settle();
+      emit_check("threshold restored on scan_en");
+      emit_read(STATUS, 16'hFFFF, 16'h0000);
+    endfunction
+
   endclass
 
 endpackage
