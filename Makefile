@@ -253,11 +253,11 @@ early: place
 # SIGN-OFF
 # Every stage to the GDS, then the sign-off command, then the project's own checks, some of which
 # read the sign-off run's current and voltage tables. A failure of either fails the target, but
-# both run.
+# both run. The kit's extra DRC rules run flat and take over an hour and a half at this die size.
 SIGNOFF_OUT = build/signoff/$(DESIGN_NAME)
 signoff: final
 	@status=0; \
-	$(PIN) timeout 7200 signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	$(PIN) timeout 14400 signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_OUT) || status=1; \
 	if $(MAKE) --no-print-directory -n own-checks > /dev/null 2>&1; then \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
 	else \
