@@ -138,6 +138,15 @@ routed rows every cell but fill. DRC on routed rows is the router's count.
      - 0
      - 0 (router); decks see the record
      - 1,546,037 with macros, 56% (flow report)
+   * - `hold_eco`_ hold ECO on the routed design, whole sign-off
+     - 39203ef
+     - GDS with seal ring and fill
+     - +0.329 (sign-off)
+     - 0
+     - +0.066 (shift and capture, fast, sign-off)
+     - 0
+     - 0 (router); decks see the record
+     - 22 buffers added to the layout of 65edf66
 
 .. _first_synthesis: first_synthesis.rst
 .. _placement: placement.rst
@@ -146,3 +155,4 @@ routed rows every cell but fill. DRC on routed rows is the router's count.
 .. _clock_skew_hold: clock_skew_hold.rst
 .. _gds_decks: gds_decks.rst
 .. _final_signoff: final_signoff.rst
+.. _hold_eco: hold_eco.rst
