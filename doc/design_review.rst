@@ -68,7 +68,7 @@ Later changes to the architecture get the same review and add rows here.
      - Set the threshold flags in V2, register them at edge 3 and load their AND into the
        half-rate output register by edge 5. The pad is reached by 43.5 ns.
      - RTL assertion on the 5 edges, sign-off output timing of ``trig_req``
-     - assertion holds in every bench run; sign-off output timing of the trigger ports passes at every corner (commit 65edf66 layout)
+     - assertion holds in every bench run; sign-off output timing of the trigger ports passes at every corner (layouts of commits 65edf66 and 39203ef)
    * - 6
      - An end marker in a slot of its own makes 513 slots for the 512 votes of the power-virus
        event. The pair generator stalls once per event and misses 512 cycles.
@@ -115,7 +115,7 @@ Later changes to the architecture get the same review and add rows here.
      - Put a fixed delay of about 0.5 ns (fast) and 1.1 ns (slow) before the ``trig_req`` and
        ``trig_data`` pads, counted in the sum of row 5. Hold the pad pins to their table range.
      - sign-off output hold at the fast and slow corners
-     - sign-off output hold of ``trig_req`` and ``trig_data`` passes at the slow, typical and fast corners (commit 65edf66 layout)
+     - sign-off output hold of ``trig_req`` and ``trig_data`` passes at the slow, typical and fast corners (layouts of commits 65edf66 and 39203ef)
    * - 11
      - Area counted after clock tree and repair is 15 to 20 % above the freeze netlist, and the
        scan swap shrinks it further. The core (2.67 to 2.81 mm wide) then falls near or under a
