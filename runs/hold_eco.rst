@@ -91,7 +91,8 @@ Sign-off of the ECO layout
 ==========================
 
 ``make signoff`` on commit 39203ef (checks of 9d26772) ran the whole command at
-11 threads on the ECO layout. Every check that ended passed but goals:
+11 threads on the ECO layout. Every check of the design passed but goals;
+drc, slack and record failed on the project's own lists:
 
 .. list-table::
    :header-rows: 1
@@ -100,7 +101,8 @@ Sign-off of the ECO layout
      - Result
    * - slack
      - every mode and corner met; worst setup +0.329 ns (func, slow), worst
-       hold +0.066 ns (shift and capture, fast), +0.093 ns (func, fast)
+       hold +0.066 ns (shift and capture, fast), +0.093 ns (func, fast). The
+       check failed only on its two pending rows, under which nothing failed
    * - lock, design, size, structure, equiv, rtl, bench, gatesim, coverage,
        crossings, placement, macros, grid, antenna, routing, parasitics,
        corners, power, ir, lvs, clocks, electrical, sdc, constrained, exceptions
@@ -112,10 +114,16 @@ Sign-off of the ECO layout
    * - goals
      - open, 1,024 seeding cycles at 8 lanes against the locked 512
    * - drc
-     - the front-end, well, back-end and density rules and extra-rule parts
-       1 to 5 ended with no marker but the kit's Pad.fR markers of its bond
-       pad; extra part 4 (latch-up) took 2 h 31 min, and part 0 was still
-       running after 3 h when this was written
+     - clean: the main and all extra rules ended with no counted marker in
+       13,744 s (the extra parts 0 and 4 took about 3 h 40 min and 2 h 31 min);
+       the 672 Pad.fR markers where the kit's bond pad meets its I/O cell are
+       noted and not counted. The check failed only on its pending row, under
+       which nothing failed
+   * - record
+     - error: ``runs/signoff.csv`` had no row yet
+
+The verdict line was ``SIGNOFF FAIL bluff_tst (not signed off): 25 passed;
+failed: drc, slack, record; open: mutants, goals``.
 
 ::
 
@@ -123,7 +131,8 @@ Sign-off of the ECO layout
           fail pending/hold/shift/fast_1p32V_m40C: nothing fails under the
           pending row bluff_tst:slack:hold/shift/fast_1p32V_m40C: remove the row
 
-The two rows were removed. The own checks on the same layout:
+The stale slack, drc and mutants rows were removed. The own checks on the same
+layout, run by ``make signoff`` after the command:
 
 .. list-table::
    :header-rows: 1
@@ -141,6 +150,20 @@ The two rows were removed. The own checks on the same layout:
    * - current density at 1.25 x
      - pass: worst 35.6% (VDD Metal1), vias at most 9.0% (TopVia2)
    * - IR per rail at 1.25 x
-     - waits for the run's report, which the unfinished drc holds back;
-       the sign-off drops (1.14% VDD, 1.17% VSS of 1.08 V at 1 x) scaled by
-       1.25 give about 1.3% of 1.2 V, against 2%
+     - pass: sources at the pads alone; worst drop 12.35 mV (VDD) and
+       12.59 mV (VSS) at 1.08 V, scaled by 1.25 to 15.44 and 15.74 mV
+       against 21.6 mV (2%)
+
+Record of the figures
+=====================
+
+Sign-off now holds a design's main figures to ``runs/signoff.csv``, which the
+command writes with ``--record``. A partial run on the same layout and commit
+87ca34a's bench wrote it::
+
+    signoff run signoff/bluff_tst.toml --only lock,design,size,structure,bench,coverage,mutants,placement,routing,power,ir,slack,corners,parasitics,clocks,electrical,sdc,constrained,exceptions,goals --record
+
+It passed 19 checks, mutants among them (26 of 30, 16 of 20 in control), and
+left goals open; its 14 figures (setup +0.329 ns, hold +0.066 ns, 47.2 mW,
+37,764 cells and the rest) equal those of the whole run. No single whole run
+has yet been made with the pending list as it now stands.

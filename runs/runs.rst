@@ -145,7 +145,7 @@ routed rows every cell but fill. DRC on routed rows is the router's count.
      - 0
      - +0.066 (shift and capture, fast, sign-off)
      - 0
-     - 0 (router); decks see the record
+     - 0 (router), 0 (decks, Pad.fR not counted)
      - 22 buffers added to the layout of 65edf66
 
 .. _first_synthesis: first_synthesis.rst
