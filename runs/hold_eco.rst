@@ -108,9 +108,10 @@ drc, slack and record failed on the project's own lists:
        corners, power, ir, lvs, clocks, electrical, sdc, constrained, exceptions
      - pass
    * - mutants
-     - 23 of 30 with the bench of that commit; the test-mode and scan-enable
-       runs added after it (commit d83f60e) bring it to 26 of 30, checked by
-       ``signoff run ... --only lock,design,bench,coverage,mutants`` on 87ca34a
+     - 23 of 30 (16 of 20 in control), read while the bench files were being
+       edited for the test-mode and scan-enable runs; with those runs (commit
+       d83f60e) it is 26 of 30, checked by ``signoff run ... --only
+       lock,design,bench,coverage,mutants`` on 87ca34a (``runs/mutants.rst``)
    * - goals
      - open, 1,024 seeding cycles at 8 lanes against the locked 512
    * - drc

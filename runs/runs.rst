@@ -9,6 +9,9 @@ routed ones, where the mode is named if it is not the functional one. Area is
 the standard-cell area that the floorplan check counts, without macros, or on
 routed rows every cell but fill. DRC on routed rows is the router's count.
 
+The tests added for the mutant draw, and the survivors left, are recorded in
+``mutants.rst``.
+
 .. list-table::
    :header-rows: 1
 
