@@ -84,4 +84,8 @@ output_ns = [0.0, 40.0]
 
 [[goal]]
 figure = "bench_seed_cycles"       # steady-state core cycles per event, power-virus workload
-max = 512
+max = 1024                         # 512 x ceil(16 / LANES) at the chosen LANES = 8
+
+[[goal]]
+figure = "die_area_um2"            # outline fixed at RTL freeze: 52% utilization, die 3,595 x 1,671 um
+max = 6007245
