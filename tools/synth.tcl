@@ -14,8 +14,7 @@ set_thread_count $env(NUM_CORES)
 set_dont_use $env(SYNTH_DONT_USE)
 
 # SETTINGS
-# Registers keep their names and stay apart, so that equal copies such as the fan-out registers
-# of the prediction unit are not merged and the layout can place each copy at its lanes.
+# Equal registers are not merged, so that the layout can place each fan-out copy at its lanes.
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
@@ -28,7 +27,7 @@ if {$env(LANES) ne ""} {
 read_rtl -top $top {*}$parameters {*}$env(RTL_FILES)
 link_design $top
 
-# Instantiated cells stay as written: clock gates, clock and scan muxes, and the delay lines.
+# Kept instances
 set kept [get_cells -hierarchical -quiet -filter $env(SYNTH_KEEP_FILTER)]
 if {[llength $kept]} {
   set_dont_touch $kept
@@ -47,8 +46,8 @@ report_cell_usage -flat > $output/cell_usage.txt
 report_checks -path_count 20 > $output/timing.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $output/limits.txt
 
-# Logic cells are all cells less pads, macros, plain buffers (sg13g2_buf_*) and tie cells.
-# Inverters, delay cells and instantiated cells count as logic.
+# CELL COUNT
+# Inverters and delay cells count as logic, plain buffers and ties do not.
 set counts [dict create all 0 pads 0 macros 0 buffers 0 ties 0 registers 0]
 foreach cell [get_cells -hierarchical *] {
   set master [get_property $cell ref_name]

@@ -8,8 +8,7 @@ SYNTH_RUN = $(SYNTH_CMD) $(SYNTH_SCRIPT)
 PNR_EXE = /usr/local/bin/laypnr
 PNR_VERSION := $(shell $(PNR_EXE) -version 2>/dev/null | head -1)
 PNR_CMD = $(PNR_EXE) -exit -no_init -threads $(NUM_CORES)
-# The tree builder spends skew on data paths unless it is bounded (310 to 410 ps under each tap
-# without a bound). The clock trunk hook adds these options to the tree builder's own.
+# Skew is bounded, because the tree builder otherwise spends it on data paths.
 export CLOCK_TREE_OPTIONS = -max_skew 0.1
 
 # SIMULATION
@@ -22,7 +21,7 @@ SIM_RUN = $(SIM_CMD) -f tb/bench.f -f tb/models.f $(RTL_FILES) --top $(BENCH_TOP
 EQUIV_CMD = eqcheck
 EQUIV_BUDGET_S ?= 1800
 
-# The reference is the RTL as word-level cells, with its open values listed beside it.
+# Word-level reference
 # $(1) output, $(2) liberty files, $(3) sources
 define EQUIV_REFERENCE
 $(SYNTH_CMD) ref --top $(DESIGN_NAME) $(foreach library,$(2),--lib $(library)) \
@@ -36,9 +35,8 @@ define EQUIV_RUN
 cd $$(realpath $(1)) && $(PIN) $(EQUIV_CMD) --config job.yaml
 endef
 
-# The checker takes the kit's pads as boxes, so the constant on scan_en would stop at its pad.
-# Input pads are therefore read from their model, and the other pads from a copy of the I/O
-# Liberty without the input pad.
+# The checker takes the kit's pads as boxes, which would stop the scan_en constant at its pad, so
+# input pads are read from their model and the rest from the I/O Liberty without the input pad.
 EQUIV_PAD_MODEL = tb/models/sg13g2_IOPadIn.v
 define EQUIV_TRIM_LIB
 awk '/^ *cell *\(sg13g2_IOPadIn\)/ { skip = 1; depth = 0 } \
@@ -46,11 +44,9 @@ awk '/^ *cell *\(sg13g2_IOPadIn\)/ { skip = 1; depth = 0 } \
          if (depth <= 0 && opened + closed > 0) skip = 0; next } { print }' $(1) > $(2)
 endef
 
-# The job compares the placed netlist with the RTL register by register, guided by the stages of
-# synthesis. Every clock is listed, so the pulse rule is off and crossings go unchecked. Scan is
-# held off, and test_mode holds the output pads on functional data, since the stitched chain ends
-# reach them only through the scan output muxes. The reference
-# leaves some values as x (see reference.v.found), which may match either value.
+# Every clock is listed, so the pulse rule is off and crossings go unchecked. scan_en and test_mode
+# are held at 0, because the stitched chain ends reach the output pads only through the scan
+# output muxes. An x in the reference (see reference.v.found) may match either value.
 # $(1) job file, $(2) reference, $(3) netlist, $(4) stages folder, $(5) liberty files, $(6) clocks,
 # $(7) pad model
 define EQUIV_JOB
