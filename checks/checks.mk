@@ -21,7 +21,7 @@ IR_REPORT ?= $(SIGNOFF_OUT)/report.json
 IR_SUPPLY_V ?= 1.08
 PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
 
-# Fails with a message when a file that a check reads is missing.
+# Missing inputs fail
 # $(1) files
 define need_files
 	@for file in $(1); do \
@@ -49,7 +49,7 @@ define run_bench
 	if [ $$status -ne 0 ] || [ "$$(tail -1 $(1))" != "BENCH PASS" ]; then echo "$@ failed, see $(1)"; exit 1; fi
 endef
 
-# Runs a self-test: the check must fail, and its log must name the expected fault.
+# Self-test, which must fail and name the expected fault
 # $(1) log, $(2) command, $(3) pattern of the expected fault
 define expect_failure
 	@mkdir -p $(dir $(1))
@@ -81,8 +81,6 @@ own-checks-selftest:
 	echo "self-tests passed"
 
 # CLOCK INSERTION
-# Insertion delay from the clk_core pad to every register and SRAM clock pin, and the skew
-# between them, at the slow corner.
 CLOCK_INSERTION_MAX ?= 3.5
 CLOCK_SKEW_MAX ?= 0.6
 CLOCK_STA = CLOCK_LEFS="$(LAYOUT_LEFS)" CLOCK_LIBS="$(SLOW_LIBS)" CLOCK_SDC=constraints/func.sdc \
@@ -95,8 +93,7 @@ clock-insertion:
 	$(call run_check,$(CHECK_OUT)/clock_insertion/run.log,\
 	  CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(CLOCK_SPEF) $(CLOCK_STA) checks/clock_insertion.tcl)
 
-# The placed layout has no clock tree yet. The final layout, held to a skew of 0.4 ns in place of
-# the specification's 0.6, must fail on skew alone.
+# The placed layout has no clock tree, and the final one held to 0.4 ns must fail on skew alone.
 clock-insertion-selftest:
 	$(call expect_failure,$(CHECK_OUT)/clock_insertion/selftest.log,\
 	  CLOCK_DEF=$(RESULTS)/3_place.def CLOCK_SPEF= $(CLOCK_STA) checks/clock_insertion.tcl,^FAULT)
@@ -106,9 +103,8 @@ clock-insertion-selftest:
 	  $(subst CLOCK_SKEW_MAX=$(CLOCK_SKEW_MAX),CLOCK_SKEW_MAX=0.4,$(CLOCK_STA)) checks/clock_insertion.tcl,^FAULT skew)
 
 # NETLIST SIMULATION
-# Cells are modelled from the kit's Liberty, which gives no function for the clock gate, so that
-# one comes from the project's model. SRAMs use the kit's functional model.
-# The Makefile sets its own kit paths after this file is read, and rule prerequisites need them now.
+# The kit's Liberty gives the clock gate no function, so it comes from the project's model.
+# Kit paths are set here, because the Makefile sets its own after this file is read.
 CHECK_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_LIBERTY = $(CHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 CELL_MODELS = $(CHECK_OUT)/models/cells.v
@@ -125,15 +121,12 @@ $(CELL_MODELS): $(CELL_LIBERTY)
 $(NETLIST_FILES): $(CELL_MODELS) checks/checks.mk
 	printf '%s\n' +define+FUNCTIONAL $(NETLIST_MODELS) > $@
 
-# Netlist simulations run through the tool layer's SIM_NETLIST, with the arguments
-# $(1) file list, $(2) sources, $(3) top, $(4) plusargs.
+# SIM_NETLIST from the tool layer
 define need_simulator
 	@if [ -z '$(value SIM_NETLIST)' ]; then echo "FAIL SIM_NETLIST is not defined in tools/tools.mk"; exit 1; fi
 endef
 
 # SCAN SHIFT
-# The chains are traced in the netlist from each output select back to its input pad, then
-# flushed in test mode with a random pattern.
 SCAN_OUT = $(CHECK_OUT)/scan_shift
 SCAN_BENCH = tb/netlist_scan_tb.sv
 SCAN_TRACE = python3 checks/scan_chains.py --top $(DESIGN_NAME) --models $(NETLIST_MODELS)
@@ -205,8 +198,6 @@ mbist-netlist-selftest: $(NETLIST_FILES)
 	  MBIST_FAIL read as 0008)
 
 # CURRENT DENSITY
-# Sign-off's current tables at 1.25 times the workload's power, against 40% of the technology
-# LEF's DC limits.
 DENSITY_OUT = $(CHECK_OUT)/current_density
 DENSITY_CHECK = python3 checks/current_density.py --def $(FINAL_DEF) --lef $(LAYOUT_LEFS) --nets VDD VSS \
   --scale 1.25 --share 0.40
@@ -225,7 +216,6 @@ current-density-selftest:
 	$(call expect_failure,$(DENSITY_OUT)/selftest/run.log,$(DENSITY_CHECK) --tables $(DENSITY_OUT)/selftest,TopMetal2.*OVER)
 
 # IR DROP
-# Static drop per rail at 1.25 times the workload's power, against 2% of the supply at the sign-off corner.
 IR_OUT = $(CHECK_OUT)/ir_rails
 IR_CHECK = python3 checks/ir_rails.py --power VDD --ground VSS --supply $(IR_SUPPLY_V) --nominal $(IR_SUPPLY_V) \
   --limit-pct 2 --scale 1.25

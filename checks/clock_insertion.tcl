@@ -24,8 +24,7 @@ foreach lib [need CLOCK_LIBS] {
 read_def [need_file [need CLOCK_DEF]]
 
 # CONSTRAINTS
-# The functional constraints give clk_core its period and keep the test muxes on their
-# functional inputs. clk_half starts at its buffer, so its registers are not counted here.
+# clk_half starts at its buffer, so its registers are not counted here.
 read_sdc [need_file [need CLOCK_SDC]]
 set_propagated_clock [all_clocks]
 
@@ -74,12 +73,11 @@ if {[llength $pins] == 0} {
 }
 
 # LATENCY
-# Every register and SRAM in this design takes the rising edge of clk_core, so the rising arrival
-# at a clock pin is its insertion delay. A pin behind an inverting path sees its falling
-# edge first, about half a period ahead of the rising one.
+# Every register and SRAM takes the rising edge, so the rising arrival is the insertion delay. A
+# falling arrival well ahead of the rising one marks an inverted clock.
 set period [get_property $clock period]
 
-# Returns the late and early arrivals at the clock pins, each sorted worst first.
+# Late and early arrivals, worst first
 proc arrivals {pins period} {
   set late {}
   set early {}
@@ -129,11 +127,9 @@ proc arrivals {pins period} {
   return [list [lsort -real -index 0 -decreasing $late] [lsort -real -index 0 -increasing $early]]
 }
 
-# The constraints derate early paths by 0.95 and late ones by 1.05 for on-chip variation. The
-# insertion delay is judged on the late arrival with that derate. The skew is judged on the tree's
-# own arrivals without it: with it, the spread between the latest late and the earliest early
-# arrival also holds a tenth of the whole insertion delay (about 0.2 ns here), which sign-off's
-# slack check already charges to the timed paths, less the common part of each pair's clock path.
+# Insertion is judged with the constraints' 1.05 late derate and skew without the derates. With
+# them the spread would also hold a tenth of the insertion delay, which sign-off's slack check
+# already charges to the timed paths.
 lassign [arrivals $pins $period] late early
 set insertion_max [lindex $late 0 0]
 set derated_min [lindex $early 0 0]

@@ -1,11 +1,10 @@
-# Reads one mode's constraints on the synthesized netlist. A query that matches nothing stops the
-# read, and any gap that check_setup finds fails the step.
 foreach library $::env(CHECK_LIBS) {
   read_liberty $library
 }
 read_verilog $::env(CHECK_NETLIST)
 link_design $::env(DESIGN_NAME)
 
+# Queries that match nothing stop the read instead of warning
 set queries {get_ports get_pins get_cells get_nets get_clocks}
 foreach query $queries {
   rename $query ::strict_$query

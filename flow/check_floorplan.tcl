@@ -1,5 +1,3 @@
-# Holds a placed layout to the floorplan targets: utilization, core width against the macro rows,
-# keep-outs, pad edges and order, macro orientation and routing layers. Exits non-zero on any fault.
 foreach lef $::env(CHECK_LEFS) {
   read_lef $lef
 }
@@ -22,9 +20,8 @@ proc fault {text} {
 }
 
 # UTILIZATION
-# Standard cells of the scan-replaced netlist and the macros, over the core. Only cells that the
-# synthesized netlist names count, at their placed size, so that repair buffers, tie fan-out,
-# the clock tree, filler and decap stay out. Scan replacement keeps every name.
+# Only cells that the synthesized netlist names are counted, so that cells added by the flow
+# stay out.
 set netlist [open $::env(CHECK_NETLIST)]
 set synthesized [dict create]
 while {[gets $netlist line] >= 0} {
@@ -99,7 +96,6 @@ foreach {orientation names} $rows {
 puts "macro orientation: x row MX, y row R0 checked"
 
 # KEEP-OUTS
-# Every macro has a hard blockage over its halo, and no standard cell lies in one.
 set hard {}
 set soft 0
 foreach blockage [$block getBlockages] {
@@ -148,7 +144,6 @@ if {$soft < $channels} {
 puts "keep-outs: [expr {[llength $keepouts] / 2}] macros, $soft soft blockages, $intruders intruding cells"
 
 # PADS
-# Each pad lies on its planned edge, in the planned order.
 foreach {edge names} [list south $::env(IO_SOUTH_PINS) north $::env(IO_NORTH_PINS) \
                            west $::env(IO_WEST_PINS) east $::env(IO_EAST_PINS)] {
   set previous -1
@@ -184,7 +179,6 @@ foreach inst [$block getInsts] {
 puts "pads: [llength $listed] on their edges checked"
 
 # ROUTING LAYERS
-# Signals use Metal1 to Metal5 only, by the flow's settings and by every wire already drawn.
 set tech [[ord::get_db] getTech]
 set top [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
 set limit [[$tech findLayer Metal5] getRoutingLevel]

@@ -1,5 +1,4 @@
-# Every supply pin of every cell, pad and macro is on a net, and each core supply net is one
-# connected grid from the pads to the rails and macro pins.
+# SUPPLY PINS
 set block [ord::get_db_block]
 set open {}
 foreach inst [$block getInsts] {
@@ -21,6 +20,7 @@ if {[llength $open]} {
   error "[llength $open] supply pins are on no net"
 }
 
+# GRID
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning -error_file $::env(REPORTS_DIR)/grid_$net.rpt
 }

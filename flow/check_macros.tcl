@@ -1,5 +1,3 @@
-# Each macro is placed and fixed, lies inside the core on the manufacturing grid, faces the logic
-# band and overlaps no other macro.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set grid [[[ord::get_db] getTech] getManufacturingGrid]

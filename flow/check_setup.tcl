@@ -1,6 +1,4 @@
-# No register is unclocked and no endpoint unconstrained, but for the pins that clocks are
-# created on (a forwarded clock's output port). No loop is left to the timer and every generated
-# clock reaches its master. Inputs without a delay are judged by each mode's constraint check.
+# Clock sources are left out, because a forwarded clock's output port is one of them.
 set sources {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -14,6 +12,7 @@ foreach line [split $endpoints "\n"] {
     lappend loose [string trim $line]
   }
 }
+# Inputs without a delay are left to each mode's constraint check.
 with_output_to_variable findings { check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks }
 if {[llength $loose] || [string trim $findings] ne ""} {
   puts "unconstrained endpoints: [llength $loose]"

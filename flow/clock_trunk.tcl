@@ -1,6 +1,3 @@
-# clk_core runs from its west pad along a trunk of placed buffers to the centre of the logic band,
-# then through an H-tree to eight regions, two rows of four. The tree builder then grows the trees
-# below the taps.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set core [$block getCoreArea]
@@ -17,7 +14,6 @@ foreach iterm [$root getITerms] {
 }
 
 # LOGIC BAND
-# The band lies between the top of the x macro row and the bottom of the y macro row.
 set band_bottom [$core yMin]
 set band_top [$core yMax]
 foreach name $::env(MACRO_ROW_X) {
@@ -46,8 +42,7 @@ proc trunk_buffer {net x y} {
   return $output
 }
 
-# A straight run from one point to another, with a repeater at least every step, ending in a
-# buffer at the far point.
+# Repeaters at least every step
 proc trunk_run {net x0 y0 x1 y1} {
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
   set count [expr {max(1, int(ceil(double($length) / $::clock_trunk_step)))}]
@@ -68,8 +63,6 @@ set net [trunk_run $net $start_x $start_y $start_x $centre_y]
 set net [trunk_run $net $start_x $centre_y $centre_x $centre_y]
 
 # H-TREE
-# Two horizontal levels split the core into four columns, and a vertical level splits each
-# column into a lower and an upper region of the band.
 set quarter [expr {[$core dx] / 4}]
 set eighth [expr {[$core dx] / 8}]
 set rise [expr {($band_top - $band_bottom) / 4}]
@@ -88,9 +81,7 @@ foreach side {-1 1} {
 }
 
 # CLOCK GATES
-# Each clock gate moves to the middle of the registers that it clocks, so that the tree behind it
-# is no deeper than its fan-out needs. Placement left the register file's working gate at the west
-# end of its 336 registers, which span 1.1 mm.
+# Each clock gate moves to the middle of its registers, so that the tree behind it stays shallow.
 foreach inst [$block getInsts] {
   if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
     continue
@@ -117,8 +108,7 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
-# REGIONS
-# Every load of the pad's net moves to the nearest tap.
+# LOADS TO NEAREST TAP
 foreach iterm $root_loads {
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -144,10 +134,8 @@ foreach tap $taps {
 }
 
 # TREES BELOW
-# The tree builder grows one tree below the taps for each clock, through the clock gates and test
-# muxes, and balances the branches behind them against the rest. It may hang a gate or mux right
-# on a tap. The trunk and H-tree are kept as placed: their cells and every net above the taps are
-# left untouched.
+# The trunk cells and every net above the taps are marked untouched, so that the tree builder
+# keeps the H-tree as placed.
 set tap_nets [lmap tap $taps { [lindex $tap 0] getName }]
 foreach inst [$block getInsts] {
   if {[string match clock_trunk_* [$inst getName]]} {

@@ -12,8 +12,7 @@ export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fa
 export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
 export CORNERS = slow fast
 
-# Later steps read the SDC that the flow writes out. The clock tree step reads the original again
-# under a name of its own.
+# The original SDC is passed under its own name, because later steps read the flow's copy.
 export CONSTRAINTS_SDC ?= $(abspath $(FLOW_DIR)/../constraints/func.sdc)
 
 export DONT_USE_CELLS += sg13g2_IOPad* sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_sighold
@@ -21,17 +20,14 @@ export DONT_BUFFER_PORTS = 1
 export NUM_CORES ?= 8
 
 # FLOORPLAN
-# The core is 3:1 and holds the scan-replaced cells and the macros at 52%: 0.79 mm2 of cells at
-# 8 lanes and 0.65 mm2 of SRAM need 2.77 mm2. Each side of the die adds the core margin, the pad
-# row, the bond pad and the seal ring offset.
+# Core at 52% utilization and 3:1
 export CORE_WIDTH ?= 2884
 export CORE_HEIGHT ?= 961
 export CORE_MARGIN = 35
 export IO_LENGTH = 180
 export IO_BONDPAD_SIZE = 70
 export IO_SEALRING_OFFSET = 70
-# Core corners lie on the site and row grid. The pad rows hold whole filler cells, so the die is
-# rounded up to whole microns.
+# The die is rounded up to whole microns, so that the pad rows take whole filler cells.
 OUTLINE := $(shell python3 -c "import math; \
   side = $(CORE_MARGIN) + $(IO_LENGTH) + $(IO_BONDPAD_SIZE) + $(IO_SEALRING_OFFSET); \
   x = math.ceil(side / 0.48) * 0.48; y = math.ceil(side / 3.78) * 3.78; \
@@ -46,7 +42,7 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # PADS
-# Pads by instance name, west to east on the long edges and south to north on the short ones.
+# West to east, south to north
 export IO_SOUTH_PINS = \
   u_pad_iovdd_s0 \
   u_pad_hit_x0_clk u_pad_hit_x0_data_0 u_pad_hit_x0_data_1 \
@@ -81,7 +77,7 @@ export IO_EAST_PINS = u_pad_iovdd_e0 u_pad_iovss_e0
 export FOOTPRINT_TCL = $(FLOW_DIR)/pads.tcl
 
 # MACROS
-# Both rows run west to east: four list macros and the vote macro of one view.
+# Both rows west to east
 export MACRO_ROW_X = u_core.u_list_x0.u_macro u_core.u_list_x1.u_macro u_core.u_list_x2.u_macro \
   u_core.u_list_x3.u_macro u_core.u_vote_x.u_macro
 export MACRO_ROW_Y = u_core.u_list_y0.u_macro u_core.u_list_y1.u_macro u_core.u_list_y2.u_macro \
@@ -97,7 +93,6 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/check_macros.tcl
 
 # KEPT CELLS
-# Clock gates, delay lines, clock and scan muxes and the half-rate clock buffer are kept as written.
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/preserve.tcl
 export DONT_TOUCH_MASTERS = sg13g2_slgcp_1 sg13g2_dlygate4sd3_1
 export DONT_TOUCH_INSTANCES = u_core.u_clocks.u_half_buffer *_mux.u_cell u_core.u_scan_out_*.u_cell
@@ -115,20 +110,18 @@ export GRID_MACRO_STRAP_PITCH ?= 10.0
 
 # PLACEMENT
 export PLACE_DENSITY ?= 0.60
-# Timing-driven placement starts by removing every buffer, synthesized fan-out trees included.
+# Timing-driven placement is off, because it removes every buffer, fan-out trees included.
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # CLOCK TREE
-# clk_core gets its own trunk and H-tree before the tree builder runs, with a repeater at least
-# every step (um). At the slow corner a repeater every 500 um takes about 0.14 ns, against 0.22 ns
-# for two at 250 um. The kit's fanout limit of 8 binds the clock buffers too.
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
 export CLOCK_TRUNK_CELL = sg13g2_buf_16
+# Trunk repeater step in um
 export CLOCK_TRUNK_STEP = 500
-# Leaf clusters of up to 100 um gave 0.52 ns of routed skew, against 0.60 at 60 um and 0.66 at
-# 40 um, with a quarter fewer clock buffers.
+# The kit's fanout limit of 8 binds the clock buffers too, and leaf clusters of 100 um gave the
+# least routed skew.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 100
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -13,8 +13,7 @@ seal_boundary_layer = layout.layer(39, 4)
 device_layers = [layout.layer(number, 0) for number in (1, 5, 6, 7, 14, 26, 31, 46)]
 
 # KEEP-OUT
-# Every instance that holds a device layer is kept clear as a whole, together with a margin, so
-# no cell is flattened. The seal ring is an instance too: only the area inside it is filled.
+# Instances with devices are kept clear as a whole, so that no cell is flattened.
 with_devices = {}
 
 
@@ -45,9 +44,8 @@ inside = seal.merged().holes().sized(-6 * um)
 free = inside - blocked.merged().sized(1 * um)
 
 # ACTIV AND GATPOLY
-# One tile holds an Activ and a GatPoly filler 1.1 um apart, and tiles stand 1.1 um apart, so
-# the fillers keep GFil.d and AFil.c to each other as well. GatPoly takes the larger share
-# because the cells bring far less poly than Activ.
+# Fillers stand 1.1 um apart within and between tiles to keep GFil.d and AFil.c. GatPoly takes
+# the larger share because the cells bring far less poly than Activ.
 tile = layout.create_cell("FEOL_FILL")
 tile_box = db.Box(0, 0, round(9.7 * um), round(6.0 * um))
 tile.shapes(activ_fill_layer).insert(db.DBox(0.55, 0.55, 3.15, 5.45).to_itype(layout.dbu))
@@ -57,11 +55,10 @@ count = sum(instance.size() for instance in top.each_inst() if instance.cell_ind
 print(f"FEOL: {count} tiles in {free.area() / um / um * 1e-6:.3f} mm2")
 
 # METAL1 TO METAL5
-# Large squares first, then squares of 1 um in what is left, on one grid. The kit's script keeps
-# 1.5 to 2 um between its squares, which leaves the routed core below the 25% that MFil.h asks of
-# every window. Metal2 is the sparsest there and gets the closest spacing. Metal4 and Metal5 get
-# smaller large squares, since their straps bring them near the global limit of 60%.
-# layer: clearance to the layer's own shapes, large square, its pitch, small square pitch
+# Squares stand closer than in the kit's script, whose spacing leaves the routed core below the 25%
+# that MFil.h asks of every window. Metal4 and Metal5 get smaller squares because their straps
+# bring them near the global limit of 60%.
+# layer: clearance, large square, its pitch, small square pitch (um)
 metal_fill = {
     8: (0.6, 2.5, 3.2, 1.6),
     10: (0.45, 2.5, 3.2, 1.45),

@@ -12,9 +12,7 @@ proc snap {value grid origin} {
 }
 
 # ROWS
-# Each row keeps its inner gaps, and whatever the core has beyond the row is shared by both ends.
-# The x row stands on the cell strip with its pins turned north (MX); the y row lies against the
-# top of the core with its pins facing south (R0). Both face the logic band between them.
+# The x row is mirrored (MX) and the y row is not (R0), so that both face the logic band.
 set rows [list \
   [list $::env(MACRO_ROW_X) MX [snap [expr {[$core yMin] + round($::env(MACRO_STRIP_HEIGHT) * $dbu)}] $row_height [$core yMin]]] \
   [list $::env(MACRO_ROW_Y) R0 top]]
@@ -57,8 +55,7 @@ foreach row $rows {
 }
 
 # KEEP-OUTS
-# A hard halo round every macro keeps cells off its pins and edges, and soft blockages over the
-# channels between macros of a row leave them to buffers and the nets that cross the row.
+# Soft blockages leave the channels between macros to buffers and the nets that cross the row.
 foreach name [concat $::env(MACRO_ROW_X) $::env(MACRO_ROW_Y)] {
   set box [[$block findInst $name] getBBox]
   odb::dbBlockage_create $block \

@@ -13,8 +13,7 @@ make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite -corner_site I
   -offset $pad_offset
 
 # PADS
-# Each edge holds its pads in the given order, spread evenly between the corner cells with
-# whole-micron gaps, so that the fillers close the ring.
+# Pads are spread evenly on whole microns, so that the fillers close the ring.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDefUnits]
@@ -47,7 +46,7 @@ place_edge IO_NORTH $::env(IO_NORTH_PINS) $corner_end [expr {$die_width - 2 * $c
 place_edge IO_WEST $::env(IO_WEST_PINS) $corner_end [expr {$die_height - 2 * $corner_end}]
 place_edge IO_EAST $::env(IO_EAST_PINS) $corner_end [expr {$die_height - 2 * $corner_end}]
 
-# Every pad of the netlist must have been placed by name.
+# Unlisted pads
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] in {PAD_INPUT PAD_OUTPUT PAD_INOUT PAD_POWER}} {
     if {![$inst isPlaced]} {
@@ -74,8 +73,8 @@ foreach inst [$block getInsts] {
 place_bondpad -bond bondpad_70x70 -offset [list 5.0 [expr {-$::env(IO_BONDPAD_SIZE)}]] $pads
 
 # PORTS
-# The bond pad's pin runs through Metal2 to TopMetal2 on one footprint. Signal ports are put on
-# its Metal5, the routing's top layer, and supply ports stay on TopMetal2 with the pad grid.
+# Signal ports move to the bond pad's Metal5, the router's top layer, and supply ports stay on
+# TopMetal2 with the pad grid.
 set port_layer [[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)]
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ne "SIGNAL"} {

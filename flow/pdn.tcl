@@ -13,7 +13,6 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# The ring lies in the core margin and takes its supply from the core supply pads of all edges.
 define_pdn_grid -name core_grid -voltage_domains CORE
 add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 5.0 -spacings 2.0 \
   -core_offsets 4.5 -connect_to_pads
@@ -26,8 +25,7 @@ add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
 # MACRO GRID
-# The SRAMs take their supplies on Metal4 columns (VDD! at the periphery, VDDARRAY! over the
-# array, VSS! throughout). Horizontal Metal5 stripes cross all of them and rise to TopMetal1.
+# The SRAMs' supply pins are Metal4 columns, so horizontal Metal5 stripes cross them all.
 define_pdn_grid -macro -name sram_grid -voltage_domains CORE -grid_over_boundary \
   -cells {RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 add_pdn_stripe -grid sram_grid -layer Metal5 -width $::env(GRID_MACRO_STRAP_WIDTH) \

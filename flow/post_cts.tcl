@@ -1,12 +1,11 @@
-# Port budgets follow the built tree, so the constraints are read again before timing repair.
+# The constraints are read again, because port budgets follow the built tree.
 source $::env(FLOW_DIR)/modes.tcl
 estimate_parasitics -placement
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 
 # CLOCK ROUTING RULE
-# Every clock net above the leaves, that is every one that reaches no register or macro, is routed
-# at twice the width and spacing. The rule is given after repair, which may rebuild these nets.
+# The rule is set after repair, which may rebuild these nets.
 create_ndr -name clock_double -width *2 -spacing *2
 set ruled 0
 foreach net [[ord::get_db_block] getNets] {

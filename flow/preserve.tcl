@@ -1,5 +1,3 @@
-# Instantiated clock gates, clock and scan muxes, the half-rate clock buffer and the delay lines
-# in front of the trigger pads must survive every repair step unchanged.
 set kept {}
 foreach master $::env(DONT_TOUCH_MASTERS) {
   lappend kept {*}[get_cells -quiet -filter "ref_name == $master" *]

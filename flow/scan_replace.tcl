@@ -1,5 +1,3 @@
-# Every flip-flop becomes its scan twin in place. The scan enable comes from the scan_en pad, and
-# each scan input holds the flop's own output until the chains are stitched after placement.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set twins {
@@ -9,6 +7,7 @@ set twins {
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 
+# SCAN ENABLE
 set scan_pad [$block findInst u_pad_scan_en]
 if {$scan_pad eq "NULL"} {
   error "no scan_en pad"
@@ -18,6 +17,7 @@ if {$scan_enable eq "NULL"} {
   error "the scan_en pad drives no net"
 }
 
+# REPLACEMENT
 set replaced 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -47,6 +47,7 @@ foreach inst [$block getInsts] {
     dict set connections Q [odb::dbNet_create $block ${name}_q]
     [$scan findITerm Q] connect [dict get $connections Q]
   }
+  # Scan input on own output until stitching
   [$scan findITerm SCD] connect [dict get $connections Q]
   [$scan findITerm SCE] connect $scan_enable
   if {$status ne "NONE"} {

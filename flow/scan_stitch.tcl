@@ -1,6 +1,3 @@
-# Four scan chains are stitched by location after global placement. Each chain takes a quarter of
-# the core's width, west to east, and runs through it in bands from the hit pads in the south to
-# the output pads in the north.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set core [$block getCoreArea]
@@ -21,9 +18,7 @@ if {![llength $flops]} {
 }
 
 # SYNCHRONIZERS
-# The first stage of a synchronizer is followed in its chain by its own second stage, whose D
-# already holds the first stage's output. That stage then drives nothing new, and no chain ends
-# on it.
+# A first stage is followed by its own second stage, so that it drives nothing new.
 set followers [dict create]
 foreach inst $flops {
   if {![regexp {\.meta(\\?\[\d+\\?\])?\$} [$inst getName]]} {
@@ -64,10 +59,8 @@ foreach inst $flops {
 }
 
 # FIRST FLOPS
-# Each chain starts on the flop of its input pad's own link that stands nearest the pad. In
-# functional mode the pad's path to that flop is then timed within the link clock. Ending on a
-# flop of clk_core, it would be a crossing bounded to one core period, with too little room for
-# the delay that hold needs in shift mode, where the flop's clock comes over 2 ns after the pad's.
+# Each chain starts on the nearest flop of its input pad's own link clock. From the pad to a
+# clk_core flop the path is bounded to one core period, too short for the delay of shift hold.
 set domains [dict create]
 foreach pin [all_registers -clock_pins] {
   dict set domains [string map {\\ {}} [get_full_name $pin]] [lmap clock [get_property $pin clocks] { get_name $clock }]
@@ -101,8 +94,7 @@ foreach input $scan_inputs {
 }
 
 # CHAINS
-# Units are split by x into chains of equal length (a synchronizer may make one a flop longer),
-# then ordered in bands from south to north, alternately eastward and westward.
+# A synchronizer may make a chain one flop longer.
 set units [lsort -integer -index 0 $units]
 set total [expr {[llength $flops] - [llength $heads]}]
 set chains {}
@@ -120,7 +112,7 @@ foreach unit $units {
 }
 lappend chains $current
 
-# The first band starts at the end nearest the chain's input pad and first flop.
+# First band from the end nearest the input pad
 set ordered {}
 foreach chain $chains input $scan_inputs head $heads {
   set pad_box [[[$block findInst $input] findITerm p2c] getBBox]
@@ -146,8 +138,7 @@ foreach chain $chains input $scan_inputs head $heads {
 }
 
 # STITCHING
-# Each scan input takes the previous flop's output. The first flop takes the input pad, and the
-# chain end replaces the tie cell on the output mux's scan input.
+# The chain end replaces the tie cell on its output mux's scan input.
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 set chain_index 0
 foreach members $ordered input $scan_inputs {

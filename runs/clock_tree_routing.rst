@@ -12,7 +12,8 @@ Scan
 
 Four chains were stitched after global placement by ``flow/scan_stitch.tcl``.
 Each takes a quarter of the core's width and runs through it in 30 um bands
-from south to north. Each synchronizer's first stage is followed in its chain
+from south to north, from the hit pads on the south edge to the output pads on
+the north edge. Each synchronizer's first stage is followed in its chain
 by its own second stage, so that stage drives nothing new and no chain ends
 on it.
 
@@ -34,8 +35,11 @@ clk_core got one tree of 2,216 buffers, 1.61 to 2.53 ns of latency and 923 ps
 of skew. We then gave clk_core a trunk of 30 placed ``sg13g2_buf_16`` from the
 west pad to the centre of the logic band and an H-tree to eight taps, with the
 tree builder below the taps and below every clock gate and clock mux
-(``flow/clock_trunk.tcl``). The taps carry 321 to 1,021 loads. The hit clocks,
-spi_sclk and clk_half got trees of their own. 566 clock nets above the leaves
+(``flow/clock_trunk.tcl``). Two horizontal levels of the H-tree split the core
+into four columns, and a vertical level splits each column into a lower and an
+upper region of the logic band, so the taps stand in two rows of four. Every
+load of the pad's net was moved to its nearest tap, and the taps carry 321 to
+1,021 loads. The hit clocks, spi_sclk and clk_half got trees of their own. 566 clock nets above the leaves
 were given a rule of double width and spacing.
 
 ::

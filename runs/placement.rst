@@ -21,9 +21,17 @@ check rejects (the band is 49% to 55%). The worst slack fell to -0.239 ns, still
 on the credit counter, followed by the clusterer's cluster counter
 (``u_clus_y0.count``, -0.20 ns).
 
+The floorplan check counts only the cells that the synthesized netlist names,
+at their placed size, so repair buffers, tie fan-out, the clock tree, filler
+and decap are left out. Scan replacement keeps every name, so each flop counts
+at the size of its scan twin.
+
 We resized the core to 52% of the measured area: (788,056 + 652,698) / 0.52 =
 2.77 mm2, or 2,884 x 961 um at 3:1. The macro row (2,603 um) fits with 281 um to
-spare, split between the two ends. The die is then 3,595 x 1,671 um.
+spare, split between the two ends. Each side of the die adds the core margin
+(35 um), the pad row (180 um), the bond pad (70 um) and the seal ring offset
+(70 um). The die is rounded up to whole microns, so that the pad rows take
+whole filler cells, and is then 3,595 x 1,671 um.
 
 .. list-table::
    :header-rows: 1
