@@ -4,6 +4,7 @@ CPU_SET ?= 0-7
 BENCH_TOP ?= bluff_tst_tb
 BENCH_ARGS ?= +test=start
 SIGNOFF_CONFIG = signoff/bluff_tst.toml
+.DEFAULT_GOAL := all
 
 include flow/config.mk
 include tools/tools.mk
@@ -113,13 +114,48 @@ do-place:
 	STAGE_ODB=$(RESULTS)/3_place.odb STAGE_DEF=$(RESULTS)/3_place.def $(PIN) $(PNR_CMD) flow/write_def.tcl
 	$(call report_timing,3_place,placement,0)
 
-# Timing at the slow corner, written beside the stage's database.
+# SIGN-OFF PARASITICS
+# Routed stages are extracted as sign-off extracts them, by OpenROAD from the DEF: the kit's rules
+# at nominal, with the technology LEF's cut resistances, and capacitance scaled to each corner.
+TECH_LEF_FLOW = $(PLATFORM_LEF)/sg13g2_tech.lef
+EXTRACT_RULES = $(FLOW_HOME)/platforms/$(PLATFORM)/rcx_patterns.rules
+RC_CORNERS = slow_1p08V_125C 1.12 typ_1p20V_25C 1.0 fast_1p32V_m40C 0.88
+SPEF_OUT = $(FLOW_OUT)/parasitics
+# $(1) stage
+define extract
+	mkdir -p $(SPEF_OUT)/$(1)
+	STAGE_ODB=$(RESULTS)/$(1).odb STAGE_DEF=$(SPEF_OUT)/$(1)/$(1).def $(PIN) $(PNR_CMD) flow/write_def.tcl \
+	  > $(SPEF_OUT)/$(1)/write_def.log 2>&1 || { tail -20 $(SPEF_OUT)/$(1)/write_def.log; exit 1; }
+	LEF_FILES="$(LAYOUT_LEFS)" STAGE_DEF=$(SPEF_OUT)/$(1)/$(1).def EXTRACT_OUT=$(SPEF_OUT)/$(1) \
+	  TECH_LEF=$(TECH_LEF_FLOW) EXTRACT_RULES=$(EXTRACT_RULES) RC_CORNERS="$(RC_CORNERS)" \
+	  $(PIN) openroad -exit -no_init -threads $(NUM_CORES) flow/extract.tcl > $(SPEF_OUT)/$(1)/extract.log 2>&1 \
+	  || { tail -20 $(SPEF_OUT)/$(1)/extract.log; exit 1; }
+	rm $(SPEF_OUT)/$(1)/$(1).def
+endef
+
+# STAGE TIMING
+# Slow-corner functional timing beside each stage's database. Wires are estimated from placement or
+# global routes, or extracted from the detailed routes, which are also timed at the fast corner in
+# the functional and shift modes. Behind a built tree, clocks are propagated.
 # $(1) stage, $(2) parasitics (placement, global_routing or extracted), $(3) propagated clocks
+# Stages are timed with the flow platform's cell views, as sign-off times the layout.
+SLOW_TIMING_LIBS = $(FLOW_HOME)/platforms/$(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(filter-out $(KIT)/sg13g2_stdcell/%,$(SLOW_LIBS))
+REPORT_TIMING = PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM) $(PIN) $(PNR_CMD) flow/report_timing.tcl
 define report_timing
-	STAGE_ODB=$(RESULTS)/$(1).odb REPORT_LIBS="$(SLOW_LIBS)" PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM) \
-	  REPORT_PARASITICS=$(2) REPORT_TREE=$(3) \
-	  $(PIN) $(PNR_CMD) flow/report_timing.tcl > $(FLOW_OUT)/$(1)_timing.txt 2>&1
+	$(if $(filter extracted,$(2)),$(call extract,$(1)))
+	STAGE_ODB=$(RESULTS)/$(1).odb REPORT_LIBS="$(SLOW_TIMING_LIBS)" REPORT_PARASITICS=$(2) REPORT_TREE=$(3) \
+	  REPORT_SPEF=$(SPEF_OUT)/$(1)/slow_1p08V_125C.spef $(REPORT_TIMING) > $(FLOW_OUT)/$(1)_timing.txt 2>&1
 	grep -A1 "^worst slack\|^tns" $(FLOW_OUT)/$(1)_timing.txt
+	$(if $(filter extracted,$(2)),for mode in func shift; do \
+	  STAGE_ODB=$(RESULTS)/$(1).odb REPORT_LIBS="$(FAST_LIBS)" REPORT_PARASITICS=$(2) REPORT_TREE=$(3) \
+	    REPORT_SPEF=$(SPEF_OUT)/$(1)/fast_1p32V_m40C.spef REPORT_SDC=constraints/$$mode.sdc \
+	    $(REPORT_TIMING) > $(FLOW_OUT)/$(1)_fast_$${mode}_timing.txt 2>&1; \
+	  echo "fast $$mode"; grep -A1 "^worst slack min" $(FLOW_OUT)/$(1)_fast_$${mode}_timing.txt || exit 1; \
+	done)
+	awk '/^worst slack/ { seen++; if ($$4 < 0) bad++ } END { exit !(seen == $(if $(filter extracted,$(2)),6,2) && !bad) }' \
+	  $(FLOW_OUT)/$(1)_timing.txt $(if $(filter extracted,$(2)),$(FLOW_OUT)/$(1)_fast_func_timing.txt $(FLOW_OUT)/$(1)_fast_shift_timing.txt) \
+	  || { echo "$(1): negative slack"; $(if $(filter 5_4_eco 6_final,$(1)),exit 1,true); }
 endef
 
 # CLOCK TREE
@@ -143,31 +179,31 @@ do-route:
 	$(call report_timing,5_route,extracted,1)
 
 # HOLD ECO
-# The routed design is timed in shift mode at the fast corner with one corner loaded, and every
+# The routed design is timed in shift mode at the fast corner, on sign-off's parasitics, and every
 # register input that an input port reaches with a hold slack below the target gets buffers in
-# front of it, one for each step of delay that it lacks (see flow/eco.tcl for the reason). The functional mode is then timed at the slow corner, and the
-# stage fails if setup or hold misses there.
+# front of it, one for each step of delay that it lacks. The target is sign-off's requirement of
+# 0 ns plus the allowance derived in runs/hold_eco.rst. The stage fails if slack is negative
+# afterwards, at the slow corner or in the functional and shift modes at the fast one.
 FAST_LIBS = $(FLOW_HOME)/platforms/$(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
   $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib)
 ECO_OUT = $(FLOW_OUT)/eco
-ECO_PORT_HOLD_TARGET ?= 0.17
+ECO_HOLD_TARGET ?= 0.03
 ECO_HOLD_CELL ?= sg13g2_buf_1
-ECO_HOLD_STEP ?= 0.04
+ECO_HOLD_STEP ?= 0.035
 eco: route
-	$(call staged,$(RESULTS)/5_route.odb flow/eco.tcl flow/report_timing.tcl $(CONSTRAINTS),\
-	  $(PNR_VERSION) $(FAST_LIBS) $(ECO_PORT_HOLD_TARGET) $(ECO_HOLD_CELL) $(ECO_HOLD_STEP),$(ECO_OUT)/inputs.sha256)
+	$(call staged,$(RESULTS)/5_route.odb $(SPEF_OUT)/5_route/fast_1p32V_m40C.spef flow/eco.tcl flow/report_timing.tcl $(CONSTRAINTS),\
+	  $(PNR_VERSION) $(FAST_LIBS) $(ECO_HOLD_TARGET) $(ECO_HOLD_CELL) $(ECO_HOLD_STEP),$(ECO_OUT)/inputs.sha256)
 
 do-eco:
 	mkdir -p $(ECO_OUT)
 	ECO_INPUT=$(RESULTS)/5_route.odb ECO_OUTPUT=$(RESULTS)/5_4_eco.odb ECO_LIBS="$(FAST_LIBS)" \
-	  ECO_SDC=constraints/shift.sdc ECO_RCX_RULES=$(FLOW_HOME)/platforms/$(PLATFORM)/rcx_patterns.rules \
-	  ECO_PORT_HOLD_TARGET=$(ECO_PORT_HOLD_TARGET) ECO_HOLD_CELL=$(ECO_HOLD_CELL) ECO_HOLD_STEP=$(ECO_HOLD_STEP) \
+	  ECO_SDC=constraints/shift.sdc ECO_SPEF=$(SPEF_OUT)/5_route/fast_1p32V_m40C.spef \
+	  ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) ECO_HOLD_CELL=$(ECO_HOLD_CELL) ECO_HOLD_STEP=$(ECO_HOLD_STEP) \
 	  ECO_DRC_REPORT=$(ECO_OUT)/drc.rpt PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM) \
 	  $(PIN) $(PNR_CMD) flow/eco.tcl > $(ECO_OUT)/eco.log 2>&1 || { tail -30 $(ECO_OUT)/eco.log; exit 1; }
 	grep "^ECO" $(ECO_OUT)/eco.log
 	$(call report_timing,5_4_eco,extracted,1)
-	awk '/^worst slack/ { seen++; if ($$4 < 0) bad++ } END { exit !(seen == 2 && !bad) }' $(FLOW_OUT)/5_4_eco_timing.txt
 
 # FINAL LAYOUT
 # The final database, its DEF and the merged GDS, to which the seal ring along the die's edge and
@@ -253,11 +289,15 @@ early: place
 # SIGN-OFF
 # Every stage to the GDS, then the sign-off command, then the project's own checks, some of which
 # read the sign-off run's current and voltage tables. A failure of either fails the target, but
-# both run. The kit's extra DRC rules run flat and take over an hour and a half at this die size.
+# both run. The kit's extra DRC rules run flat and take nearly four hours at this die size.
+# A whole run records its figures in runs/signoff.csv; a release run adds --release.
 SIGNOFF_OUT = build/signoff/$(DESIGN_NAME)
+SIGNOFF_FLAGS ?= --record
+SIGNOFF_TIMEOUT_S ?= 18000
 signoff: final
 	@status=0; \
-	$(PIN) timeout 14400 signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	$(PIN) timeout $(SIGNOFF_TIMEOUT_S) signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
+	  || status=1; \
 	if $(MAKE) --no-print-directory -n own-checks > /dev/null 2>&1; then \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
 	else \

@@ -1,16 +1,3 @@
-# Hold ECO on the routed design, in the test modes at the fast corner.
-#
-# On the layout of commit 65edf66, sign-off's fast-corner parasitics put the capture clock of the
-# hit link registers in shift and capture mode 0.065 to 0.11 ns later than the flow's own
-# extraction did, while register-to-register hold differed by no more than 0.024 ns. Five ends
-# from hit_y1_data[1] then missed hold by up to 8.6 ps at sign-off, where the flow read +0.098 ns.
-#
-# This stage times the routed design with one corner and one mode loaded, as sign-off does, and
-# puts a short chain of buffers in front of every register input that an input port reaches with
-# a hold slack below the target, which covers that difference. Functional setup at the slow corner
-# is timed by the stage after it. Only the new cells and their nets are placed and routed; every
-# other cell stays where it is.
-
 proc need {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "$name is not set"
@@ -18,6 +5,8 @@ proc need {name} {
   return $::env($name)
 }
 
+# SESSION
+# One mode and one corner are loaded, as sign-off times them.
 foreach library [need ECO_LIBS] {
   read_liberty $library
 }
@@ -26,18 +15,16 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc [need ECO_SDC]
 set_propagated_clock [all_clocks]
-source [need PLATFORM_DIR]/setRC.tcl
-extract_parasitics -for_timing -ext_model_file [need ECO_RCX_RULES]
+read_spef [need ECO_SPEF]
 
-set target [need ECO_PORT_HOLD_TARGET]
+set target [need ECO_HOLD_TARGET]
 set delay_cell [need ECO_HOLD_CELL]
-puts "ECO mode [file rootname [file tail $::env(ECO_SDC)]]"
+puts "ECO mode [file rootname [file tail $::env(ECO_SDC)]], parasitics [file tail $::env(ECO_SPEF)]"
 report_worst_slack -min -digits 4
 
 # ENDS BELOW THE TARGET
-# Register inputs reached from an input port whose hold slack falls below the target. The same
-# ports' other ends carry the functional setup paths of the link, so the delay goes in front of
-# each such end alone, as a short chain of buffers sized to what the end lacks.
+# The delay goes in front of each register input alone, since the same ports' other ends carry the
+# link's functional setup paths.
 set step [need ECO_HOLD_STEP]
 set chosen {}
 foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
@@ -77,7 +64,6 @@ puts "ECO delay cells: [llength $added] at [llength $chosen] ends"
 
 if {[llength $added] > 0} {
   # PLACEMENT
-  # Fillers make way; every other cell is held while the new ones are legalized.
   remove_fillers
   set held {}
   foreach inst [$block getInsts] {
@@ -97,7 +83,7 @@ if {[llength $added] > 0} {
   }
 
   # ROUTING
-  # The nets whose pins changed lose their wires and are routed again; the rest keep theirs.
+  # Only the nets whose pins changed lose their wires.
   source [need FASTROUTE_TCL]
   global_route -start_incremental
   foreach net [lsort -unique $touched] {
@@ -122,10 +108,4 @@ if {[llength $added] > 0} {
 }
 
 # RESULT
-extract_parasitics -for_timing -ext_model_file [need ECO_RCX_RULES]
-report_worst_slack -min -digits 4
-foreach entry $chosen {
-  set paths [find_timing_paths -path_delay min -to [get_pins [lindex $entry 0]] -group_path_count 1]
-  puts [format "ECO %s: hold slack after %.4f ns" [lindex $entry 0] [get_property [lindex $paths 0] slack]]
-}
 write_db [need ECO_OUTPUT]

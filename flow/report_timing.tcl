@@ -1,5 +1,3 @@
-# Timing at the slow corner in functional mode. Wires are estimated from placement or global
-# routes, or extracted from the detailed routes. Behind a built tree, clocks are propagated.
 foreach library $::env(REPORT_LIBS) {
   read_liberty $library
 }
@@ -8,15 +6,18 @@ set tree [expr {[info exists ::env(REPORT_TREE)] && $::env(REPORT_TREE)}]
 if {$tree} {
   set ::clock_tree_built 1
 }
-read_sdc $::env(CONSTRAINTS_SDC)
+read_sdc [expr {[info exists ::env(REPORT_SDC)] ? $::env(REPORT_SDC) : $::env(CONSTRAINTS_SDC)}]
 if {$tree} {
   set_propagated_clock [all_clocks]
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
+
+# PARASITICS
+# Routed stages read sign-off's extraction for the corner; earlier ones are estimated.
 set parasitics [expr {[info exists ::env(REPORT_PARASITICS)] ? $::env(REPORT_PARASITICS) : "placement"}]
 if {$parasitics eq "extracted"} {
-  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  read_spef $::env(REPORT_SPEF)
 } else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -$parasitics
 }
 

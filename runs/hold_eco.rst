@@ -168,3 +168,97 @@ It passed 19 checks, mutants among them (26 of 30, 16 of 20 in control), and
 left goals open; its 14 figures (setup +0.329 ns, hold +0.066 ns, 47.2 mW,
 37,764 cells and the rest) equal those of the whole run. No single whole run
 has yet been made with the pending list as it now stands.
+
+Flow and sign-off on the same parasitics
+========================================
+
+The ECO above chose its ends with the flow's own extraction and a 0.17 ns
+target that rested on the 0.11 ns gap measured on one layout. The gap had two
+causes, which we found by comparing the two SPEF files of one layout:
+
+- The router's own extractor finds 643,000 coupling capacitors on the final
+  layout where OpenROAD's finds 407,000 with the same rules file, and the flow's
+  RC setup leaves the vias at 2 ohms in the database, a tenth of the technology
+  LEF's 20 ohms.
+- Sign-off scales the nominal capacitance by 1.12 at the slow corner and 0.88 at
+  the fast one (max and min RC), while the flow timed every corner at nominal.
+
+Every routed stage is now extracted the way sign-off extracts the layout:
+``flow/extract.tcl`` runs in OpenROAD on the stage's DEF, puts back the LEF's
+cut resistances, extracts with the kit's rules and writes one SPEF for each
+corner with the capacitance unit scaled. On the final layout its slow and fast
+SPEF files equal sign-off's except for the date line. The stage reports of the
+route, ECO and final stages read these files, at the slow corner in the
+functional mode and at the fast corner in the functional and shift modes, with
+the flow platform's cell views that sign-off reads. The ECO reads the routed
+stage's fast SPEF, and the ECO and final stages fail on any negative slack.
+
+Hold target
+-----------
+
+The ECO target is now sign-off's hold requirement plus an allowance:
+
+- The requirement is 0 ns. The constraints already hold 0.05 ns of hold
+  uncertainty and the 5% early and late derates, so no margin for OCV is added
+  here.
+- On the same SPEF the two timers agree within 1 ps on every mode and corner
+  (setup within 0.3 ps).
+- The ECO sizes each chain before it routes it, at 0.035 ns a buffer. Routed,
+  one ``sg13g2_buf_1`` added between 0.036 and 0.049 ns at the seven ends of
+  this layout, so a chain gives at least its estimate.
+
+We keep 0.03 ns as the allowance, for the routed buffers' spread and the timers'
+residual. The target is therefore 0.03 ns and no longer depends on a measured
+gap. A first run with a 0.04 ns step gave one buffer to
+``u_fifo_y1.memory[0][1]``, which then ended at +0.028 ns, under the target,
+and the step was lowered to the least gain seen.
+
+On the routed database of this layout the ECO found seven ends from
+``hit_y1_data[1]`` below the target, the worst at -0.0095 ns (the figure sign-off
+read on 65edf66), and added nine buffers. The worst port hold at the fast corner
+is now +0.0367 ns (``u_fifo_y1.memory[1][1]``), where the earlier ECO added 22
+buffers at 13 ends. The seven ends now read between +0.0367 and +0.0679 ns.
+
+Before and after
+----------------
+
+Worst setup at the slow corner and worst hold at the fast corner, in ns. Before
+is the layout of 39203ef, with the flow's figures re-timed on its ECO database
+rebuilt from the same routed database and sign-off's from its whole run. After
+is the layout built from this change, with the flow's figures from ``make
+timing-reports`` and sign-off's from ``signoff run --only slack`` on the same
+final layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Before, flow setup / hold
+     - Before, sign-off setup / hold
+     - After, flow setup / hold
+     - After, sign-off setup / hold
+   * - func
+     - 0.308 / 0.101
+     - 0.3291 / 0.0927
+     - 0.3291 / 0.0927
+     - 0.3291 / 0.0927
+   * - mbist
+     - 0.308 / 0.101
+     - 0.3291 / 0.0927
+     - 0.3291 / 0.0927
+     - 0.3291 / 0.0927
+   * - shift
+     - 21.160 / 0.101
+     - 21.2508 / 0.0656
+     - 21.2511 / 0.0367
+     - 21.2508 / 0.0368
+   * - capture
+     - 21.160 / 0.101
+     - 21.2508 / 0.0656
+     - 21.2511 / 0.0367
+     - 21.2508 / 0.0368
+
+Before, the flow read shift-mode hold 35 ps better than sign-off overall and
+107 ps better on the worst hit port end. After, the figures agree within 0.3 ps.
+The stock final report of the flow (``6_report``) still extracts at nominal; no
+figure of this project is taken from it.
