@@ -113,7 +113,8 @@
       "+case=workload",
       "+test=start +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
       "+case=sweep,link_errors +seed=6",
-      "+test=test_mode +seed=7"
+      "+test=test_mode +seed=7",
+      "+test=scan_enable"
     ]
   },
   "spec": "doc/specification.rst",

@@ -19,9 +19,34 @@ functional mode. It catches survivors 21 and 15, and passes on the RTL and on
 both netlists. ``+test=scan_enable`` writes a shadow threshold without COMMIT,
 shows that the trigger is unchanged, holds scan_en high for one clk_core edge
 and shows that the working threshold has taken the shadow value. It catches
-survivor 18. A netlist with scan chains shifts on that edge instead, so the run
-stands as an ``[[extra_bench]]`` of the sign-off configuration and stays off the
-netlists.
+survivor 18.
+
+A netlist with scan chains shifts on that edge instead, so the run first stood
+as an ``[[extra_bench]]`` of the sign-off configuration and stayed off the
+netlists. We have since made it one that holds on the RTL and on both netlists,
+and listed it in the design's bench. It now starts with a probe in test mode.
+The bench drives ones into the four chain heads (bit 0 of hit_x0_data,
+hit_x2_data, hit_y0_data and hit_y2_data) with scan_en high for 2,400 cycles,
+then a single zero for 2,400 more, and watches the four chain ends (trig_data,
+trig_req and spi_miso):
+
+- The RTL and the synthesized netlist have no chains, so the scan outputs stay
+  at 0. The run then resets the chip and checks the shadow load as before.
+- The layout's netlist must show ones at every chain end, and then the zero
+  exactly once per chain. The run skips the shadow load there.
+
+Any other pattern on the scan outputs fails the run. In both cases the probe
+ends with rst_n in test mode, and the run leaves test mode, checks that no
+frame follows, resets again and sends a triggering event in functional mode.
+The sign-off gate-level check then passed 24 of 24 items with the twelve runs
+of the design's bench (three random starts and all ones on each netlist), and
+the new run printed:
+
+::
+
+    synthesized netlist: scan chains: none, the scan outputs stayed at 0 for 2400 shift cycles
+    layout's netlist:    scan chains: the zero reached trig_data[0], trig_data[1], trig_req
+                         and spi_miso after 2129, 2129, 2129 and 2129 cycles
 
 Each new test was seen to fail on a copy of the RTL with its fault:
 
@@ -31,6 +56,10 @@ Each new test was seen to fail on a copy of the RTL with its fault:
     survivor 15: BENCH FAIL rst_n in test mode in mid-traffic: frame e461d0e8687140
                  received, expected e461d0e8687000 under mask fffffffffffff0
     survivor 18: BENCH FAIL threshold taken on scan_en: frame ec6041c8205801 was not expected
+
+The run with the probe fails on the copy with survivor 18 at the same step,
+after the probe has found no chains (``BENCH FAIL threshold taken on scan_en:
+frame ec6041c8205801 was not expected (at 38439.1 ns)``).
 
 .. list-table::
    :header-rows: 1
@@ -47,6 +76,15 @@ Each new test was seen to fail on a copy of the RTL with its fault:
    * - commit 87ca34a, the design's bench alone (what a release counts)
      - 25 of 30
      - 16 of 20
+   * - working tree on top of commit 542b0d6, the design's bench with the
+       scan_enable run and no extra bench
+     - 26 of 30
+     - 16 of 20
+
+The last row is the run of ``signoff run signoff/bluff_tst.toml --only mutants``
+on that tree. It catches survivor 18 with ``test=scan_enable`` and leaves the
+same survivors as before: 1, 2, 9 and 27 over all modules, and 91, 98, 102 and
+108 in control.
 
 The control draw is a separate sample of 20. It read 17 of 20 in the run of
 65edf66 and 16 of 20 in the whole run of 39203ef, on the same RTL; the bench
@@ -85,6 +123,6 @@ sets the MBIST element to all ones.
   end-flagged votes at least 4 cycles apart, and 16 pairs of events at that
   minimum in both phases left the pending count at 0.
 
-These are arguments with simulation, not proofs; sign-off's own prover did not
-decide these mutants within its time. At a release the draw counts only the
-design's bench, which gives 25 of 30, one short of the bar.
+These are arguments with simulation, not proofs. Sign-off's own prover did not
+decide these mutants within its time. The design's bench alone now meets both
+bars, so the release figure no longer depends on an extra bench.

@@ -65,6 +65,13 @@ output_ns = [0.0, 8.0]
 name = ["spi_miso"]
 load_ff = 5000.0
 
+# POWER
+# Peak power is taken over the steady seeding phase of the power-virus workload, between the
+# third and the last trigger pulse, not over its reset and configuration.
+[power]
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"
+
 # PADS
 [[timing.macro_pin]]
 name = ["u_pad_trig_clk/pad", "u_pad_trig_req/pad", "u_pad_trig_data_0/pad", "u_pad_trig_data_1/pad", "u_pad_spi_miso/pad"]
@@ -76,14 +83,6 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["hit_x0_data[0]", "hit_x2_data[0]", "hit_y0_data[0]", "hit_y2_data[0]", "trig_data[0]", "trig_data[1]", "trig_req", "spi_miso"]
 stage = "layout"
 reason = "four scan chains are stitched after placement; scan_en = 0 keeps every flop on its functional input, and test_mode = 0 keeps the output pads on functional data"
-
-# EXTRA BENCH
-# One cycle of scan_en opens every clock gate. In the RTL the working register bank then takes the
-# shadow registers; a netlist with scan chains shifts instead, so this run stays off the netlists.
-[[extra_bench]]
-top = "bluff_tst_tb"
-files = ["tb/bench_pkg.sv", "tb/test_program_pkg.sv", "tb/link_driver.sv", "tb/spi_master.sv", "tb/frame_monitor.sv", "tb/bluff_tst_tb.sv"]
-plusargs = ["+test=scan_enable"]
 
 # CROSSINGS
 # Test modes run every domain on clk_core with the resets taken straight from rst_n.

@@ -9,6 +9,7 @@ module bluff_tst_tb;
   logic       clk_core = 1'b0;
   wire  [7:0] hit_clk;
   wire  [1:0] hit_data [8];
+  wire  [1:0] link_data [8];
   wire        spi_sclk;
   wire        spi_cs_n;
   wire        spi_mosi;
@@ -52,14 +53,28 @@ module bluff_tst_tb;
 
   // BENCH PARTS
 
-  link_driver u_link_x0 (.clk(hit_clk[0]), .data(hit_data[0]));
-  link_driver u_link_x1 (.clk(hit_clk[1]), .data(hit_data[1]));
-  link_driver u_link_x2 (.clk(hit_clk[2]), .data(hit_data[2]));
-  link_driver u_link_x3 (.clk(hit_clk[3]), .data(hit_data[3]));
-  link_driver u_link_y0 (.clk(hit_clk[4]), .data(hit_data[4]));
-  link_driver u_link_y1 (.clk(hit_clk[5]), .data(hit_data[5]));
-  link_driver u_link_y2 (.clk(hit_clk[6]), .data(hit_data[6]));
-  link_driver u_link_y3 (.clk(hit_clk[7]), .data(hit_data[7]));
+  link_driver u_link_x0 (.clk(hit_clk[0]), .data(link_data[0]));
+  link_driver u_link_x1 (.clk(hit_clk[1]), .data(link_data[1]));
+  link_driver u_link_x2 (.clk(hit_clk[2]), .data(link_data[2]));
+  link_driver u_link_x3 (.clk(hit_clk[3]), .data(link_data[3]));
+  link_driver u_link_y0 (.clk(hit_clk[4]), .data(link_data[4]));
+  link_driver u_link_y1 (.clk(hit_clk[5]), .data(link_data[5]));
+  link_driver u_link_y2 (.clk(hit_clk[6]), .data(link_data[6]));
+  link_driver u_link_y3 (.clk(hit_clk[7]), .data(link_data[7]));
+
+  // SCAN CHAIN INPUTS
+
+  localparam logic [7:0] CHAIN_HEADS = 8'b0101_0101;    // bit 0 of x0, x2, y0 and y2
+  localparam int         SCAN_PROBE_CYCLES = 2400;      // longer than every chain
+
+  logic scan_drive = 1'b0;
+  logic scan_value = 1'b0;
+  bit   chains_found = 0;
+
+  for (genvar link = 0; link < 8; link++) begin : g_link_data
+    assign hit_data[link] = {link_data[link][1],
+                             (CHAIN_HEADS[link] && scan_drive) ? scan_value : link_data[link][0]};
+  end
 
   spi_master u_spi (
     .sclk  (spi_sclk),
@@ -111,6 +126,7 @@ module bluff_tst_tb;
 
   longint unsigned core_cycles = 0;
   longint unsigned pulse_cycles [$];
+  realtime         pulse_times [$];
   bit              request_level = 0;
   bit              active_output = 0;
 
@@ -120,8 +136,10 @@ module bluff_tst_tb;
   // the outputs move just after the rising core edge, so the falling edge sees them settled
   always @(negedge clk_core) begin
     active_output = trig_req === 1'b1 || trig_data !== 2'b00;
-    if (u_monitor.armed && !u_monitor.paused && rst_n && trig_req === 1'b1 && !request_level)
+    if (u_monitor.armed && !u_monitor.paused && rst_n && trig_req === 1'b1 && !request_level) begin
       pulse_cycles.push_back(core_cycles);
+      pulse_times.push_back($realtime);
+    end
     request_level = trig_req === 1'b1;
   end
 
@@ -209,6 +227,7 @@ module bluff_tst_tb;
     rst_n = 1'b0;
     u_monitor.clear();
     pulse_cycles.delete();
+    pulse_times.delete();
     #(5.0);
     if (u_monitor.armed && !u_monitor.paused && (trig_req !== 1'b0 || trig_data !== 2'b00))
       report_mismatch($sformatf("trig_req %b trig_data %b 5 ns into rst_n, expected 0", trig_req,
@@ -227,6 +246,70 @@ module bluff_tst_tb;
     end
   end
 
+  // SCAN PROBE
+
+  // Shifts ones into every chain head, then a single zero, with scan_en high throughout. The RTL and
+  // the synthesized netlist have no chains, so their scan outputs stay at 0. A netlist with stitched
+  // chains must show the ones at every chain end and then the zero exactly once, after its length.
+  task automatic probe_scan_chains();
+    logic [3:0] scan_out;
+    bit         tied;
+    int         zero_count [4];
+    int         zero_cycle [4];
+
+    @(negedge clk_core);
+    #(1.0);
+    scan_value = 1'b1;
+    scan_drive = 1'b1;
+    scan_en = 1'b1;
+    tied = 1;
+    for (int cycle = 0; cycle < SCAN_PROBE_CYCLES; cycle++) begin
+      @(negedge clk_core);
+      scan_out = {spi_miso, trig_req, trig_data};
+      if (scan_out !== 4'b0000)
+        tied = 0;
+    end
+
+    chains_found = !tied;
+    if (chains_found && scan_out !== 4'b1111)
+      report_mismatch($sformatf("scan outputs %b after %0d cycles of ones, expected %s", scan_out,
+                                SCAN_PROBE_CYCLES, "1111, or 0000 all along"));
+
+    if (chains_found) begin
+      for (int chain = 0; chain < 4; chain++) begin
+        zero_count[chain] = 0;
+        zero_cycle[chain] = -1;
+      end
+      #(1.0);
+      scan_value = 1'b0;
+      for (int cycle = 0; cycle < SCAN_PROBE_CYCLES; cycle++) begin
+        @(negedge clk_core);
+        #(1.0);
+        scan_value = 1'b1;
+        scan_out = {spi_miso, trig_req, trig_data};
+        for (int chain = 0; chain < 4; chain++)
+          if (scan_out[chain] !== 1'b1) begin
+            zero_count[chain]++;
+            zero_cycle[chain] = cycle;
+          end
+      end
+      for (int chain = 0; chain < 4; chain++)
+        if (zero_count[chain] != 1)
+          report_mismatch($sformatf("scan output %0d showed the single zero %0d times", chain,
+                                    zero_count[chain]));
+      $display("%s after %0d, %0d, %0d and %0d cycles",
+               "scan chains: the zero reached trig_data[0], trig_data[1], trig_req and spi_miso",
+               zero_cycle[0] + 1, zero_cycle[1] + 1, zero_cycle[2] + 1, zero_cycle[3] + 1);
+    end else begin
+      $display("scan chains: none, the scan outputs stayed at 0 for %0d shift cycles",
+               SCAN_PROBE_CYCLES);
+    end
+
+    #(1.0);
+    scan_en = 1'b0;
+    scan_drive = 1'b0;
+  endtask
+
   // COMMANDS
 
   // Case files and the built-in tests share one list of commands. The built-in tests add these:
@@ -243,6 +326,8 @@ module bluff_tst_tb;
   //   88 wait for MBIST done by polling STATUS
   //   89 test mode: [0] test_mode, changed while clk_core is low (entry) or high (exit)
   //   8A scan_en high for one clk_core rising edge
+  //   8B scan probe in test mode, which tells a netlist with stitched chains from the RTL
+  //   8C skip the next [31:0] commands if the probe found scan chains
   logic [63:0] commands [0:65535];
   string       notes [int];
 
@@ -417,6 +502,9 @@ module bluff_tst_tb;
           scan_en = 1'b0;
         end
 
+        8'h8B: probe_scan_chains();
+        8'h8C: if (chains_found) index += int'(command[31:0]);
+
         8'hFF: finished = 1;
 
         default: begin
@@ -452,6 +540,9 @@ module bluff_tst_tb;
     last = pulse_cycles[pulse_cycles.size()-1];
     intervals = longint'(pulse_cycles.size() - 3);
     $display("FIGURE seed_cycles %0d", (last - first + intervals / 2) / intervals);
+    // the steady seeding phase, over which sign-off takes the peak power
+    $display("FIGURE workload_from_ns %0.1f", pulse_times[2]);
+    $display("FIGURE workload_to_ns %0.1f", pulse_times[pulse_times.size()-1]);
   endtask
 
   // Findings 1 to 4 are covered by the cases review_forwarding, review_boundary, review_peak and

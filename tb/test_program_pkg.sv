@@ -658,11 +658,26 @@ package test_program_pkg;
       emit_read(TRIGGER_COUNT, 16'hFFFF, 16'h0003);
     endfunction
 
-    // TEST: SCAN ENABLE ON THE WORKING SET
+    // TEST: SCAN ENABLE
 
-    // scan_en opens the clock gate of the working set, which then takes the shadow registers as
-    // COMMIT would. A netlist with scan chains shifts them instead, so this test suits the RTL alone.
-    function void build_scan_enable();
+    // The probe tells the netlist with stitched chains from the RTL. It leaves the chip in any state,
+    // so rst_n is applied in test mode before the exit.
+    function void emit_scan_probe();
+      note("scan probe in test mode");
+      emit_reset();
+      emit_test_mode(1);
+      emit({8'h8B, 56'h0});
+      emit_reset();
+      emit_wait(4);
+      emit_test_mode(0);
+      emit_settle();
+      emit_check("no frame after the scan probe");
+      emit_read(ERROR_COUNT, 16'hFFFF, 16'h0000);
+    endfunction
+
+    // Without chains, scan_en opens the clock gate of the working set, which then takes the shadow
+    // registers as COMMIT would. A netlist with chains shifts them instead and skips these steps.
+    function void emit_working_set_load();
       note("shadow threshold without COMMIT");
       emit_reset();
       emit_write(THRESHOLD_X, 16'h0040);
@@ -699,6 +714,25 @@ package test_program_pkg;
       emit_settle();
       emit_check("threshold restored on scan_en");
       emit_read(STATUS, 16'hFFFF, 16'h0000);
+    endfunction
+
+    function void build_scan_enable();
+      int skip_at;
+
+      emit_scan_probe();
+
+      skip_at = commands.size();
+      emit({8'h8C, 56'h0});
+      emit_working_set_load();
+      commands[skip_at] = {8'h8C, 24'h000000, 32'(commands.size() - skip_at - 1)};
+
+      note("event after the scan steps");
+      emit_reset();
+      emit_strong(8'hB4, 340, 540);
+      emit_settle();
+      emit_check("event after the scan steps");
+      emit_read(STATUS, 16'hFFFF, 16'h0000);
+      emit_read(TRIGGER_COUNT, 16'hFFFF, 16'h0001);
     endfunction
 
   endclass
