@@ -9,6 +9,7 @@ SIGNOFF_CONFIG = signoff/bluff_tst.toml
 include flow/config.mk
 include tools/tools.mk
 -include checks/checks.mk
+include flow/views.mk
 
 comma := ,
 space := $(subst ,, )

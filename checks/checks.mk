@@ -4,7 +4,7 @@ CHECK_THREADS ?= 4
 # The checks keep off the cores that the flow is pinned to.
 CHECK_CPU_SET ?= 8-11
 CHECK_PIN = taskset -c $(CHECK_CPU_SET)
-OWN_CHECKS = clock-insertion scan-shift reset-x mbist-netlist current-density ir-rails
+OWN_CHECKS = clock-insertion scan-shift reset-x mbist-netlist current-density ir-rails pinout-check
 
 # INPUTS
 # Every check reads what the flow and the sign-off run left in build/ and rebuilds nothing.
