@@ -10,6 +10,7 @@ include flow/config.mk
 include tools/tools.mk
 -include checks/checks.mk
 include flow/views.mk
+include flow/timing.mk
 
 comma := ,
 space := $(subst ,, )
