@@ -9,6 +9,7 @@ SIGNOFF_CONFIG = signoff/bluff_tst.toml
 include flow/config.mk
 include tools/tools.mk
 -include checks/checks.mk
+-include checks/pi.mk
 include flow/views.mk
 include flow/timing.mk
 

@@ -87,8 +87,9 @@ def place(box, origin, orientation, size):
 # DEF
 
 def read_def(path, nets, kinds, vias, masters):
-    """For each net: its shapes by layer (grid wires and pad pins), its vias by cut layer, and the
-    boxes of cells and macros, inside which the solver's segments are the cells' own metal."""
+    """For each net: its shapes by layer (grid wires and pad pins), its vias by cut layer, the
+    boxes of cells and macros, inside which the solver's segments are the cells' own metal, and
+    every placed instance with its master's class and box."""
     units = None
     vias = dict(vias)
     metal = {}
@@ -203,10 +204,12 @@ def read_def(path, nets, kinds, vias, masters):
         fail(f"{path} has no UNITS line")
 
     cells = []
+    instances = []
     for name, master_name, origin, orientation in components:
         master = masters.get(master_name)
         if master is None:
             fail(f"no LEF has the master {master_name} of {name}")
+        instances.append((name, master_name, master["class"], place((0.0, 0.0) + master["size"], origin, orientation, master["size"])))
         pad = master["class"] in ("PAD", "COVER")
         for net in nets:
             for instance, pin in joins[net]:
@@ -218,7 +221,7 @@ def read_def(path, nets, kinds, vias, masters):
         if not pad:
             box = place((0.0, 0.0) + master["size"], origin, orientation, master["size"])
             cells.append((box[0] - CELL_REACH_UM, box[1] - CELL_REACH_UM, box[2] + CELL_REACH_UM, box[3] + CELL_REACH_UM))
-    return shapes, placed, cells
+    return shapes, placed, cells, instances
 
 
 # SEARCH
@@ -270,6 +273,86 @@ def in_cells(bins, x0, y0, x1, y1):
 
 # CHECK
 
+def measure(net, table, shapes, placed, cell_bins, layers, kinds, limits, first_metal, scale, via_reach):
+    """The worst wire per layer and the current of every via of one net, from its current table."""
+    if not any(kind == "grid" for boxes in shapes[net].values() for kind, _ in boxes):
+        fail(f"the DEF has no grid wires on {net}")
+    wire_bins = {layer: index_boxes(boxes, lambda item: item[1]) for layer, boxes in shapes[net].items()}
+    via_bins = {cut: index_boxes(entries, lambda entry: entry[:2] * 2) for cut, entries in placed[net].items()}
+
+    worst_wire = {}
+    via_current = defaultdict(float)
+    rows = cell_rows = pad_vias = 0
+    cell_most = 0.0
+    unread = []
+    try:
+        stream = open(table)
+    except OSError as error:
+        fail(f"no current table for {net}: {error}")
+    with stream:
+        reader = csv.reader(stream)
+        header = next(reader, None)
+        if not header or len(header) != 7 or header[-1] != "Current":
+            fail(f"{table} does not begin with the header of a current table")
+        for row in reader:
+            rows += 1
+            try:
+                layer0, layer1 = row[0], row[3]
+                x0, y0, x1, y1, amperes = (float(row[index]) for index in (1, 2, 4, 5, 6))
+            except (ValueError, IndexError):
+                fail(f"{table} line {rows + 1} is not a segment: {row}")
+            if not math.isfinite(amperes) or layer0 not in kinds or layer1 not in kinds:
+                fail(f"{table} line {rows + 1} cannot be judged: {row}")
+            milliamperes = abs(amperes) * 1e3 * scale
+
+            if layer0 == layer1:
+                found = wire_width(wire_bins.get(layer0, {}), x0, y0, x1, y1)
+                if found is None:
+                    if layer0 == first_metal or in_cells(cell_bins, x0, y0, x1, y1):
+                        cell_rows += 1
+                        cell_most = max(cell_most, milliamperes)
+                    else:
+                        unread.append(row)
+                    continue
+                width, kind = found
+                if layer0 not in limits:
+                    fail(f"{layer0} carries supply current and has no DCCURRENTDENSITY")
+                density = milliamperes / width
+                if layer0 not in worst_wire or density > worst_wire[layer0][0]:
+                    worst_wire[layer0] = (density, width, milliamperes, kind, (x0, y0, x1, y1))
+                continue
+
+            low, high = sorted((layer0, layer1), key=layers.index)
+            between = layers[layers.index(low) + 1:layers.index(high)]
+            if len(between) != 1 or kinds[between[0]] != "CUT":
+                fail(f"{table} line {rows + 1} joins {layer0} and {layer1}, which no single cut layer does")
+            cut = between[0]
+            near = None
+            for entry in (entry for x, y in ((x0, y0), (x1, y1)) for entry in found_at(via_bins.get(cut, {}), x, y)):
+                distance = max(math.dist(entry[:2], (x0, y0)), math.dist(entry[:2], (x1, y1)))
+                if near is None or distance < near[0]:
+                    near = (distance, entry)
+            if near is not None and near[0] <= via_reach:
+                via_current[(cut,) + near[1]] += milliamperes
+            elif in_cells(cell_bins, x0, y0, x1, y1):
+                cell_rows += 1
+                cell_most = max(cell_most, milliamperes)
+            elif wire_width(wire_bins.get(layer0, {}), x0, y0, x0, y0) and wire_width(wire_bins.get(layer1, {}), x1, y1, x1, y1):
+                pad_vias += 1
+            else:
+                unread.append(row)
+
+    worst_via = {}
+    for (cut, x, y, count, name), milliamperes in via_current.items():
+        if cut not in limits:
+            fail(f"{cut} carries supply current and has no DCCURRENTDENSITY")
+        per_cut = milliamperes / count
+        if cut not in worst_via or per_cut > worst_via[cut][0]:
+            worst_via[cut] = (per_cut, count, name, x, y)
+    return {"rows": rows, "cell_rows": cell_rows, "cell_most": cell_most, "pad_vias": pad_vias, "unread": unread,
+            "worst_wire": worst_wire, "worst_via": worst_via, "vias": len(via_current)}
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -284,7 +367,7 @@ def main():
     layers, kinds, limits, lef_vias, masters = read_lefs(arguments.lef)
     if not any(layer in limits for layer in layers):
         fail(f"{arguments.lef[0]} gives no DCCURRENTDENSITY")
-    shapes, placed, cells = read_def(arguments.def_file, arguments.nets, kinds, lef_vias, masters)
+    shapes, placed, cells, _ = read_def(arguments.def_file, arguments.nets, kinds, lef_vias, masters)
     cell_bins = index_boxes(cells, lambda box: box)
     # Off the rails, the first metal carries only the cells' own supply pins.
     first_metal = next(layer for layer in layers if kinds[layer] == "ROUTING")
@@ -295,110 +378,38 @@ def main():
     faults = 0
     for net in arguments.nets:
         table = f"{arguments.tables}/{net}.current.csv"
-        if not any(kind == "grid" for boxes in shapes[net].values() for kind, _ in boxes):
-            fail(f"the DEF has no grid wires on {net}")
-        wire_bins = {layer: index_boxes(boxes, lambda item: item[1]) for layer, boxes in shapes[net].items()}
-        via_bins = {cut: index_boxes(entries, lambda entry: entry[:2] * 2) for cut, entries in placed[net].items()}
-
-        worst_wire = {}
-        via_current = defaultdict(float)
-        rows = cell_rows = pad_vias = 0
-        cell_most = 0.0
-        unread = []
-        try:
-            stream = open(table)
-        except OSError as error:
-            fail(f"no current table for {net}: {error}")
-        with stream:
-            reader = csv.reader(stream)
-            header = next(reader, None)
-            if not header or len(header) != 7 or header[-1] != "Current":
-                fail(f"{table} does not begin with the header of a current table")
-            for row in reader:
-                rows += 1
-                try:
-                    layer0, layer1 = row[0], row[3]
-                    x0, y0, x1, y1, amperes = (float(row[index]) for index in (1, 2, 4, 5, 6))
-                except (ValueError, IndexError):
-                    fail(f"{table} line {rows + 1} is not a segment: {row}")
-                if not math.isfinite(amperes) or layer0 not in kinds or layer1 not in kinds:
-                    fail(f"{table} line {rows + 1} cannot be judged: {row}")
-                milliamperes = abs(amperes) * 1e3 * arguments.scale
-
-                if layer0 == layer1:
-                    found = wire_width(wire_bins.get(layer0, {}), x0, y0, x1, y1)
-                    if found is None:
-                        if layer0 == first_metal or in_cells(cell_bins, x0, y0, x1, y1):
-                            cell_rows += 1
-                            cell_most = max(cell_most, milliamperes)
-                        else:
-                            unread.append(row)
-                        continue
-                    width, kind = found
-                    if layer0 not in limits:
-                        fail(f"{layer0} carries supply current and has no DCCURRENTDENSITY")
-                    density = milliamperes / width
-                    if layer0 not in worst_wire or density > worst_wire[layer0][0]:
-                        worst_wire[layer0] = (density, width, milliamperes, kind, (x0, y0, x1, y1))
-                    continue
-
-                low, high = sorted((layer0, layer1), key=layers.index)
-                between = layers[layers.index(low) + 1:layers.index(high)]
-                if len(between) != 1 or kinds[between[0]] != "CUT":
-                    fail(f"{table} line {rows + 1} joins {layer0} and {layer1}, which no single cut layer does")
-                cut = between[0]
-                near = None
-                for entry in (entry for x, y in ((x0, y0), (x1, y1)) for entry in found_at(via_bins.get(cut, {}), x, y)):
-                    distance = max(math.dist(entry[:2], (x0, y0)), math.dist(entry[:2], (x1, y1)))
-                    if near is None or distance < near[0]:
-                        near = (distance, entry)
-                if near is not None and near[0] <= arguments.via_reach:
-                    via_current[(cut,) + near[1]] += milliamperes
-                elif in_cells(cell_bins, x0, y0, x1, y1):
-                    cell_rows += 1
-                    cell_most = max(cell_most, milliamperes)
-                elif wire_width(wire_bins.get(layer0, {}), x0, y0, x0, y0) and wire_width(wire_bins.get(layer1, {}), x1, y1, x1, y1):
-                    pad_vias += 1
-                else:
-                    unread.append(row)
-
-        print(f"\n{net}: {rows} segments in {table}")
-        print(f"{net}: {cell_rows} segments on the pins of cells and macros are their own metal and not judged "
-              f"(at most {cell_most:.4f} mA)")
-        if pad_vias:
-            print(f"{net}: {pad_vias} vias inside the pads' pin stacks have no cut count in their LEF and are not judged")
-        if unread:
-            print(f"FAULT {net}: {len(unread)} segments lie on no wire, via or pad of the DEF, for example:")
-            for row in unread[:5]:
+        result = measure(net, table, shapes, placed, cell_bins, layers, kinds, limits, first_metal,
+                         arguments.scale, arguments.via_reach)
+        print(f"\n{net}: {result['rows']} segments in {table}")
+        print(f"{net}: {result['cell_rows']} segments on the pins of cells and macros are their own metal and not judged "
+              f"(at most {result['cell_most']:.4f} mA)")
+        if result["pad_vias"]:
+            print(f"{net}: {result['pad_vias']} vias inside the pads' pin stacks have no cut count in their LEF and are not judged")
+        if result["unread"]:
+            print(f"FAULT {net}: {len(result['unread'])} segments lie on no wire, via or pad of the DEF, for example:")
+            for row in result["unread"][:5]:
                 print("  " + ",".join(row))
             faults += 1
 
         print(f"{'net':5} {'layer':10} {'worst':>9} {'allowed':>9} {'of limit':>9}  where")
         for layer in layers:
-            if layer in worst_wire:
-                density, width, milliamperes, kind, (x0, y0, x1, y1) = worst_wire[layer]
+            if layer in result["worst_wire"]:
+                density, width, milliamperes, kind, (x0, y0, x1, y1) = result["worst_wire"][layer]
                 allowed = limits[layer] * arguments.share
                 over = density > allowed
                 faults += over
                 print(f"{net:5} {layer:10} {density:9.4f} {allowed:9.4f} {100 * density / limits[layer]:8.1f}%  "
                       f"mA/um, {milliamperes:.3f} mA in {width:g} um ({kind}) at ({x0:g}, {y0:g})-({x1:g}, {y1:g})"
                       + (" OVER" if over else ""))
-        worst_via = {}
-        for (cut, x, y, count, name), milliamperes in via_current.items():
-            per_cut = milliamperes / count
-            if cut not in worst_via or per_cut > worst_via[cut][0]:
-                worst_via[cut] = (per_cut, count, name, x, y)
         for layer in layers:
-            if layer in worst_via:
-                if layer not in limits:
-                    fail(f"{layer} carries supply current and has no DCCURRENTDENSITY")
-                per_cut, count, name, x, y = worst_via[layer]
+            if layer in result["worst_via"]:
+                per_cut, count, name, x, y = result["worst_via"][layer]
                 allowed = limits[layer] * arguments.share
                 over = per_cut > allowed
                 faults += over
                 print(f"{net:5} {layer:10} {per_cut:9.4f} {allowed:9.4f} {100 * per_cut / limits[layer]:8.1f}%  "
                       f"mA/cut, {count} cuts of {name} at ({x:g}, {y:g})" + (" OVER" if over else ""))
-        print(f"{net}: {len(via_current)} vias of the DEF carry current")
+        print(f"{net}: {result['vias']} vias of the DEF carry current")
 
     if faults:
         print(f"\nFAIL current density: {faults} faults")
