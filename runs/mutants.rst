@@ -27,7 +27,7 @@ netlists. We have since made it one that holds on the RTL and on both netlists,
 and listed it in the design's bench. It now starts with a probe in test mode.
 The bench drives ones into the four chain heads (bit 0 of hit_x0_data,
 hit_x2_data, hit_y0_data and hit_y2_data) with scan_en high for 2,400 cycles,
-then a single zero for 2,400 more, and watches the four chain ends (trig_data,
+then a single zero and ones again for 2,400 more, and watches the four chain ends (trig_data,
 trig_req and spi_miso):
 
 - The RTL and the synthesized netlist have no chains, so the scan outputs stay
@@ -76,13 +76,13 @@ frame ec6041c8205801 was not expected (at 38439.1 ns)``).
    * - commit 87ca34a, the design's bench alone (what a release counts)
      - 25 of 30
      - 16 of 20
-   * - working tree on top of commit 542b0d6, the design's bench with the
-       scan_enable run and no extra bench
+   * - commit 579945a, the design's bench with the scan_enable run and no
+       extra bench
      - 26 of 30
      - 16 of 20
 
-The last row is the run of ``signoff run signoff/bluff_tst.toml --only mutants``
-on that tree. It catches survivor 18 with ``test=scan_enable`` and leaves the
+The last row is the mutants check of a partial sign-off run (every check but
+drc) on commit 158d23f, whose bench is that of 579945a. It catches survivor 18 with ``test=scan_enable`` and leaves the
 same survivors as before: 1, 2, 9 and 27 over all modules, and 91, 98, 102 and
 108 in control.
 
