@@ -9,13 +9,15 @@ five more, rows 12 to 16. Every fault is fixed in the Bluff-TST specification an
 interface, and each row names the test or run that covers it. Directed cases are files in
 ``tests/cases`` that the testbench runs and checks against the reference model. Bench runs are
 numbered in the order of ``design.json``: 1 directed and review cases, 2 split, lost, commit and
-close cases, 3 and 4 random traffic, 5 resets, 6 SPI, 7 MBIST, 8 workload, 9 random start.
+close cases, 3 and 4 random traffic, 5 resets, 6 SPI, 7 MBIST, 8 workload, 9 random start,
+10 sweep and link errors, 11 test mode, 12 scan enable.
 
 The review also recomputed the SRAM output capture margin, the pad count per edge, the hit and
 SPI port budgets, the clock insertion budget, the supply current density and the IR limit, and
 found that they close. Their arithmetic is in the Bluff-TST specification.
 
-Later changes to the architecture get the same review and add rows here.
+Later changes to the architecture get the same review and add rows here. Row 17 is a finding on
+the layout flow rather than the design.
 
 .. list-table::
    :header-rows: 1
@@ -164,3 +166,17 @@ Later changes to the architecture get the same review and add rows here.
        let the receiver wait for such a gap after reset.
      - resets run, link framing test
      - passes in bench run 5 (commit 3229b4c)
+   * - 17
+     - The flow's routed reports and the hold ECO extract with the router's own extractor at
+       nominal RC, while sign-off times the slow corner at max RC and the fast corner at min RC.
+       On the layout of 65edf66 the flow read +0.098 ns of shift-mode hold at the fast corner on
+       a hit port end where sign-off read -0.0095 ns, and the ECO target of 0.17 ns rested on
+       that one measured gap.
+     - medium
+     - Extract every routed stage as sign-off does (OpenROAD on the DEF, the kit's rules, the
+       LEF's cut resistances, capacitance x 1.12 at slow and x 0.88 at fast), time each corner
+       on its own SPEF in the stage reports and the ECO, and set the ECO target to the hold
+       requirement plus a 0.03 ns allowance.
+     - ``runs/hold_eco.rst``, flow against sign-off in every mode; the ECO and final stages
+       fail on negative slack
+     - flow and sign-off agree within 0.3 ps in every mode (commit 67dd5c4)
