@@ -57,7 +57,7 @@ define staged
 	fi
 endef
 
-.PHONY: ci model-check signoff-ci cases-check all synth constraints floorplan place cts route eco final signoff check-floorplan check-floorplan-selftest equivalence early \
+.PHONY: ci model-check signoff-ci cases-check all synth constraints floorplan place cts route eco final picture signoff check-floorplan check-floorplan-selftest equivalence early \
   cases bench ci clean-flow
 
 all: final
@@ -243,6 +243,13 @@ do-final:
 	  || { tail -20 $(FINAL)/filler.log; exit 1; }
 	rm $(FINAL)/sealed.gds $(FINAL)/filled.gds
 	$(call report_timing,6_final,extracted,1)
+
+# PICTURE
+# runs/layout_routed.png is a copy of this picture of the final layout.
+picture: final
+	LEF_FILES="$(LAYOUT_LEFS)" DEF_FILE=$(FINAL)/$(DESIGN_NAME).def IMAGE_WIDTH=1800 \
+	  IMAGE_FILE=$(FINAL)/layout.png QT_QPA_PLATFORM=offscreen $(PIN) openroad -exit -no_init \
+	  -threads $(NUM_CORES) flow/picture.tcl > $(FINAL)/picture.log 2>&1 || { tail -20 $(FINAL)/picture.log; exit 1; }
 
 # FLOORPLAN CHECK
 # The plan's 52% at RTL freeze, within three points.
