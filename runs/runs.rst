@@ -151,6 +151,16 @@ The tests added for the mutant draw, and the survivors left, are recorded in
      - 0 (router), 0 (decks, Pad.fR not counted)
      - 22 buffers added to the layout of 65edf66
 
+   * - `closure_signoff`_ ECO on sign-off's parasitics, whole sign-off from a clean clone
+     - 161bfa9
+     - GDS with seal ring and fill, SIGNOFF PASS
+     - +0.329 (sign-off)
+     - 0
+     - +0.037 (shift and capture, fast, sign-off)
+     - 0
+     - 0 (router), 0 (decks, Pad.fR not counted)
+     - 9 buffers added to the routed layout
+
 .. _first_synthesis: first_synthesis.rst
 .. _placement: placement.rst
 .. _clock_tree_routing: clock_tree_routing.rst
@@ -159,3 +169,4 @@ The tests added for the mutant draw, and the survivors left, are recorded in
 .. _gds_decks: gds_decks.rst
 .. _final_signoff: final_signoff.rst
 .. _hold_eco: hold_eco.rst
+.. _closure_signoff: closure_signoff.rst
