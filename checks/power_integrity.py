@@ -332,15 +332,18 @@ def main():
     lines += paragraph(
         f"The currents are those of sign-off's power check ({workload['total']}). Its activity comes from the "
         f"testbench's sustained workload run, back-to-back power-virus events (16 clusters in every layer, one "
-        f"accept per pair), which printed ``FIGURE seed_cycles {workload['seed_cycles']}``. The run lasted "
-        f"{figures['workload_ns'] / 1e3:.1f} us ({clock_cycles} ``clk_core`` cycles at {clock_period:g} ns).")
+        f"accept per pair), which printed ``FIGURE seed_cycles {workload['seed_cycles']}``. The power is "
+        f"averaged over {figures['workload_ns'] / 1e3:.1f} us of it ({clock_period:g} ns ``clk_core`` period).")
     bullets = [
         f"Total {figures['power_mw']:.2f} mW, of which clock {figures['clock_power_mw']:.2f} mW, SRAM macros "
         f"{figures['macro_power_mw']:.2f} mW and pads {figures['pad_power_mw']:.2f} mW.",
         f"Every current and drop below is the run's figure times {scale:g}.",
-        "The power is the mean over the whole run, which also holds the reset and the SPI configuration"
-        + (f" (``spi_sclk`` ran {spi[1]} cycles, {spi[0] * spi[1] / 1e3:.1f} us)." if spi else ".")
-        + " The seeding phase alone was not measured, and it may draw more than this mean.",
+        ("The power is that of the steady seeding phase, between the third and the last trigger pulse, as "
+         "the window note below gives."
+         if any("counted from" in note for note in workload["notes"]) else
+         "The power is the mean over the whole run, which also holds the reset and the SPI configuration"
+         + (f" (``spi_sclk`` ran {spi[1]} cycles, {spi[0] * spi[1] / 1e3:.1f} us)." if spi else ".")
+         + " The seeding phase alone was not measured, and it may draw more than this mean."),
     ]
     bullets += [f"Sign-off's power check says \"{note}\"." for note in workload["notes"]]
     bullets += [f"Sign-off's ir check says \"{note}\"." for note in ir_check.get("notes", []) if not note.startswith("static")]
