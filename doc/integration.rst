@@ -1,0 +1,321 @@
+=============================
+Bluff-TST integration notes
+=============================
+
+Bluff-TST is the track-seed trigger chip of one tracker tower. It takes strip hits from eight
+front-end links, is configured over SPI, and sends a trigger request with a primitive frame on
+four outputs forwarded with their own clock. The die is 3,595 x 1,671 um with 54 wire-bonded pads
+in one ring, and it sits on the tray-edge board between the two front-end hybrid connectors, hit
+ports toward the front-end cable. These notes are for the board designers and for chip
+integration. What the ports and registers do is given in the Bluff-TST interface, and the bond
+pad of every pad is given in the Bluff-TST pinout.
+
+Figures below come from the layout of commit 161bfa9 and the whole sign-off run on it (run record
+"Sign-off of the closed layout"), unless another run is named.
+
+
+Board connections
+=================
+
+Every signal pad runs at the I/O supply. The kit characterizes the I/O cells from 3.0 to 3.6 V on
+``IOVDD`` with the core at 1.08 to 1.32 V on ``VDD``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 30 30
+
+   * - Pins
+     - Dir
+     - Connect to
+     - Load and timing at the pad
+   * - ``hit_<v><l>_clk``, ``hit_<v><l>_data[1:0]`` (8 links)
+     - in
+     - front-end link of layer l, view v
+     - 100 MHz, data valid 0 to 4.5 ns after the clock's rising edge
+   * - ``clk_core``
+     - in
+     - 135 MHz oscillator or clock fan-out
+     - 7.407 ns period
+   * - ``trig_clk``, ``trig_req``, ``trig_data[1:0]``
+     - out
+     - trigger receiver
+     - 10 pF each, see `Trigger output`_
+   * - ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``
+     - in
+     - SPI master
+     - period at least 100 ns, 40 ns input budget
+   * - ``spi_miso``
+     - out, tri-state
+     - SPI master
+     - 5 pF, high impedance while ``spi_cs_n`` is high
+   * - ``rst_n``
+     - in
+     - board reset, active low
+     - asynchronous
+   * - ``test_mode``, ``scan_en``
+     - in
+     - tester, tied low on the flight board
+     - static
+   * - ``VDD``, ``VSS`` (5 pads each)
+     - supply
+     - core supply, 1.2 V
+     - every pad bonded
+   * - ``IOVDD``, ``IOVSS`` (4 pads each)
+     - supply
+     - I/O supply, 3.3 V
+     - one pair on each edge
+
+The trigger outputs were timed into 10 pF and ``spi_miso`` into 5 pF. Both loads lie above the
+output pads' Liberty ``max_capacitance`` (2.1 pF at the slow corner) but within their delay
+tables, so a heavier board load needs the pad timing repeated. A link whose front end is not
+fitted must have its bit in ``LINK_ENABLE`` cleared, because a hit domain without a clock stays
+in reset and its layer would hold every event.
+
+
+Power-up and reset
+==================
+
+We have not set an order for the core and I/O supplies. The board must hold ``rst_n`` low until
+both supplies are up and ``clk_core`` and every fitted hit clock are running, and then for at
+least the minimum below. The chip then needs no further action before the first SPI transaction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Reset
+     - Minimum length
+     - Afterwards
+   * - ``rst_n`` low
+     - 100 ns, with ``clk_core`` and every hit clock running
+     - each domain leaves reset on the second edge of its own clock, and ``spi_cs_n`` may fall
+       200 ns after ``rst_n`` rises
+   * - ``LINK_RESET`` bit l
+     - 1 us, met by any two SPI writes
+     - the receiver waits for 8 zero cycles and rejoins at the next header
+   * - ``spi_cs_n`` high
+     - 100 ns
+     - the SPI slave leaves reset when ``spi_cs_n`` falls with ``spi_sclk`` low
+
+The derivation of these lengths is in the Bluff-TST specification (section Resets), and the
+effect of each reset alone in the Bluff-TST interface (section Resets).
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 20 30
+
+   * - Clock
+     - Source
+     - Frequency
+     - Used by
+   * - ``clk_core``
+     - board oscillator, west pad
+     - 135 MHz
+     - all event logic, the ten SRAMs, MBIST, registers
+   * - ``hit_<v><l>_clk``
+     - each front-end link, forwarded with its data
+     - 100 MHz
+     - that link's receiver and FIFO write side
+   * - ``spi_sclk``
+     - SPI master, runs only inside a transaction
+     - up to 10 MHz
+     - SPI shift logic
+   * - ``trig_clk``
+     - the chip, ``clk_core`` divided by 2
+     - 67.5 MHz
+     - forwarded to the trigger receiver
+
+``clk_core``, the hit clocks and ``spi_sclk`` are asynchronous to each other, and the board need
+not relate them. In test mode ``clk_core`` alone drives every register, at up to 25 MHz.
+
+
+SPI configuration
+=================
+
+A transaction is 32 ``spi_sclk`` cycles in mode 0, a 16-bit command (bit 15 set for a write,
+address in bits 14:8) followed by 16 bits of data. The register map and the SPI timing are in the
+Bluff-TST interface (sections SPI and Registers). We configure the chip in this order:
+
+1. Wait 200 ns after ``rst_n`` rises.
+2. Read ``ID`` (command 0x0000), which returns 0xB75E.
+3. Write the four group sets (0x20 + 16s + i) and ``THRESHOLD_X`` and ``THRESHOLD_Y``.
+4. Write 0x0001 to ``CONTROL`` (command 0x8100). This is ``COMMIT``.
+5. Read ``STATUS`` (command 0x0800) until bit 0 is clear. The datapath then works on the new set.
+6. Write ``TIMEOUT`` and ``LINK_ENABLE`` if they differ from their reset values, and clear the
+   counters by writing them.
+
+Group sets and thresholds written without a commit are read back but never used. A commit waits
+until both views are idle, so it can be sent during traffic, and no event sees a partly copied
+set. ``LINK_ENABLE``, ``LINK_RESET`` and ``TIMEOUT`` act at once.
+
+
+Link senders
+============
+
+Each link sends 16-bit words as 8 cycles of two bits, MSB first, with ``data[1]`` carrying the
+higher bit (the Bluff-TST interface, section Hit links). A front end must keep these rules:
+
+* Every word begins with a one. Bit 15 is the start bit, so ``data[1]`` is high in the first cycle
+  of every word, and the receiver takes any cycle with ``data[1]`` low as idle.
+* Both wires are low for at least 8 consecutive cycles before every header. The receiver finds
+  word boundaries again at that gap after any reset.
+* An event is a header, its strips in ascending address order, and a trailer with the header's
+  tag. Every link sends the events in the same order.
+* Data may change between 0 and 4.5 ns after the rising edge of the link's own clock, at the pad,
+  and is stable for the rest of the 10 ns period.
+
+The link has no back-pressure. An event that cannot be taken is dropped and counted in
+``DROP_COUNT``.
+
+
+Trigger output
+==============
+
+``trig_req``, ``trig_data[1:0]`` and ``trig_clk`` leave the chip on the same edge of the half-rate
+clock. The board samples ``trig_req`` and ``trig_data`` on the next rising edge of ``trig_clk``.
+The contract at the pads, into 10 pF, is an output delay of 0 to 6 ns against ``trig_clk``, so the
+receiver may need up to 6 ns of setup and no hold beyond the margin below. A pair of delay cells
+ahead of the data pads keeps the data behind the forwarded clock, because the pad rises more
+slowly than it falls.
+
+Sign-off measured, against ``trig_clk`` at its pad:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Fast corner
+     - Slow corner
+   * - data changes at the earliest (hold slack plus 0.05 ns)
+     - 0.58 ns
+     - 2.05 ns
+   * - setup slack against the 6 ns budget
+     - 6.86 ns
+     - 4.56 ns
+
+The hold window at the board is therefore 0.58 ns at the fast corner, which must cover the
+receiver's hold time and any extra delay of ``trig_clk`` over the data on the board. Traces of
+equal length are assumed. The frame format is in the Bluff-TST interface (section Trigger output).
+
+
+Scan test
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 30 28
+
+   * - Chain
+     - Scan in
+     - Scan out
+     - Flops
+   * - 0
+     - ``hit_x0_data[0]``
+     - ``trig_data[0]``
+     - 2,129
+   * - 1
+     - ``hit_x2_data[0]``
+     - ``trig_data[1]``
+     - 2,129
+   * - 2
+     - ``hit_y0_data[0]``
+     - ``trig_req``
+     - 2,129
+   * - 3
+     - ``hit_y2_data[0]``
+     - ``spi_miso``
+     - 2,129
+
+The tester sets ``test_mode`` high before the clock starts and holds ``rst_n`` high through shift
+and capture. ``scan_en`` high shifts and low captures. ``clk_core`` runs at up to 25 MHz and
+clocks every register, so a load takes 2,129 cycles (85 us). Each scan input and output is timed
+to a fifth of the 40 ns period on each side of the pad. The flush of all four chains passes on the
+final netlist (``make scan-shift``).
+
+
+MBIST
+=====
+
+MBIST runs March C- on all ten macros at once, in about 2,600 core cycles (19 us). It is started
+and read over SPI:
+
+1. Write 0x0002 to ``CONTROL`` (``MBIST_START``). ``STATUS`` bit 1 is set.
+2. Read ``STATUS`` until bit 2 (done) is set.
+3. Read ``STATUS`` bit 3 and ``MBIST_FAIL``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Register
+     - Result
+   * - ``STATUS`` (0x08)
+     - bit 1 busy, bit 2 done, bit 3 a fail bit is set
+   * - ``MBIST_FAIL`` (0x09)
+     - bits 0 to 3 list x0 to x3, bits 4 to 7 list y0 to y3, bit 8 vote x, bit 9 vote y
+
+A start during traffic puts every link in reset, drops the events that have not started, and
+waits for the started ones. The links rejoin at their next header afterwards, and no trigger
+comes from the test patterns. The results hold until the next start. The netlist run passes with
+every macro and flags a forced fault in the vote x macro alone (``make mbist-netlist``).
+
+
+Supply pads and the IR and EM figures
+=====================================
+
+The ``VDD`` and ``VSS`` pads alternate along the south and north edges, five on each, and one
+``IOVDD`` and ``IOVSS`` pair sits on each edge. The core ring lies in the core margin on TopMetal1 and TopMetal2, and
+the grid runs Metal1 rails, TopMetal1 and TopMetal2 straps, and Metal5 over the macros.
+
+The IR and current-density figures rest on sign-off's static analysis of the workload run, the
+testbench's back-to-back power-virus events on the final netlist, with the power taken over the
+steady seeding phase between the third and the last trigger pulse. That phase drew 51.88 mW at
+the slow corner (1.08 V, 125 C), and every figure is taken at 1.25 times it. The record "Power
+integrity" (``make power-integrity``) gives them in full.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure at 1.25 times the peak workload's power
+     - Measured
+     - Limit
+   * - static drop, VDD and VSS
+     - 17.0 and 17.4 mV
+     - 21.6 mV (2 %)
+   * - worst grid wire (Metal1 rail end at the east side of the core ring, VDD)
+     - 39.0 % of the DC limit
+     - 40 %
+   * - worst via (TopVia2 at the core ring, VDD)
+     - 10.3 % of the DC limit
+     - 40 %
+   * - worst pad connection (``u_pad_vdd_s2``)
+     - 3.0 % of the derated limit
+     - 100 %
+
+The derated limit is 40 % of the technology LEF's DC limit. The SRAM figures are estimates,
+because the SRAM power comes from single access energies and the grid sees each macro only
+through its LEF abstract. The board should plan for about 60 mA of core current at 1.25 times the
+peak workload's power at 1.08 V. The I/O supply and the pads' own current were not analysed.
+
+
+Known weaknesses and open items
+===============================
+
+* The design is signed off at commit 161bfa9, and release 1.0 has not been made yet.
+* The worst grid wire carries 39.0 % of the DC limit against the 40 % bar, the least margin of any
+  figure. The core ring joins the pad ring's supply rails only on the west and east edges, so the
+  supply pads on the long edges feed it around the corners, and the middle pads
+  (``u_pad_vdd_s1`` and ``u_pad_vss_n1``) carry almost no current.
+* The trigger outputs leave 0.58 ns of hold at the board at the fast corner, and the 10 pF load
+  is outside the pads' Liberty limit.
+* The clock check judges skew on the underated arrivals (0.506 ns against 0.6 ns). With the 5 %
+  OCV derates on both sides the spread is 0.698 ns.
+* The four mutants that the bench does not catch were examined and no port difference was found,
+  which is an argument, not a proof.
+* No order has been set for the core and I/O supplies at power-up.
