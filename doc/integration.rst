@@ -10,8 +10,9 @@ ports toward the front-end cable. These notes are for the board designers and fo
 integration. What the ports and registers do is given in the Bluff-TST interface, and the bond
 pad of every pad is given in the Bluff-TST pinout.
 
-Figures below come from the layout of commit 161bfa9 and the whole sign-off run on it (run record
-"Sign-off of the closed layout"), unless another run is named.
+Figures below come from release 1.0, the layout of commit 5a2833f and the release run of the
+sign-off on it (run record "Release 1.0"), unless another run is named. Its final DEF is the one
+of commit 161bfa9, whose whole sign-off run also ran the kit's extra DRC rules.
 
 
 Board connections
@@ -307,7 +308,8 @@ peak workload's power at 1.08 V. The I/O supply and the pads' own current were n
 Known weaknesses and open items
 ===============================
 
-* The design is signed off at commit 161bfa9, and release 1.0 has not been made yet.
+* Release 1.0 (commit 5a2833f) is signed off. Its release run leaves out the kit's extra DRC
+  rules, which were clean in the whole run of commit 161bfa9 on the same DEF.
 * The worst grid wire carries 39.0 % of the DC limit against the 40 % bar, the least margin of any
   figure. The core ring joins the pad ring's supply rails only on the west and east edges, so the
   supply pads on the long edges feed it around the corners, and the middle pads

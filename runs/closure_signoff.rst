@@ -74,4 +74,5 @@ the fast corner fell from +0.066 to +0.037 ns, because the ECO now aims at
 0.03 ns on sign-off's parasitics instead of 0.17 ns on the flow's own.
 
 CI on a clean clone of 857be09 (same design and flow as 161bfa9) passed 9 of 9
-steps. The release run (``--release``) has not been made on this layout.
+steps. The release run (``--release``) was made later on commit 5a2833f, whose
+final DEF is this one (``release_1_0.rst``).

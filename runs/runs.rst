@@ -161,6 +161,16 @@ The tests added for the mutant draw, and the survivors left, are recorded in
      - 0 (router), 0 (decks, Pad.fR not counted)
      - 9 buffers added to the routed layout
 
+   * - `release_1_0`_ release run from a clean clone
+     - 5a2833f
+     - GDS with seal ring and fill, SIGNOFF PASS (release)
+     - +0.329 (sign-off)
+     - 0
+     - +0.037 (shift and capture, fast, sign-off)
+     - 0
+     - 0 (router), 0 (decks, main rules)
+     - final DEF equal to that of 161bfa9
+
 .. _first_synthesis: first_synthesis.rst
 .. _placement: placement.rst
 .. _clock_tree_routing: clock_tree_routing.rst
@@ -170,3 +180,4 @@ The tests added for the mutant draw, and the survivors left, are recorded in
 .. _final_signoff: final_signoff.rst
 .. _hold_eco: hold_eco.rst
 .. _closure_signoff: closure_signoff.rst
+.. _release_1_0: release_1_0.rst
