@@ -17,7 +17,8 @@ SPI port budgets, the clock insertion budget, the supply current density and the
 found that they close. Their arithmetic is in the Bluff-TST specification.
 
 Later changes to the architecture get the same review and add rows here. Row 17 is a finding on
-the layout flow rather than the design.
+the layout flow rather than the design. Rows T1 to T5 come from a reading of the release 1.0
+records (commit 5a2833f), made without a new run.
 
 .. list-table::
    :header-rows: 1
@@ -180,3 +181,51 @@ the layout flow rather than the design.
      - ``runs/hold_eco.rst``, flow against sign-off in every mode; the ECO and final stages
        fail on negative slack
      - flow and sign-off agree within 0.3 ps in every mode (commit 67dd5c4)
+   * - T1
+     - Trigger latency is not measured. Output timing is judged against the forwarded
+       ``trig_clk``, which leaves the same ``clk_half`` edge, so it never bounds the absolute
+       delay. With the output register loading at edge 5 and the figures of
+       ``runs/timing_by_mode.rst`` (func, slow), the last vote reaches the pad about 45.8 ns
+       later, against 6 x 7.407 = 44.44 ns.
+     - high
+     - Measure the latency on the routed layout at slow with OCV and 10 pF, from the clock pin of
+       the register that takes the last vote to ``trig_req`` at its pad. Load the output
+       register one core edge earlier in every phase, with at least 1 ns to spare.
+     - own latency check, RTL assertion on the edge count, the specification's budget
+     - open
+   * - T2
+     - The core ring joins the pad ring only on the west and east edges. The north and south
+       supply pads carry under 0.2 mA of about 52 mA per rail, and a VDD Metal1 rail end runs at
+       39.0% of the DC limit against the 40% bar.
+     - high
+     - Join the core ring to every core supply pad with straps on the top metals, and feed the
+       Metal1 rail ends near the ring.
+     - each pad at least 10% of its rail's current, grid density at most 32% of the DC limit, IR
+       per rail no worse than 1.0's
+     - open
+   * - T3
+     - The current-density check leaves out 40 (VDD) and 41 (VSS) vias inside the pads' pin
+       stacks, which have no cut count in the LEF, and judges each pad feed across the 70 um bond
+       pad, which is not its narrowest point.
+     - medium
+     - Judge every wire and via of each pad's path at its narrowest point, with cut counts and
+       widths read from the kit's layout of the pad cell. A via that cannot be judged fails.
+     - ``make current-density`` and its self-test
+     - open
+   * - T4
+     - Skew with OCV is not judged. The check judges underated arrivals (0.506 ns), and the
+       derated spread (0.698 ns) gives no credit for the common clock path.
+     - medium
+     - Judge skew at slow on sign-off's parasitics with the 5% derates and the common path
+       credited, over every sink pair of the tree. Rebalance the extreme branches if it is over
+       0.6 ns.
+     - ``make clock-insertion`` and its self-test
+     - open
+   * - T5
+     - Equivalence leaves out ``trig_req``, ``trig_data[1:0]`` and ``spi_miso``, which are listed
+       as inserted ports, although their scan-out mux is in the RTL.
+     - medium
+     - Take the four outputs out of the inserted ports, so that every output is compared with
+       ``test_mode = 0`` held.
+     - sign-off equiv
+     - open
