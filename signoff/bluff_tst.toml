@@ -80,9 +80,9 @@ reason = "the board's 10 pF on the trigger outputs and 5 pF on spi_miso lie abov
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["hit_x0_data[0]", "hit_x2_data[0]", "hit_y0_data[0]", "hit_y2_data[0]", "trig_data[0]", "trig_data[1]", "trig_req", "spi_miso"]
+ports = ["hit_x0_data[0]", "hit_x2_data[0]", "hit_y0_data[0]", "hit_y2_data[0]"]
 stage = "layout"
-reason = "four scan chains are stitched after placement; scan_en = 0 keeps every flop on its functional input, and test_mode = 0 keeps the output pads on functional data"
+reason = "four scan chains are stitched after placement and start at these inputs; scan_en = 0 keeps every flop on its functional input. The outputs are compared, since their scan-out mux is in the RTL and test_mode = 0 selects the functional data"
 
 # CROSSINGS
 # Test modes run every domain on clk_core with the resets taken straight from rst_n.
