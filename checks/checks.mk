@@ -4,7 +4,7 @@ CHECK_THREADS ?= 4
 # The checks keep off the cores that the flow is pinned to.
 CHECK_CPU_SET ?= 8-11
 CHECK_PIN = taskset -c $(CHECK_CPU_SET)
-OWN_CHECKS = clock-insertion scan-shift reset-x mbist-netlist current-density ir-rails pinout-check
+OWN_CHECKS = clock-insertion trigger-latency scan-shift reset-x mbist-netlist current-density ir-rails pinout-check
 
 # INPUTS
 # Every check reads what the flow and the sign-off run left in build/ and rebuilds nothing.
@@ -60,7 +60,7 @@ define expect_failure
 	grep "$(3)" $(1) | head -5; echo "$@: the bad input failed as expected"
 endef
 
-SUMMARY = ^(PASS|FAIL|FAULT|BENCH|ERROR|insertion|skew|tree|derated|clock pins|parasitics|chain|VDD|VSS|net |rail|sources|STATUS|MBIST|ID read|outputs watched|shifted)|OVER
+SUMMARY = ^(PASS|FAIL|FAULT|BENCH|ERROR|trigger|insertion|skew|tree|derated|clock pins|parasitics|chain|VDD|VSS|net |rail|sources|STATUS|MBIST|ID read|outputs watched|shifted)|OVER
 
 .PHONY: own-checks own-checks-selftest $(OWN_CHECKS) $(addsuffix -selftest,$(OWN_CHECKS))
 
@@ -93,7 +93,9 @@ clock-insertion:
 	$(call run_check,$(CHECK_OUT)/clock_insertion/run.log,\
 	  CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(CLOCK_SPEF) $(CLOCK_STA) checks/clock_insertion.tcl)
 
-# The placed layout has no clock tree, and the final one held to 0.4 ns must fail on skew alone.
+# The placed layout has no clock tree, and the final one held to 0.4 ns must fail on skew alone. In
+# a copy of the final layout one trunk buffer becomes an AND gate, which the tree walk must refuse.
+CLOCK_UNTRACED = $(CHECK_OUT)/clock_insertion/selftest/untraced.def
 clock-insertion-selftest:
 	$(call expect_failure,$(CHECK_OUT)/clock_insertion/selftest.log,\
 	  CLOCK_DEF=$(RESULTS)/3_place.def CLOCK_SPEF= $(CLOCK_STA) checks/clock_insertion.tcl,^FAULT)
@@ -101,6 +103,43 @@ clock-insertion-selftest:
 	$(call expect_failure,$(CHECK_OUT)/clock_insertion/selftest_skew.log,\
 	  CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(CLOCK_SPEF) \
 	  $(subst CLOCK_SKEW_MAX=$(CLOCK_SKEW_MAX),CLOCK_SKEW_MAX=0.4,$(CLOCK_STA)) checks/clock_insertion.tcl,^FAULT skew)
+	@mkdir -p $(dir $(CLOCK_UNTRACED))
+	awk '$$1 == "-" && $$2 == "clock_trunk_1" { sub(/sg13g2_buf_[0-9]+/, "sg13g2_and2_1") } { print }' \
+	  $(FINAL_DEF) > $(CLOCK_UNTRACED)
+	! cmp -s $(FINAL_DEF) $(CLOCK_UNTRACED)
+	$(call expect_failure,$(CHECK_OUT)/clock_insertion/selftest_untraced.log,\
+	  CLOCK_DEF=$(CLOCK_UNTRACED) CLOCK_SPEF=$(CLOCK_SPEF) $(CLOCK_STA) checks/clock_insertion.tcl,^FAULT unknown cell kind)
+	@rm -f $(CLOCK_UNTRACED)
+
+# TRIGGER LATENCY
+# TRIGGER_EDGES is the count of clk_core edges from the last vote's load into V0 to the load of
+# trig_req_q in the worst clk_half phase. It is read from the comment above the RTL assertions that
+# hold that count, and the check fails without it.
+TRIGGER_EDGES ?= $(shell sed -n 's|^ *// trig_req_q loads within \([0-9][0-9]*\) core edges.*|\1|p' rtl/coincidence.sv)
+TRIGGER_LIMIT ?= 44.44
+TRIGGER_SPARE ?= 1.0
+TRIGGER_SPEF ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+TRIGGER_STA = TRIGGER_LEFS="$(LAYOUT_LEFS)" TRIGGER_LIBS="$(SLOW_LIBS)" TRIGGER_SDC=constraints/func.sdc \
+  TRIGGER_VOTE_RTL=rtl/vote_rmw.sv TRIGGER_CORE_RTL=rtl/bluff_tst_core.sv \
+  TRIGGER_LIMIT=$(TRIGGER_LIMIT) TRIGGER_SPARE=$(TRIGGER_SPARE) \
+  $(CHECK_PIN) openroad -exit -no_init -threads $(CHECK_THREADS)
+
+trigger-latency:
+	$(call need_files,$(FINAL_DEF) $(TRIGGER_SPEF))
+	$(call run_check,$(CHECK_OUT)/trigger_latency/run.log,\
+	  TRIGGER_DEF=$(FINAL_DEF) TRIGGER_SPEF=$(TRIGGER_SPEF) TRIGGER_EDGES=$(TRIGGER_EDGES) $(TRIGGER_STA) \
+	  checks/trigger_latency.tcl)
+
+# One core edge more must fail on the latency, and the placed layout, which has no routed wire
+# and is given no parasitics, must fail before any figure.
+trigger-latency-selftest:
+	$(call need_files,$(FINAL_DEF) $(TRIGGER_SPEF) $(RESULTS)/3_place.def)
+	$(call expect_failure,$(CHECK_OUT)/trigger_latency/selftest_edges.log,\
+	  TRIGGER_DEF=$(FINAL_DEF) TRIGGER_SPEF=$(TRIGGER_SPEF) TRIGGER_EDGES=$(shell expr $(TRIGGER_EDGES) + 1) \
+	  $(TRIGGER_STA) checks/trigger_latency.tcl,^FAULT latency)
+	$(call expect_failure,$(CHECK_OUT)/trigger_latency/selftest_placed.log,\
+	  TRIGGER_DEF=$(RESULTS)/3_place.def TRIGGER_SPEF= TRIGGER_EDGES=$(TRIGGER_EDGES) $(TRIGGER_STA) \
+	  checks/trigger_latency.tcl,^FAIL the layout has no routed wire)
 
 # NETLIST SIMULATION
 # The kit's Liberty gives the clock gate no function, so it comes from the project's model.
