@@ -225,8 +225,11 @@ if {![string is double -strict $slack] || abs($slack) > 1e20} {
   puts "FAIL the path to trig_req is unconstrained (slack $slack)"
   exit 1
 }
+# A later arrival query can free the path, so everything the check needs from it is read first, and
+# the pad arrival comes from the endpoint pin rather than from the path's points.
 set launch_clock [get_name [get_property $path startpoint_clock]]
 set start [get_property $path startpoint]
+set end_pin [get_property $path endpoint]
 set start_cell [get_cells -of_objects $start]
 set start_name [get_full_name $start_cell]
 if {$launch_clock ne "clk_half" || ![regexp {(^|\.)trig_req_q(\$.*)?$} $start_name]} {
@@ -244,8 +247,7 @@ if {$launch_pin eq ""} {
   exit 1
 }
 set launch [get_property $launch_pin arrival_max_rise]
-set points [get_property $path points]
-set pad_arrival [get_property [lindex $points end] arrival]
+set pad_arrival [expr {max([get_property $end_pin arrival_max_rise], [get_property $end_pin arrival_max_fall])}]
 set pad_pin ""
 foreach pin [get_pins -quiet -of_objects [get_nets -quiet trig_req]] {
   if {[get_property $pin direction] eq "output"} {
