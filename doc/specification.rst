@@ -208,17 +208,19 @@ edge 1 and writes at edge 4.
      - DOUT registered at the macro, with no logic before the register
    * - V2
      - apply the written map of the vote's parity, forward from V3, W1 and W2 (youngest first) on a
-       word and parity match, increment the byte with saturation at 255, compare the new count
-       with the threshold and set the sticky above flag
+       word and parity match, increment the byte with saturation at 255, and set the sticky above
+       flag when the new count reaches the threshold
    * - V3
      - write the full word to port B at edge 4, set the map bit, compare the new count with the
        peak and update it (a tie keeps the earlier cell)
    * - W1, W2
      - the two words written before, kept for forwarding
 
-The above flag and the end flag are registered at edge 3. When the end-flagged vote leaves W2,
-that parity's map is cleared and the view reports the half done. The peak cell and count follow
-one cycle after the flag.
+The end flag, the vote's parity and the above flag leave V2 without a register, and the
+coincidence unit registers them at edge 3. The threshold compare uses the old count (a new count
+reaches the threshold exactly when the old one reaches threshold - 1), so the increment is not on
+that path. When the end-flagged vote leaves W2, that parity's map is cleared and the view reports
+the half done. The peak cell and count are registered at edge 4.
 
 
 Hazards
@@ -262,10 +264,16 @@ Latency and throughput
 ======================
 
 The trigger request must reach its pad within 6 core cycles of the event's last vote. The last
-vote enters V0 at edge 0, the flags are registered at edge 3, and their AND goes straight into the
-``clk_half`` output register. That register loads at the first ``clk_half`` edge from edge 4 on,
-which is edge 4 or 5 depending on the phase. An RTL assertion checks that it loads by edge 5. At
-the slow corner the worst case is:
+vote enters V0 at edge 0 and is in V2 between edges 2 and 3. The coincidence unit takes the end
+flag and the above flag of both views from V2 in that cycle and forms the trigger there:
+
+* If edge 3 is a ``clk_half`` edge, the trigger goes straight into the ``clk_half`` output
+  register, which loads at edge 3.
+* Otherwise it is held in a core register at edge 3 and loaded into the output register at
+  edge 4.
+
+The output register therefore loads at edge 3 or 4 depending on the phase, and an RTL assertion
+checks that it loads by edge 4 in both phases. At the slow corner the worst case is:
 
 .. list-table::
    :header-rows: 1
@@ -273,20 +281,21 @@ the slow corner the worst case is:
 
    * - Part
      - ns
-   * - 5 core cycles to the output register edge (5 x 7.407)
-     - 37.0
-   * - ``clk_half`` tree (estimate)
-     - 0.6
+   * - 4 core cycles to the output register edge (4 x 7.407)
+     - 29.6
+   * - ``clk_half`` tree
+     - to be measured
    * - clock to Q
-     - 0.3
+     - to be measured
    * - delay line before the pad
-     - 1.1
+     - to be measured
    * - output pad into 10 pF, with OCV
-     - 4.5
+     - to be measured
    * - total, against 6 x 7.407 = 44.4
-     - 43.5
+     - to be measured
 
-That leaves 0.9 ns. Sign-off output timing of ``trig_req`` covers the part after the register.
+The part after the output register may take up to 13.8 ns, which leaves 1 ns of margin. Sign-off
+output timing of ``trig_req`` covers the part after the register.
 
 The delay line exists for hold at the board. Data and ``trig_clk`` leave the same ``clk_half``
 edge through the same pad type, and the pad rises slower than it falls, so without the line the
@@ -717,6 +726,6 @@ The run records in ``runs/`` give the measured results.
      - the workload run prints ``FIGURE seed_cycles``, the steady interval between
        ``trig_req`` pulses under back-to-back power-virus events
    * - trigger latency, 6 core cycles to the pad
-     - RTL assertion on the 5 edges, output timing for the rest
+     - RTL assertion on the 4 edges, output timing for the rest
    * - scan, MBIST, no unknown control output after reset
      - netlist simulations

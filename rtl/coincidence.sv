@@ -56,7 +56,7 @@ module coincidence (
   logic [1:0][9:0] y_cell;
   logic [1:0][7:0] y_count;
   logic            head;
-  logic            peak_half_x;
+  logic            peak_half_x;  // half of the last result, for its peak
   logic            peak_half_y;
 
   // arrivals by half
@@ -85,8 +85,12 @@ module coincidence (
       peak_half_x <= 1'b0;
       peak_half_y <= 1'b0;
     end else begin
-      peak_half_x <= result_parity_x;
-      peak_half_y <= result_parity_y;
+      if (result_valid_x) begin
+        peak_half_x <= result_parity_x;
+      end
+      if (result_valid_y) begin
+        peak_half_y <= result_parity_y;
+      end
       for (int h = 0; h < 2; h++) begin
         if (start_hit[h]) begin
           event_valid[h] <= 1'b1;
@@ -348,9 +352,9 @@ module coincidence (
       end
       late_due <= new_trigger & path_free & ~half_phase;
 
-      // trig_req_q loads within 5 core edges of the later end vote entering V0
-      assert (!(new_trigger && path_free && half_phase) || (trig_next && completing_age <= 3'd4));
-      assert (!(new_trigger && path_free && !half_phase) || completing_age <= 3'd3);
+      // trig_req_q loads within 4 core edges of the later end vote entering V0
+      assert (!(new_trigger && path_free && half_phase) || (trig_next && completing_age <= 3'd3));
+      assert (!(new_trigger && path_free && !half_phase) || completing_age <= 3'd2);
       assert (!late_due || (half_phase && trig_next));
 
       // builder and view order

@@ -189,25 +189,29 @@ module vote_rmw (
 
   // sticky threshold flag
   logic event_above;
+  logic above_now;
   logic above_next;
 
-  assign above_next = event_above | (v2_count & (v2_new >= threshold));
+  // The new count reaches the threshold exactly when the old one reaches
+  // threshold - 1. Comparing the old count keeps the increment off the path
+  // to the trigger request.
+  assign above_now  = (v2_old >= threshold) | (v2_old == threshold - 8'd1);
+  assign above_next = event_above | (v2_count & above_now);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      event_above   <= 1'b0;
-      result_valid  <= 1'b0;
-      result_parity <= 1'b0;
-      result_above  <= 1'b0;
+      event_above <= 1'b0;
     end else begin
-      event_above  <= above_next & ~v2_end;
-      result_valid <= v2_end;
-      if (v2_end) begin
-        result_parity <= v2_parity;
-        result_above  <= above_next;
-      end
+      event_above <= above_next & ~v2_end;
     end
   end
+
+  // The result leaves from V2 unregistered and is registered in the
+  // coincidence unit at edge 3. A register here would cost the trigger
+  // request a core cycle of its latency budget.
+  assign result_valid  = v2_end;
+  assign result_parity = v2_parity;
+  assign result_above  = above_next;
 
   // STAGE V3
 
