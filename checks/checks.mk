@@ -237,22 +237,41 @@ mbist-netlist-selftest: $(NETLIST_FILES)
 	  MBIST_FAIL read as 0008)
 
 # CURRENT DENSITY
+# The grid is held to four fifths of the 40 % bar of the specification (Power grid), and the pad
+# paths and the pad ring to the bar itself. The pad ring's cells are read from the kit's layout,
+# and the bond pad from the flow platform's, which the layout's GDS merge also takes.
 DENSITY_OUT = $(CHECK_OUT)/current_density
-DENSITY_CHECK = python3 checks/current_density.py --def $(FINAL_DEF) --lef $(LAYOUT_LEFS) --nets VDD VSS \
-  --scale 1.25 --share 0.40
+DENSITY_SHARE ?= 0.40
+DENSITY_GRID_SHARE ?= 0.32
+DENSITY_GDS = $(CHECK_KIT)/sg13g2_io/gds/sg13g2_io.gds $(PLATFORM_DIR)/gds/bondpad_70x70.gds
+DENSITY_LAYER_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+DENSITY_INPUTS = $(FINAL_DEF) $(IR_TABLES)/VDD.current.csv $(IR_TABLES)/VSS.current.csv $(DENSITY_GDS) $(DENSITY_LAYER_MAP)
+DENSITY_CHECK = $(CHECK_PIN) $(PYTHON_EXE) checks/current_density.py --def $(FINAL_DEF) --lef $(LAYOUT_LEFS) \
+  --gds $(DENSITY_GDS) --layer-map $(DENSITY_LAYER_MAP) --nets VDD VSS --scale 1.25 \
+  --share $(DENSITY_SHARE) --grid-share $(DENSITY_GRID_SHARE)
+
+# The pad cells are read with the klayout module, which only $(PYTHON_EXE) has.
+define need_klayout
+	@if [ -z "$(PYTHON_EXE)" ]; then echo "FAIL PYTHON_EXE is not set, so the pad cells' layout cannot be read"; exit 1; fi
+endef
 
 current-density:
-	$(call need_files,$(FINAL_DEF) $(IR_TABLES)/VDD.current.csv $(IR_TABLES)/VSS.current.csv)
+	$(need_klayout)
+	$(call need_files,$(DENSITY_INPUTS))
 	$(call run_check,$(DENSITY_OUT)/run.log,$(DENSITY_CHECK) --tables $(IR_TABLES))
 
-# One TopMetal2 segment carries a thousand times its current in a copy of the tables.
+# One TopMetal2 segment carries a thousand times its current in a copy of the tables, and the core
+# supply pads' Via3 groups are judged with 4 cuts each.
 current-density-selftest:
-	$(call need_files,$(FINAL_DEF) $(IR_TABLES)/VDD.current.csv $(IR_TABLES)/VSS.current.csv)
+	$(need_klayout)
+	$(call need_files,$(DENSITY_INPUTS))
 	@mkdir -p $(DENSITY_OUT)/selftest
 	cp $(IR_TABLES)/VSS.current.csv $(DENSITY_OUT)/selftest/
 	awk -F, 'BEGIN { OFS = "," } NR > 1 && !done && $$1 == "TopMetal2" && $$4 == "TopMetal2" { $$7 = $$7 * 1000; done = 1 } \
 	  { print }' $(IR_TABLES)/VDD.current.csv > $(DENSITY_OUT)/selftest/VDD.current.csv
 	$(call expect_failure,$(DENSITY_OUT)/selftest/run.log,$(DENSITY_CHECK) --tables $(DENSITY_OUT)/selftest,TopMetal2.*OVER)
+	$(call expect_failure,$(DENSITY_OUT)/selftest/pad_cuts.log,\
+	  $(DENSITY_CHECK) --tables $(IR_TABLES) --fewer-cuts sg13g2_IOPadVss Via3 4,OVER VSS pad .* Via3 of sg13g2_IOPadVss)
 
 # IR DROP
 IR_OUT = $(CHECK_OUT)/ir_rails
