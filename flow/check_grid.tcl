@@ -1,3 +1,6 @@
+# PAD STRAPS
+join_supply_pads
+
 # SUPPLY PINS
 set block [ord::get_db_block]
 set open {}

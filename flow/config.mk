@@ -107,6 +107,12 @@ export GRID_STRAP_WIDTH ?= 2.2
 export GRID_STRAP_PITCH ?= 75.6
 export GRID_MACRO_STRAP_WIDTH ?= 2.0
 export GRID_MACRO_STRAP_PITCH ?= 10.0
+# Edge straps sit this far inside the core's west and east edges, clear of the first stripes.
+export GRID_EDGE_OFFSET ?= 2.0
+# One pad strap can carry its whole rail, 52 mA at 1.25 times the peak workload, at 32% of the
+# technology LEF's DC limits: 10.8 um of TopMetal1 (15 mA/um), 10.2 um of TopMetal2 (16 mA/um) and
+# 17 TopVia2 cuts (10 mA each), two rows of nine in the 5 um ring, so 17.7 um. 20 um gives 20 cuts.
+export GRID_PAD_STRAP_WIDTH ?= 20.0
 
 # PLACEMENT
 export PLACE_DENSITY ?= 0.60
