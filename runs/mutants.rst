@@ -126,3 +126,144 @@ sets the MBIST element to all ones.
 These are arguments with simulation, not proofs. Sign-off's own prover did not
 decide these mutants within its time. The design's bench alone now meets both
 bars, so the release figure no longer depends on an extra bench.
+
+Trigger latency change
+======================
+
+The view result now leaves V2 without a register (commit: this change). The
+draw follows each expression's own text, so it stayed as it was. With the
+bench of release 1.0 the mutants check met both bars exactly, and over all
+modules only when the prover decided mutant 10 (``active`` of the x1 list
+collar without its reset) within its time. One run of two did not and read 25
+of 30. The survivors were 1, 2, 9 and 27 over all modules, as in release 1.0,
+and 91, 98, 101, 106, 107 and 109 in control.
+
+Tests added
+-----------
+
+Both tests are in the ``+test=spi`` run, which now ends at 1.0 ms instead of
+701 us (3.5 s in the sign-off bench).
+
+- Survivor 109 (``event_builder.sv``, ``busy[0]`` stuck at 1 in
+  ``busy[drop_half]``) converts a drop request for half 0 even when that half
+  is no longer busy. The builder raises such a request for a started event
+  when a link enabled after the start sends the header of a newer event. If
+  the header is taken in the cycle in which both views free the half, the
+  mutant counts a drop and makes a drop record one cycle later, where the
+  design does nothing. The Bluff-TST interface (section Events) drops a started
+  event only while it runs and frees its half after its votes.
+- Survivor 107 (``clusterer.sv``, ``cluster_open`` stuck at 1 in
+  ``strip_extends``) lets the first strip of an event on x0 extend the last
+  cluster of the event before, when it follows that cluster's last strip.
+
+The test for 109 disables x3 and sends an event A without votes in x, which
+starts without x3. An SPI write enables x3 while A seeds, and x3 then sends the
+header of a newer event at a fixed time. A is made up to 8 core cycles shorter
+by merging 0 to 8 pairs of strips on y3, which removes one pair each and moves
+no word on the links. Every length runs twice, once with A in half 0 and once
+in half 1, where a lead event holds half 0 when A arrives. The halves must
+agree, so ``DROP_COUNT`` must read 0 or 2 after the two trials. The shortest A
+must read 0 and the longest 2, which keeps the end of A inside the sweep.
+
+Each trial starts on a clk_core edge at the same phase to the hit clocks (bench
+command 8D). At 7.408 ns that phase comes back every 625 edges, and the two
+trials of a length then see the same order of edges at every clock crossing.
+Without it the header's crossing moved by one core cycle between trials. A
+probe in a scratch build, outside the bench, showed that with seed 1 the header
+is taken in the freeing cycle at 4 merged strips, and for seeds 1 to 12 at 4 to
+6. The RTL passed at all 12 seeds and the copy with the mutant failed at all
+12.
+
+The test for 107 ends x0 of event 2B with a cluster of strips 620 to 629 and
+starts event 2C, four vertical tracks, at strip 630. The reference model
+clusters each event on its own.
+
+Each test was seen to fail on a copy of the RTL under ``build/`` with the
+mutant applied (x0's clusterer alone for 107), in ``+test=spi``:
+
+::
+
+    109: BENCH FAIL link enabled as an event ends, 5 merged strips: register 0b reads 0001,
+         expected 0000 under mask fffd
+    107: BENCH FAIL first strip next to the last strip of the event before: frame
+         cb269198287008 received, expected cb2691c8287000 under mask fffffffffffff0
+
+The frame of 2C carries an x peak count of 25 instead of 28. The sign-off bench
+passed all 24 items, coverage reached 99.184 % of lines (1215 of 1225) and
+98.974 % of branches (579 of 585), and ``+test=spi`` also passed in the
+simulator of ``make bench``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - All modules (26 needed)
+     - Control (14 needed)
+   * - release 1.0, first run
+     - 25 of 30
+     - 14 of 20
+   * - release 1.0, second run
+     - 26 of 30, 10 proved
+     - 14 of 20
+   * - with the new tests, first run
+     - 26 of 30, 10 proved
+     - 16 of 20
+   * - with the new tests, second and third runs
+     - 25 of 30
+     - 16 of 20
+
+The first run with the new tests had two loops of the bench written as
+``foreach``, with the same commands. The control bar now has a margin of two.
+The bar over all modules still rests on the prover's time for mutant 10, and
+it failed in two of the three runs. No test can catch that mutant, because it
+was proved equivalent twice. Its register is clocked during rst_n and takes the
+sequencer's reset value at the first edge.
+
+Survivors left
+--------------
+
+We found no test for the survivors below. Each is an argument, backed by
+simulation where noted, and not a proof. Scratch copies of 2, 91, 98 and 106
+passed all twelve runs, and we compared their trig_req, trig_data and spi_miso
+traces with those of the RTL. 1, 9 and 27 lie in code that this change did not
+touch, and their arguments above still hold.
+
+- 106 (``peak_half_y`` inverted). The register toggles in every cycle without
+  a result. The peak of a result is read exactly two cycles after it, and the
+  results of one view are at least 4 cycles apart, so the register has then
+  toggled twice and holds the loaded half. The traces matched in all runs.
+- 2 (``~fire_direct`` stuck at 0). A trigger that meets a busy path in a
+  half_phase cycle is lost instead of waiting. The path is busy for at most 3
+  cycles after the trigger before. An event completes with the later of its two results, and
+  each view reports in start order at least 4 cycles apart, so two completions
+  are at least 4 cycles apart. The traces matched in all runs.
+- 91 (``trig_level`` stuck at 1 in ``path_free``). The path is never free, so
+  a trigger formed in a half_phase cycle takes the late path and loads the
+  output register at edge 5 instead of 3. Frames are unchanged. In the twelve
+  runs 114 of 228 pulses came 2 core cycles later and trig_data matched. The
+  requirement counts from the last vote, which reaches no port, and the
+  specification sets no spacing between trig_req and the frame, so no check
+  at the ports can tell this from the design. The RTL latency assertions
+  cannot either, because with path_free at 0 their conditions never hold.
+- 98 (``write_access`` of the x1 list collar stuck at 1). The BIST port A
+  writes the element's background at the current address in every cycle with
+  BIST_EN set. In a read cycle that is the value the element writes next, and
+  the kit's model returns the old word on a read and a write of one address at
+  one edge, so the March result is unchanged. Without BIST_EN the macro ignores
+  the BIST pins. It breaks the MEN rule
+  around the BIST_EN edges, which the RTL assertion in the list RAM wrapper
+  reports in simulation (seen on the copy), but the mutants check simulates
+  without assertions. A macro fault that the mutant hides would show it, and
+  the bench has no such fault.
+- 101 (``close`` inverted as the condition of x0's RAM write register). The
+  write then takes the address and data of the cycle before the close. These
+  differ only when x0's clusterer popped a word in that cycle too. Words come
+  one per 8 hit clock cycles (10.8 core cycles), and the clusterer pops at once
+  except while it waits for the builder's answer to a header or trailer. The
+  builder answers one report per cycle in round-robin order, held up only by a
+  few drop conversions, so the wait ends before two more words can queue
+  behind the header. In test mode the words come every 8 core cycles, and we
+  have not examined that case.
+
+Gate-level simulation of the new tests on the netlists was not run, because
+the netlists have not been rebuilt for this change.

@@ -328,8 +328,18 @@ module bluff_tst_tb;
   //   8A scan_en high for one clk_core rising edge
   //   8B scan probe in test mode, which tells a netlist with stitched chains from the RTL
   //   8C skip the next [31:0] commands if the probe found scan chains
+  //   8D clock alignment: [0] takes the phase of the next clk_core edge to the hit clocks as the
+  //      reference, else waits for a clk_core edge at that phase
   logic [63:0] commands [0:65535];
   string       notes [int];
+  longint      reference_phase = -1;     // ps into the 10 ns hit clock period
+
+  // The simulator drops the fraction of $realtime inside a product, so it is copied first.
+  function automatic longint hit_clock_phase();
+    realtime now;
+    now = $realtime;
+    return longint'(now * 1000.0) % 64'sd10000;
+  endfunction
 
   task automatic run_program(input string name);
     int          index;
@@ -504,6 +514,27 @@ module bluff_tst_tb;
 
         8'h8B: probe_scan_chains();
         8'h8C: if (chains_found) index += int'(command[31:0]);
+
+        // Every hit clock has a 10 ns period, so a core edge at the same phase sees the same order of
+        // edges on every link and clock crossing. At 7.408 ns that phase comes back every 625 edges.
+        8'h8D: begin
+          int edges;
+          @(posedge clk_core);
+          if (command[0]) begin
+            reference_phase = hit_clock_phase();
+          end else begin
+            edges = 0;
+            while (hit_clock_phase() != reference_phase) begin
+              @(posedge clk_core);
+              edges++;
+              if (edges > 20000) begin
+                report_mismatch($sformatf("no clk_core edge at phase %0d ps of the hit clocks",
+                                          reference_phase));
+                return;
+              end
+            end
+          end
+        end
 
         8'hFF: finished = 1;
 

@@ -516,6 +516,168 @@ package test_program_pkg;
       emit_check("new cone committed");
       emit_read(STATUS, 16'hFFFF, 16'h0000);
       emit_read(TRIGGER_COUNT, 16'hFFFF, 16'h0004);
+
+      // The first strip of an event is next to the last strip of the event before on x0, whose last
+      // cluster is wide. Clusters never span two events.
+      note("first strip next to the last strip of the event before");
+      strong_event(600, 800);
+      for (int strip = 620; strip < 630; strip++)
+        event_strips[0].push_back(strip);
+      void'(emit_expectation(8'h2B, 6'h00, 6'h00, 0));
+      emit_event(8'h2B);
+      emit_settle();
+      emit_strong(8'h2C, 630, 810);
+      emit_settle();
+      emit_check("first strip next to the last strip of the event before");
+
+      emit_late_link_sweep();
+    endfunction
+
+    // LINK ENABLED AS AN EVENT ENDS
+
+    localparam int LATE_LINK = 3;
+    localparam int LATE_HEADER_CYCLE = 381;   // hit clock cycles from the aligned start
+    localparam int LATE_MERGES_MIN = 0;
+    localparam int LATE_MERGES_MAX = 8;
+
+    int link_cycles [8];                      // hit clock cycles queued since the aligned start
+
+    function void emit_timed_word(input int link, input logic [15:0] word);
+      emit({8'h03, 20'h00000, 4'(link), 16'h0000, word});
+      link_cycles[link] += 8;
+    endfunction
+
+    function void emit_idle_until(input int link, input int cycle);
+      if (cycle < link_cycles[link])
+        report_mismatch($sformatf("link %0d is busy until cycle %0d, after %0d", link,
+                                  link_cycles[link], cycle));
+      emit({8'h04, 20'h00000, 4'(link), 32'(cycle - link_cycles[link])});
+      link_cycles[link] = cycle;
+    endfunction
+
+    // Header, strips and trailer of event_strips[link], or as many cycles of idle.
+    function void emit_timed_link(input int link, input logic [7:0] tag, input bit send);
+      if (!send) begin
+        emit_idle_until(link, link_cycles[link] + 8 * (event_strips[link].size() + 2));
+        return;
+      end
+      emit_timed_word(link, HEADER | 16'(tag));
+      for (int index = 0; index < event_strips[link].size(); index++)
+        emit_timed_word(link, STRIP | 16'(event_strips[link][index]));
+      emit_timed_word(link, TRAILER | 16'(tag));
+    endfunction
+
+    // Claims half 0 and is still seeding when the next header arrives, so that event takes half 1.
+    function void lead_event();
+      clear_event();
+      for (int index = 0; index < 8; index++)
+        event_strips[4].push_back(100 + 120 * index);
+      event_strips[5].push_back(137);
+      for (int index = 0; index < 4; index++)
+        event_strips[6].push_back(174 + 120 * index);
+    endfunction
+
+    // No vote in x, and 128 + (16 - merges) pairs in y. Merged strips shorten the event by one
+    // pair each without moving any word on the links.
+    function void late_event(input int merges);
+      clear_event();
+      event_strips[0].push_back(300);
+      event_strips[1].push_back(1337);
+      event_strips[2].push_back(700);
+      for (int index = 0; index < 16; index++)
+        event_strips[4].push_back(100 + 120 * index);
+      event_strips[5].push_back(137);
+      for (int index = 0; index < 8; index++)
+        event_strips[6].push_back(174 + 120 * index);
+      for (int index = 0; index < 16 - merges; index++) begin
+        event_strips[7].push_back(211 + 120 * index);
+        if (index < merges)
+          event_strips[7].push_back(212 + 120 * index);
+      end
+    endfunction
+
+    // Event A starts without the late link, which is enabled while A seeds and then sends the
+    // header of a newer event. A lead event first holds half 0 when A is to take half 1.
+    function void emit_late_link_trial(input bit second_half, input int merges,
+                                       input logic [7:0] tag, input bit reference);
+      int last_trailer;
+
+      emit_wait(20);
+      emit({8'h8D, 55'h0, reference});
+      foreach (link_cycles[link])
+        link_cycles[link] = 0;
+
+      lead_event();
+      for (int link = 0; link < 8; link++)
+        if (link != LATE_LINK) begin
+          emit_idle_until(link, 8);
+          emit_timed_link(link, tag, second_half);
+          emit_idle_until(link, link_cycles[link] + 8);
+        end
+
+      // A, with the trailer of x0 last and alone
+      late_event(merges);
+      if (emit_expectation(tag + 8'd1, 6'h00, 6'h00, 0))
+        report_mismatch($sformatf("bench event %h triggers", tag + 8'd1));
+      last_trailer = 0;
+      for (int link = 1; link < 8; link++)
+        if (link != LATE_LINK) begin
+          emit_timed_link(link, tag + 8'd1, 1);
+          if (link_cycles[link] > last_trailer)
+            last_trailer = link_cycles[link];
+        end
+      emit_timed_word(0, HEADER | 16'(tag + 8'd1));
+      for (int index = 0; index < event_strips[0].size(); index++)
+        emit_timed_word(0, STRIP | 16'(event_strips[0][index]));
+      emit_idle_until(0, last_trailer + 24);
+      emit_timed_word(0, TRAILER | 16'(tag + 8'd1));
+
+      // B, first on the late link
+      emit_idle_until(LATE_LINK, LATE_HEADER_CYCLE);
+      emit_timed_word(LATE_LINK, HEADER | 16'(tag + 8'd2));
+      emit_timed_word(LATE_LINK, TRAILER | 16'(tag + 8'd2));
+      for (int link = 0; link < 8; link++)
+        if (link != LATE_LINK) begin
+          emit_idle_until(link, LATE_HEADER_CYCLE + 48);
+          emit_timed_word(link, HEADER | 16'(tag + 8'd2));
+          emit_timed_word(link, TRAILER | 16'(tag + 8'd2));
+        end
+
+      emit_write(LINK_ENABLE, 16'h00FF);
+      emit_settle();
+      emit_write(LINK_ENABLE, 16'h00FF & ~(16'd1 << LATE_LINK));
+      emit_settle();
+    endfunction
+
+    // An event that has started is dropped when a link enabled after its start sends the header of
+    // a newer event while the event still seeds, and not once its half is free. The two halves
+    // must agree at every length, so DROP_COUNT reads 0 or 2 after each pair of trials.
+    function void emit_late_link_sweep();
+      logic [7:0] tag;
+
+      note("link enabled as an event ends");
+      emit_write(LINK_ENABLE, 16'h00FF & ~(16'd1 << LATE_LINK));
+      enabled_layers = 8'hFF & ~(8'd1 << LATE_LINK);
+      emit_settle();
+      tag = 8'hC0;
+      for (int merges = LATE_MERGES_MAX; merges >= LATE_MERGES_MIN; merges--) begin
+        note($sformatf("link enabled as an event ends, %0d merged strips", merges));
+        emit_write(DROP_COUNT, 16'h0000);
+        for (int half = 0; half < 2; half++) begin
+          emit_late_link_trial(half == 1, merges, tag, merges == LATE_MERGES_MAX && half == 0);
+          tag += 8'd3;
+        end
+        if (merges == LATE_MERGES_MAX)
+          emit_read(DROP_COUNT, 16'hFFFF, 16'h0000);
+        else if (merges == LATE_MERGES_MIN)
+          emit_read(DROP_COUNT, 16'hFFFF, 16'h0002);
+        else
+          emit_read(DROP_COUNT, 16'hFFFD, 16'h0000);
+      end
+      emit_write(LINK_ENABLE, 16'h00FF);
+      enabled_layers = 8'hFF;
+      emit_settle();
+      emit_check("link enabled as an event ends");
     endfunction
 
     // TEST: MBIST
