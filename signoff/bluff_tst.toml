@@ -1,6 +1,7 @@
 include = "signoff/bluff_tst.limits.toml"
 design = "design.json"
-patience = 3
+# The mutants check decides one equivalent MBIST collar mutant only near its time limit at 3.
+patience = 6
 
 # The layout's views are the flow platform's, pads and bond pads included.
 [platform]
