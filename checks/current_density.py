@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import json
 import math
+import os
 import re
 import sys
 from collections import defaultdict
@@ -744,7 +746,8 @@ def measure(net, arguments, technology, shapes, pins, placed, instances, context
         for row in unread[:5]:
             print("  " + ",".join(row))
     return {"counts": counts, "unread": unread, "worst_wire": worst_wire, "worst_pin": worst_pin, "vias": via_current,
-            "feeds": feeds, "ring": ring, "bond_pads": bond_pads, "drain_vias": list(drain_nodes)}
+            "feeds": feeds, "ring": ring, "bond_pads": bond_pads, "drain_vias": list(drain_nodes),
+            "drain_nodes": drain_nodes}
 
 
 def is_ring_instance(instance, context):
@@ -760,21 +763,23 @@ def record_worst(worst, layer, density, width, milliamperes, kind, where):
         worst[layer] = (density, width, milliamperes, kind, where)
 
 
-def report(net, result, arguments, technology, verdicts):
+def report(net, result, arguments, technology, verdicts, summary):
     counts = result["counts"]
+    summary.update(counts=dict(counts), unread=len(result["unread"]))
     print(f"\n{net}: {counts['rows']} segments: {counts['wires']} on grid wires, {counts['via rows']} in DEF vias, "
           f"{counts['pins']} on pins of cells and macros, {counts['ring']} on the pad ring's cells")
     if result["unread"]:
         verdicts.faults += 1
-    report_grid(net, result, arguments, technology, verdicts)
-    report_ring(net, result, arguments, technology, verdicts)
+    report_grid(net, result, arguments, technology, verdicts, summary)
+    report_ring(net, result, arguments, technology, verdicts, summary)
 
 
-def report_grid(net, result, arguments, technology, verdicts):
+def report_grid(net, result, arguments, technology, verdicts, summary):
     """The worst wire and via of each layer, and the worst pin segment of the cells and macros."""
     layers, limits = technology["layers"], technology["limits"]
     scale, grid_share, share = arguments.scale, arguments.grid_share, arguments.share
     print(f"{net} grid, the worst wire and via of each layer and the worst pin segment, against {100 * grid_share:g}%:")
+    grid = summary["grid"] = {"bar": grid_share, "wires": [], "vias": [], "pins": []}
     worst = 0.0
     for layer in layers:
         if layer in result["worst_wire"]:
@@ -783,6 +788,8 @@ def report_grid(net, result, arguments, technology, verdicts):
             worst = max(worst, density / limits[layer])
             print(f"  wire {layer:10} {density:8.4f} mA/um  {verdicts.judge(density, limits[layer], grid_share)}  "
                   f"{milliamperes:.3f} mA in {width:g} um at ({x0:g}, {y0:g})-({x1:g}, {y1:g})")
+            grid["wires"].append(entry(layer, density, "mA/um", limits, grid_share, milliamperes=milliamperes,
+                                       width=width, at=[x0, y0, x1, y1]))
     worst_via = {}
     for (cut, x, y, count, name), milliamperes in result["vias"].items():
         per_cut = milliamperes * scale / count
@@ -795,6 +802,8 @@ def report_grid(net, result, arguments, technology, verdicts):
             worst = max(worst, per_cut / limits[layer])
             print(f"  via  {layer:10} {per_cut:8.4f} mA/cut {verdicts.judge(per_cut, limits[layer], grid_share)}  "
                   f"{count} cuts of {name} at ({x:g}, {y:g})")
+            grid["vias"].append(entry(layer, per_cut, "mA/cut", limits, grid_share, milliamperes=per_cut * count,
+                                      cuts=count, via=name, at=[x, y]))
     for layer in layers:
         if layer in result["worst_pin"]:
             density, width, milliamperes, kind, (x0, y0, x1, y1) = result["worst_pin"][layer]
@@ -802,11 +811,14 @@ def report_grid(net, result, arguments, technology, verdicts):
             worst = max(worst, density / limits[layer])
             print(f"  pin  {layer:10} {density:8.4f} mA/um  {verdicts.judge(density, limits[layer], grid_share)}  "
                   f"{milliamperes:.3f} mA in {width:g} um ({kind}) at ({x0:g}, {y0:g})")
+            grid["pins"].append(entry(layer, density, "mA/um", limits, grid_share, milliamperes=milliamperes,
+                                      width=width, owner=kind[4:], at=[x0, y0, x1, y1]))
+    grid["worst_percent"] = 100 * worst
     print(f"{net} grid worst {100 * worst:.1f}% of the DC limit: {bar(worst, share)} the {100 * share:g}% bar, "
           f"{bar(worst, grid_share)} the grid's {100 * grid_share:g}% bar")
 
 
-def report_ring(net, result, arguments, technology, verdicts):
+def report_ring(net, result, arguments, technology, verdicts, summary):
     """Each supply pad's path from its bond pad through the pad cell, then the rest of the pad ring
     and the vias that join it to the core ring."""
     layers, limits = technology["layers"], technology["limits"]
@@ -826,6 +838,7 @@ def report_ring(net, result, arguments, technology, verdicts):
     elements = judge_ring(ring, technology, scale, verdicts, net)
 
     worst_path = 0.0
+    paths = summary["pads"] = []
     pads = {pad: bond for bond, pad in result["feeds"]}
     for pad, bond in sorted(pads.items(), key=lambda item: ring.instances[item[0]]["name"]):
         mine = [element for element in elements if element[1] in (pad, bond)]
@@ -839,8 +852,13 @@ def report_ring(net, result, arguments, technology, verdicts):
         print(f"{net} pad {name} ({ring.instances[pad]['master']}, {result['feeds'][(bond, pad)] * scale:.3f} mA from "
               f"{ring.instances[bond]['name']}): narrowest at {layer} of {ring.instances[number]['master']}, "
               f"{value:.4f} {unit} {verdicts.judge(value, limits[layer], share)}  {where}")
+        paths.append({"pad": name, "master": ring.instances[pad]["master"], "bond_pad": ring.instances[bond]["name"],
+                      "feed_milliamperes": result["feeds"][(bond, pad)] * scale, "bar": share,
+                      "narrowest": entry(layer, value, unit, limits, share, cell=ring.instances[number]["master"], where=where),
+                      "layers": []})
         for fraction, number, layer, value, unit, where in worst_by_layer(mine, layers):
             print(f"  {layer:10} {value:8.4f} {unit:6} {100 * fraction:6.1f}% of the limit  {ring.instances[number]['master']}, {where}")
+            paths[-1]["layers"].append(entry(layer, value, unit, limits, share, cell=ring.instances[number]["master"], where=where))
         for fraction, number, layer, value, unit, where in sorted(mine, reverse=True):
             if value > limits[layer] * share:
                 print(f"  OVER {net} pad {name} {layer} of {ring.instances[number]['master']}: {value:.4f} {unit}  {where}")
@@ -851,10 +869,13 @@ def report_ring(net, result, arguments, technology, verdicts):
     on_paths = set(pads) | set(pads.values())
     print(f"{net} ring, the worst of each layer beside the supply pads and of the vias into the core ring, against {100 * share:g}%:")
     worst_ring = 0.0
+    ring_summary = summary["ring"] = {"bar": share, "layers": [], "drain_vias": [], "drains": drains(result, ring, limits, scale, share)}
     for fraction, number, layer, value, unit, where in worst_by_layer([element for element in elements if element[1] not in on_paths], layers):
         worst_ring = max(worst_ring, fraction)
         print(f"  {layer:10} {value:8.4f} {unit:6} {verdicts.judge(value, limits[layer], share)}  "
               f"{ring.instances[number]['name']} ({ring.instances[number]['master']}), {where}")
+        ring_summary["layers"].append(entry(layer, value, unit, limits, share, instance=ring.instances[number]["name"],
+                                            cell=ring.instances[number]["master"], where=where))
     worst_drain = {}
     for key in result["drain_vias"]:
         cut, x, y, count, name = key
@@ -868,8 +889,36 @@ def report_ring(net, result, arguments, technology, verdicts):
             number_of_vias = len([key for key in result["drain_vias"] if key[0] == layer])
             print(f"  {layer:10} {per_cut:8.4f} mA/cut {verdicts.judge(per_cut, limits[layer], share)}  into the core ring, "
                   f"{count} cuts of {name} at ({x:g}, {y:g}), the worst of {number_of_vias}")
+            ring_summary["drain_vias"].append(entry(layer, per_cut, "mA/cut", limits, share, cuts=count, via=name,
+                                                    at=[x, y], of=number_of_vias))
+    summary["pad_paths_worst_percent"], ring_summary["worst_percent"] = 100 * worst_path, 100 * worst_ring
     print(f"{net} pad paths worst {100 * worst_path:.1f}% and pad ring worst {100 * worst_ring:.1f}% of the DC limit: "
           f"{bar(max(worst_path, worst_ring), share)} the {100 * share:g}% bar")
+
+
+def entry(layer, value, unit, limits, share, **place):
+    """One judged figure as the summary file holds it."""
+    return dict(layer=layer, density=value, unit=unit, limit=limits[layer], percent=100 * value / limits[layer],
+                over=value > limits[layer] * share, **place)
+
+
+def drains(result, ring, limits, scale, share):
+    """Every place where the ring hands current to the grid, by instance: the DEF vias that land
+    on ring pins and the grid wires drawn onto them."""
+    found = []
+    for key, (node, _) in result["drain_nodes"].items():
+        cut, x, y, count, name = key
+        milliamperes = result["vias"][key] * scale
+        found.append({"instance": ring.instances[ring.nodes[node][0]]["name"], "layer": ring.nodes[node][1], "x": x, "y": y,
+                      "milliamperes": milliamperes, "via": entry(cut, milliamperes / count, "mA/cut", limits, share,
+                                                                  cuts=count, name=name)})
+    for node, spots in ring.spots.items():
+        for milliamperes, box in spots:
+            # Wire drains are injected at a point, via drains over the via's box.
+            if milliamperes < 0 and box.width() == 0 and box.height() == 0:
+                found.append({"instance": ring.instances[ring.nodes[node][0]]["name"], "layer": ring.nodes[node][1],
+                              "x": box.left, "y": box.bottom, "milliamperes": -milliamperes * scale, "via": None})
+    return found
 
 
 def judge_ring(ring, technology, scale, verdicts, net):
@@ -971,9 +1020,12 @@ def main():
     parser.add_argument("--share", type=float, default=0.40, help="bar for the pad paths and the pad ring")
     parser.add_argument("--grid-share", type=float, default=0.32, help="bar for the grid's wires and vias")
     parser.add_argument("--via-reach", type=float, default=5.0, help="um from a via's nodes to its metal")
+    parser.add_argument("--json", help="also write every judged figure to this file")
     parser.add_argument("--fewer-cuts", nargs=3, metavar=("CELL", "LAYER", "COUNT"),
                         help="judge CELL as if each of its via groups on LAYER had at most COUNT cuts")
     arguments = parser.parse_args()
+    if arguments.json and os.path.exists(arguments.json):
+        os.remove(arguments.json)
 
     try:
         import klayout.db as database
@@ -1020,9 +1072,21 @@ def main():
 
     verdicts = Verdicts()
     context = {"database": database, "cell": cell_layout, "masters": masters}
+    summary = {"def": arguments.def_file, "tables": arguments.tables, "scale": arguments.scale, "share": arguments.share,
+               "grid_share": arguments.grid_share, "fewer_cuts": arguments.fewer_cuts,
+               "limits": {layer: technology["limits"][layer] for layer in layers if layer in technology["limits"]},
+               "layers": layers, "nets": {}}
     for net in arguments.nets:
         result = measure(net, arguments, technology, shapes, pins, placed, instances, context)
-        report(net, result, arguments, technology, verdicts)
+        report(net, result, arguments, technology, verdicts, summary["nets"].setdefault(net, {}))
+
+    # The file is written only once every net has been judged, so a crash leaves none.
+    if arguments.json:
+        summary.update(faults=verdicts.faults, result="FAIL" if verdicts.faults else "PASS")
+        # The ring's figures come out of numpy as its own scalar types.
+        written = json.dumps(summary, indent=1, default=lambda value: value.item())
+        with open(arguments.json, "w") as stream:
+            stream.write(written + "\n")
 
     if verdicts.faults:
         print(f"\nFAIL current density: {verdicts.faults} faults")

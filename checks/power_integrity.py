@@ -69,35 +69,38 @@ def read_instance_power(path):
 class Floor:
     """Names the place of a point: a pad, a bond pad, a macro, the core or its margin."""
 
-    def __init__(self, instances):
-        self.boxes = {name: box for name, _, _, box in instances}
-        self.kind = {name: kind for name, _, kind, _ in instances}
-        self.pads = [item for item in instances if item[2] in ("PAD", "COVER")]
-        self.macros = [item for item in instances if item[2] == "BLOCK"]
-        core = [box for _, _, kind, box in instances if kind == "CORE"]
+    def __init__(self, instances, masters):
+        self.boxes = {instance["name"]: instance["box"] for instance in instances}
+        self.kind = {instance["name"]: masters[instance["master"]]["class"][0] for instance in instances}
+        self.pads = [(name, self.kind[name], box) for name, box in self.boxes.items() if self.kind[name] in ("PAD", "COVER")]
+        self.macros = [(name, box) for name, box in self.boxes.items() if self.kind[name] == "BLOCK"]
+        core = [box for name, box in self.boxes.items() if self.kind[name] == "CORE"]
         if not core or not self.macros or not self.pads:
             fail("the DEF lacks core cells, macros or pads")
         self.core = (min(box[0] for box in core), min(box[1] for box in core),
                      max(box[2] for box in core), max(box[3] for box in core))
-        self.pad_bins = density.index_boxes(self.pads, lambda item: item[3])
-        self.macro_bins = density.index_boxes(self.macros, lambda item: item[3])
-        everything = [box for _, _, _, box in instances]
+        self.pad_bins = density.index_boxes(self.pads, lambda item: item[2])
+        self.macro_bins = density.index_boxes(self.macros, lambda item: item[1])
+        everything = list(self.boxes.values())
         self.die = (min(box[0] for box in everything), min(box[1] for box in everything),
                     max(box[2] for box in everything), max(box[3] for box in everything))
 
     def pad_at(self, x, y):
-        for name, _, kind, box in density.found_at(self.pad_bins, x, y):
-            if density.inside(box, x, y):
-                return name, kind
-        return None, None
-
-    def macro_at(self, x, y):
-        for name, _, _, box in density.found_at(self.macro_bins, x, y):
+        for name, kind, box in density.found_at(self.pad_bins, x, y):
             if density.inside(box, x, y):
                 return name
         return None
 
-    def side(self, box):
+    def macro_at(self, x, y):
+        for name, box in density.found_at(self.macro_bins, x, y):
+            if density.inside(box, x, y):
+                return name
+        return None
+
+    def side(self, name):
+        if name not in self.boxes:
+            fail(f"the density figures name {name}, which the DEF has not")
+        box = self.boxes[name]
         middle = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
         gaps = {"west": middle[0] - self.die[0], "east": self.die[2] - middle[0],
                 "south": middle[1] - self.die[1], "north": self.die[3] - middle[1]}
@@ -105,7 +108,7 @@ class Floor:
 
     def describe(self, x, y):
         """The place's name, and whether a macro's abstract view decides the figure."""
-        pad, _ = self.pad_at(x, y)
+        pad = self.pad_at(x, y)
         if pad:
             return f"pad ring, {pad}", False
         macro = self.macro_at(x, y)
@@ -117,60 +120,33 @@ class Floor:
         return "core ring", False
 
 
-# PAD CONNECTIONS
+# DENSITY FIGURES
 
-def pad_connections(net, table, shapes, floor, scale):
-    """The current each bond pad feeds into its pad, and the current that crosses from the pad ring
-    into the core ring, by side."""
-    bond_pads = {kind[4:] for boxes in shapes[net].values() for kind, _ in boxes
-                 if kind.startswith("pad ") and floor.kind.get(kind[4:]) == "COVER"}
-    if not bond_pads:
-        fail(f"no bond pad is joined to {net} in the DEF")
-    pad_of = {}
-    for bond in bond_pads:
-        box = floor.boxes[bond]
-        touching = [name for name, _, kind, other in floor.pads if kind == "PAD"
-                    and other[0] <= box[2] + 1 and box[0] <= other[2] + 1
-                    and other[1] <= box[3] + 1 and box[1] <= other[3] + 1]
-        if len(touching) != 1:
-            fail(f"bond pad {bond} touches {len(touching)} pads")
-        pad_of[bond] = touching[0]
-    wire_bins = {layer: density.index_boxes(boxes, lambda item: item[1]) for layer, boxes in shapes[net].items()}
+def read_density(path, def_file, tables, nets, scale):
+    """The current-density check's figures, which must be of this layout and sign-off run."""
+    try:
+        with open(path) as stream:
+            figures = json.load(stream)
+    except (OSError, ValueError) as error:
+        fail(f"no figures of the current-density check: {error}")
+    for key, given in (("def", def_file), ("tables", tables)):
+        if os.path.realpath(figures.get(key, "")) != os.path.realpath(given):
+            fail(f"{path} was made from {figures.get(key)}, not {given}")
+    if figures.get("scale") != scale:
+        fail(f"{path} scales the currents by {figures.get('scale')}, not {scale:g}")
+    if figures.get("result") not in ("PASS", "FAIL") or not isinstance(figures.get("faults"), int):
+        fail(f"{path} gives no verdict")
+    for net in nets:
+        judged = figures.get("nets", {}).get(net)
+        if not judged or not {"grid", "pads", "ring"} <= set(judged):
+            fail(f"{path} has no figures for {net}")
+        if not judged["pads"] or not judged["grid"]["wires"] or not judged["grid"]["vias"]:
+            fail(f"{path} gives no supply pad, grid wire or grid via on {net}")
+    return figures
 
-    feeds = {bond: {"milliamperes": 0.0, "worst": None} for bond in bond_pads}
-    joins = defaultdict(lambda: {"milliamperes": 0.0, "segments": 0, "worst": None})
-    with open(table) as stream:
-        reader = csv.reader(stream)
-        next(reader)
-        for row in reader:
-            layer0, layer1 = row[0], row[3]
-            x0, y0, x1, y1, amperes = (float(row[index]) for index in (1, 2, 4, 5, 6))
-            milliamperes = abs(amperes) * 1e3 * scale
-            (pad0, kind0), (pad1, kind1) = floor.pad_at(x0, y0), floor.pad_at(x1, y1)
-            found = density.wire_width(wire_bins.get(layer0, {}), x0, y0, x1, y1) if layer0 == layer1 else None
 
-            if (kind0 == "COVER") != (kind1 == "COVER"):
-                bond = pad0 if kind0 == "COVER" else pad1
-                if bond in feeds:
-                    feed = feeds[bond]
-                    feed["milliamperes"] += milliamperes
-                    if found and (feed["worst"] is None or milliamperes / found[0] > feed["worst"][0]):
-                        feed["worst"] = (milliamperes / found[0], milliamperes, found[0], layer0)
-                continue
-
-            if (pad0 is None) != (pad1 is None) and "COVER" not in (kind0, kind1):
-                side = floor.side(floor.boxes[pad0 or pad1])
-                join = joins[side]
-                join["milliamperes"] += milliamperes
-                join["segments"] += 1
-                if found and (join["worst"] is None or milliamperes / found[0] > join["worst"][0]):
-                    join["worst"] = (milliamperes / found[0], milliamperes, found[0], layer0, (x0, y0, x1, y1))
-    for bond, feed in feeds.items():
-        if feed["worst"] is None:
-            fail(f"no segment of the {net} current table joins bond pad {bond} to its pad")
-    if not joins:
-        fail(f"no {net} current crosses from the pad ring into the core ring")
-    return pad_of, feeds, dict(joins)
+def percent_text(item):
+    return f"{item['percent']:.1f}" + (" OVER" if item["over"] else "")
 
 
 # REPORT
@@ -195,6 +171,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then the cells, pads and macros")
+    parser.add_argument("--density", required=True, help="the figures written by current_density.py --json")
     parser.add_argument("--tables", required=True, help="sign-off's ir folder, with NET.current.csv and NET.voltage.csv")
     parser.add_argument("--report", required=True, help="report.json of the same sign-off run")
     parser.add_argument("--instance-power", required=True, help="the power check's instances.tsv")
@@ -203,91 +180,112 @@ def main():
     parser.add_argument("--ground", default="VSS")
     parser.add_argument("--supply", type=float, required=True, help="volts on the power rail in that run")
     parser.add_argument("--scale", type=float, default=1.25)
-    parser.add_argument("--share", type=float, default=0.40)
     parser.add_argument("--limit-pct", type=float, default=2.0)
-    parser.add_argument("--via-reach", type=float, default=10.0)
+    parser.add_argument("--pad-share-min", type=float, default=0.10,
+                        help="least share of its rail's current that every supply pad must carry")
     parser.add_argument("--commit", required=True, help="commit of the layout")
     parser.add_argument("--target", default="make power-integrity")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
     nets = [arguments.power, arguments.ground]
+    scale = arguments.scale
 
     # LAYOUT AND RUN
     workload = read_workload(arguments.report, arguments.activity_log)
     watts = read_instance_power(arguments.instance_power)
     sources, ir_check = rails.read_sources(arguments.report, nets)
-    layers, kinds, limits, lef_vias, masters = density.read_lefs(arguments.lef)
-    if not any(layer in limits for layer in layers):
-        fail(f"{arguments.lef[0]} gives no DCCURRENTDENSITY")
-    shapes, placed, cells, instances = density.read_def(arguments.def_file, nets, kinds, lef_vias, masters)
-    floor = Floor(instances)
-    cell_bins = density.index_boxes(cells, lambda box: box)
-    first_metal = next(layer for layer in layers if kinds[layer] == "ROUTING")
-    scale, share = arguments.scale, arguments.share
-
-    # CURRENT DENSITY
-    findings = []
+    figures = read_density(arguments.density, arguments.def_file, arguments.tables, nets, scale)
+    technology, masters = density.read_lefs(arguments.lef)
+    _, _, _, instances = density.read_def(arguments.def_file, [], technology, masters)
+    floor = Floor(instances, masters)
+    limits = figures["limits"]
+    grid_share = figures["grid_share"]
+    share = figures["share"]
     faults = []
-    notes = []
-    for net in nets:
-        current_table = f"{arguments.tables}/{net}.current.csv"
-        result = density.measure(net, current_table, shapes, placed, cell_bins, layers, kinds, limits, first_metal,
-                                 scale, arguments.via_reach)
-        if result["unread"]:
-            fail(f"{len(result['unread'])} segments of {current_table} lie on no wire, via or pad of the DEF")
-        notes.append((net, result))
-        for layer in layers:
-            if layer in result["worst_wire"]:
-                value, width, milliamperes, kind, (x0, y0, x1, y1) = result["worst_wire"][layer]
-                place, estimate = floor.describe((x0 + x1) / 2, (y0 + y1) / 2)
-                where = f"{place}, ({x0:g}, {y0:g}) to ({x1:g}, {y1:g}), {width:g} um wide"
-                findings.append((net, layer, "wire", where, milliamperes, value, "mA/um", estimate))
-            if layer in result["worst_via"]:
-                value, count, name, x, y = result["worst_via"][layer]
-                place, estimate = floor.describe(x, y)
-                where = f"{place}, ({x:g}, {y:g}), {count} cuts of {name}"
-                findings.append((net, layer, "via", where, value * count, value, "mA/cut", estimate))
 
+    # GRID
     rows = []
-    for net, layer, kind, where, milliamperes, value, unit, estimate in findings:
-        allowed = limits[layer] * share
-        percent = 100 * value / allowed
-        if percent > 100:
-            faults.append(f"{net} {layer} {kind} at {percent:.1f}% of the derated limit")
-        mark = " (estimate)" if estimate else ""
-        rows.append([net, f"{layer} {kind}", where, number(milliamperes), f"{value:.4f} {unit}",
-                     f"{allowed:.3f}", f"{percent:.1f}{mark}"])
-
-    # PADS
-    pad_rows, join_rows, feeds_by_net = [], [], {}
     for net in nets:
-        pad_of, feeds, joins = pad_connections(net, f"{arguments.tables}/{net}.current.csv", shapes, floor, scale)
-        feeds_by_net[net] = (pad_of, feeds)
-        for bond in sorted(feeds, key=lambda name: pad_of[name]):
-            value, milliamperes, width, layer = feeds[bond]["worst"]
-            allowed = limits[layer] * share
-            percent = 100 * value / allowed
-            if percent > 100:
-                faults.append(f"{net} feed of {pad_of[bond]} at {percent:.1f}% of the derated limit")
-            pad_rows.append([net, pad_of[bond], floor.side(floor.boxes[pad_of[bond]]), number(feeds[bond]["milliamperes"]),
-                             f"{layer}, {width:g} um", f"{value:.4f}", f"{allowed:.3f}", f"{percent:.1f}"])
-        for side in ("west", "east", "south", "north"):
-            join = joins.get(side)
-            if join is None:
-                join_rows.append([net, side, "0", "0", "none", "none", "0"])
-                continue
-            value, milliamperes, width, layer, (x0, y0, x1, y1) = join["worst"]
-            allowed = limits[layer] * share
-            percent = 100 * value / allowed
-            if percent > 100:
-                faults.append(f"{net} {side} join at {percent:.1f}% of the derated limit")
-            join_rows.append([net, side, str(join["segments"]), number(join["milliamperes"]),
-                              f"{layer} at ({x0:g}, {y0:g}) to ({x1:g}, {y1:g}), {width:g} um wide",
-                              f"{value:.4f} mA/um, {milliamperes:.3f} mA", f"{100 * value / allowed:.1f}"])
+        grid = figures["nets"][net]["grid"]
+        for kind, items in (("wire", grid["wires"]), ("via", grid["vias"]), ("cell pin", grid["pins"])):
+            for item in items:
+                if kind == "via":
+                    x, y = item["at"]
+                    size = f"{item['cuts']} cut{'s' if item['cuts'] > 1 else ''} of {item['via']}"
+                    where = f"({x:g}, {y:g})"
+                else:
+                    x0, y0, x1, y1 = item["at"]
+                    x, y = (x0 + x1) / 2, (y0 + y1) / 2
+                    size = f"{item['width']:g} um"
+                    where = f"({x0:g}, {y0:g}) to ({x1:g}, {y1:g})"
+                place, estimate = floor.describe(x, y)
+                if kind == "cell pin":
+                    place = f"pin of {item['owner']}"
+                if item["over"]:
+                    faults.append(f"{net} {item['layer']} {kind} at {item['percent']:.1f}% of the DC limit, "
+                                  f"over the grid's {100 * grid_share:g}%")
+                rows.append([net, f"{item['layer']} {kind}", f"{place}, {where}", size, number(item["milliamperes"]),
+                             f"{item['density']:.4f} {item['unit']}",
+                             percent_text(item) + (" (estimate)" if estimate else "")])
 
-    # IR DROP
+    # PAD PATHS
+    path_rows, feeds = [], {}
+    for net in nets:
+        feeds[net] = {}
+        for path in sorted(figures["nets"][net]["pads"], key=lambda path: path["pad"]):
+            narrowest = path["narrowest"]
+            feeds[net][path["pad"]] = path["feed_milliamperes"]
+            if narrowest["over"]:
+                faults.append(f"{net} path of {path['pad']} at {narrowest['percent']:.1f}% of the DC limit "
+                              f"({narrowest['layer']} of {narrowest['cell']})")
+            path_rows.append([net, path["pad"], floor.side(path["pad"]), number(path["feed_milliamperes"]),
+                              f"{narrowest['layer']} of {narrowest['cell']}, {narrowest['where']}",
+                              f"{narrowest['density']:.4f} {narrowest['unit']}", percent_text(narrowest)])
+
+    # PAD RING AND ITS JOINS
+    ring_rows, join_rows = [], []
+    for net in nets:
+        ring = figures["nets"][net]["ring"]
+        for item in ring["layers"]:
+            if item["over"]:
+                faults.append(f"{net} pad ring {item['layer']} at {item['percent']:.1f}% of the DC limit ({item['instance']})")
+            ring_rows.append([net, item["layer"], f"{item['instance']} ({item['cell']}), {item['where']}",
+                              f"{item['density']:.4f} {item['unit']}", percent_text(item)])
+        for item in ring["drain_vias"]:
+            if item["over"]:
+                faults.append(f"{net} {item['layer']} into the core ring at {item['percent']:.1f}% of the DC limit")
+        if not ring["drains"]:
+            fail(f"no {net} current leaves the pad ring for the core ring in the density figures")
+        by_side = defaultdict(list)
+        for drain in ring["drains"]:
+            by_side[floor.side(drain["instance"])].append(drain)
+        for side in ("west", "east", "south", "north"):
+            drains = by_side.get(side, [])
+            vias = [drain for drain in drains if drain["via"]]
+            wires = [drain for drain in drains if not drain["via"]]
+            worst = max(vias, key=lambda drain: drain["via"]["density"], default=None)
+            worst_text, worst_percent = "none", ""
+            if worst:
+                via = worst["via"]
+                worst_text = (f"{via['cuts']} cuts of {via['name']} at ({worst['x']:g}, {worst['y']:g}), "
+                              f"{via['density']:.4f} mA/cut")
+                worst_percent = f"{via['percent']:.1f}"
+            join_rows.append([net, side, str(len(vias)), number(sum(drain["milliamperes"] for drain in vias)),
+                              str(len(wires)), number(sum(drain["milliamperes"] for drain in wires)), worst_text,
+                              worst_percent or "none"])
+
+    # Faults that the check counted but that have no figure above, such as unread segments
+    listed = sum(item["over"] for net in nets for group in ("wires", "vias", "pins")
+                 for item in figures["nets"][net]["grid"][group])
+    listed += sum(path["narrowest"]["over"] for net in nets for path in figures["nets"][net]["pads"])
+    listed += sum(item["over"] for net in nets for group in ("layers", "drain_vias")
+                  for item in figures["nets"][net]["ring"][group])
+    if figures["faults"] > listed:
+        faults.append(f"{figures['faults'] - listed} further faults of the current-density check, which its log names")
+
+    # IR DROP AND PAD SHARES
     limit_mv = arguments.supply * arguments.limit_pct * 10
-    ir_rows, feed_rows = [], []
+    ir_rows, feed_rows, share_lines, idle = [], [], [], []
     for net in nets:
         pins = rails.read_drops(f"{arguments.tables}/{net}.voltage.csv", net, net == arguments.power, arguments.supply)
         worst = max(pins, key=lambda pin: pin[0])
@@ -310,33 +308,42 @@ def main():
                             number(scaled, 2), f"{percent:.2f}" + (" (estimate)" if estimate else "")])
 
         x, y = float(worst[1]["X location"]), float(worst[1]["Y location"])
-        pad_of, feeds = feeds_by_net[net]
-        for bond in sorted(feeds, key=lambda name: feeds[name]["milliamperes"], reverse=True):
-            box = floor.boxes[pad_of[bond]]
+        rail = sum(feeds[net].values())
+        if rail <= 0:
+            fail(f"no current enters {net} at its pads")
+        for pad in sorted(feeds[net], key=feeds[net].get, reverse=True):
+            box = floor.boxes[pad]
             distance = abs((box[0] + box[2]) / 2 - x) + abs((box[1] + box[3]) / 2 - y)
-            feed_rows.append([net, pad_of[bond], floor.side(box), number(feeds[bond]["milliamperes"]),
-                              f"{100 * feeds[bond]['milliamperes'] / sum(feed['milliamperes'] for feed in feeds.values()):.0f}",
+            portion = feeds[net][pad] / rail
+            share_lines.append(f"{net} pad {pad} ({floor.side(pad)}) {feeds[net][pad]:.3f} mA, {100 * portion:.1f}% of the rail")
+            if portion < arguments.pad_share_min:
+                idle.append(f"{net} pad {pad} carries {100 * portion:.1f}% of its rail's current, "
+                            f"under {100 * arguments.pad_share_min:g}%")
+            feed_rows.append([net, pad, floor.side(pad), number(feeds[net][pad]),
+                              f"{100 * portion:.1f}" + (" (under the bar)" if portion < arguments.pad_share_min else ""),
                               f"{distance:.0f}"])
 
     # WRITE
-    figures = workload["figures"]
+    figures_power = workload["figures"]
     clock_period, clock_cycles = workload["clocks"]["clk_core"]
     spi = workload["clocks"].get("spi_sclk")
-    limits_text = ", ".join(f"{layer} {limits[layer]:g}" for layer in layers if layer in limits)
+    limits_text = ", ".join(f"{layer} {limits[layer]:g}" for layer in figures["layers"] if layer in limits)
     lines = ["===============", "Power integrity", "===============", ""]
     lines += paragraph(
         f"This record is generated by ``{arguments.target}`` (``checks/power_integrity.py``) and is not edited by "
-        f"hand. It reads the layout of commit {arguments.commit} (``{arguments.def_file}``) and the power and ir "
-        f"checks of the sign-off run on it (``{arguments.tables}``, ``{arguments.report}``).")
+        f"hand. It reads the layout of commit {arguments.commit} (``{arguments.def_file}``), the power and ir "
+        f"checks of the sign-off run on it (``{arguments.tables}``, ``{arguments.report}``) and the figures that "
+        f"the current-density check judged on both (``{arguments.density}``), which gave "
+        f"{figures['result']} with {figures['faults']} fault{'' if figures['faults'] == 1 else 's'}.")
     lines += ["Workload", "========", ""]
     lines += paragraph(
         f"The currents are those of sign-off's power check ({workload['total']}). Its activity comes from the "
         f"testbench's sustained workload run, back-to-back power-virus events (16 clusters in every layer, one "
         f"accept per pair), which printed ``FIGURE seed_cycles {workload['seed_cycles']}``. The power is "
-        f"averaged over {figures['workload_ns'] / 1e3:.1f} us of it ({clock_period:g} ns ``clk_core`` period).")
+        f"averaged over {figures_power['workload_ns'] / 1e3:.1f} us of it ({clock_period:g} ns ``clk_core`` period).")
     bullets = [
-        f"Total {figures['power_mw']:.2f} mW, of which clock {figures['clock_power_mw']:.2f} mW, SRAM macros "
-        f"{figures['macro_power_mw']:.2f} mW and pads {figures['pad_power_mw']:.2f} mW.",
+        f"Total {figures_power['power_mw']:.2f} mW, of which clock {figures_power['clock_power_mw']:.2f} mW, SRAM macros "
+        f"{figures_power['macro_power_mw']:.2f} mW and pads {figures_power['pad_power_mw']:.2f} mW.",
         f"Every current and drop below is the run's figure times {scale:g}.",
         ("The power is that of the steady seeding phase, between the third and the last trigger pulse, as "
          "the window note below gives."
@@ -353,37 +360,41 @@ def main():
         "macro's pins or over a macro is marked as an estimate.")
     for bullet in bullets:
         lines += textwrap.wrap(bullet, 100, initial_indent="* ", subsequent_indent="  ", break_on_hyphens=False)
+
     lines += ["", "Grid wires and vias", "===================", ""]
     lines += paragraph(
-        f"The DC limits are the technology LEF's ({limits_text}, in mA/um for wires and mA/cut for vias), "
-        f"derated to {100 * share:g}% for a 125 C junction over a 15-year orbit. The table gives the worst wire and the worst via of "
-        "each layer and net. The current is the segment's for a wire and the whole via's for a via.")
-    lines += table(["Net", "Layer", "Place", "Current (mA)", "Density", "Derated limit", "% of derated limit"], rows)
+        f"The DC limits are the technology LEF's ({limits_text}, in mA/um for wires and mA/cut for vias). "
+        f"The grid is held to {100 * grid_share:g}% of them, four fifths of the {100 * share:g}% allowed for a 125 C "
+        "junction over a 15-year orbit, and the pad paths and the pad ring to the full "
+        f"{100 * share:g}%. The table gives the worst wire and the worst via of each layer and net, and the worst "
+        "segment on the pins of cells and macros. The current is the segment's for a wire and the whole via's "
+        "for a via. A layer without a row has no segment of the net's table on a grid wire or via.")
+    lines += table(["Net", "Layer", "Place", "Width or cuts", "Current (mA)", "Density", "% of DC limit"], rows)
     bullets = []
-    for net, result in notes:
-        bullets.append(f"{net}: {result['rows']} segments read, and {result['vias']} vias of the DEF carry current. "
-                       f"{result['cell_rows']} segments on the pins of cells and macros are their own metal and are "
-                       f"not judged (at most {result['cell_most']:.3f} mA).")
-        if result["pad_vias"]:
-            bullets.append(f"{net}: {result['pad_vias']} vias inside the pads' pin stacks have no cut count in "
-                           "the LEF and are not judged.")
+    for net in nets:
+        counts = figures["nets"][net]["counts"]
+        bullets.append(f"{net}: {counts.get('rows', 0)} segments read, {counts.get('wires', 0)} on grid wires, "
+                       f"{counts.get('via rows', 0)} in DEF vias, {counts.get('pins', 0)} on the pins of cells and "
+                       f"macros and {counts.get('ring', 0)} inside the pad ring's cells. "
+                       f"{figures['nets'][net]['unread']} lie on no shape.")
     for bullet in bullets:
         lines += textwrap.wrap(bullet, 100, initial_indent="* ", subsequent_indent="  ", break_on_hyphens=False)
-    lines += ["", "Pad connections", "===============", ""]
+
+    lines += ["", "Pad paths", "=========", ""]
     lines += paragraph(
-        "Each supply pad takes its current from its bond pad. The table gives that feed, judged over the bond "
-        "pad's width on the layer of the feed.")
-    lines += table(["Net", "Pad", "Edge", "Current (mA)", "Layer, width", "Density (mA/um)", "Derated limit",
-                    "% of derated limit"], pad_rows)
-    worst_pad = max(pad_rows, key=lambda row: float(row[7]))
-    joined = sorted({row[1] for row in join_rows if row[2] != "0"})
+        "Each core supply pad takes its current from its bond pad, and the current runs through the pad "
+        "cell's metal stack into the pad ring. The pad cells' metal and cuts are read from the kit's layout. "
+        "The table gives each pad's feed and the narrowest point of its path.")
+    lines += table(["Net", "Pad", "Edge", "Feed (mA)", "Narrowest point", "Density", "% of DC limit"], path_rows)
     lines += paragraph(
-        f"The worst pad connection is ``{worst_pad[1]}`` ({worst_pad[0]}) at {worst_pad[7]}% of its derated "
-        "limit. Current then runs in the pad ring's own rails and crosses into the core ring where the two are "
-        f"joined, which is on the {' and '.join(joined)} edges only. The table gives the current across those "
-        "joins by edge, and the worst joining segment.")
-    lines += table(["Net", "Edge", "Segments", "Current (mA)", "Worst segment", "Its load",
-                    "% of derated limit"], join_rows)
+        "Beside the supply pads, the worst polygon or via group of each layer in the pad ring is the following.")
+    lines += table(["Net", "Layer", "Place", "Density", "% of DC limit"], ring_rows)
+    lines += paragraph(
+        "The pad ring hands its current to the core ring through DEF vias that land on its pins and through "
+        "grid wires drawn onto them. The table gives both by edge, with the worst via.")
+    lines += table(["Net", "Edge", "Vias", "Via current (mA)", "Wires", "Wire current (mA)", "Worst via",
+                    "% of DC limit"], join_rows)
+
     lines += ["Static IR drop", "==============", ""]
     lines += paragraph(
         f"The limit is {arguments.limit_pct:g}% of {arguments.supply:g} V ({limit_mv:.1f} mV) per rail at "
@@ -392,22 +403,30 @@ def main():
     lines += table(["Net", "Point", "Instance", "Place (um)", "Drop at 1 x (mV)", f"Drop at {scale:g} x (mV)",
                     "% of supply"], ir_rows)
     lines += paragraph(
-        "Every pad of a rail feeds the whole grid. The table gives each pad's share of its rail's current and "
-        "its distance from the rail's worst pin, along x and y.")
+        f"Every pad of a rail feeds the whole grid, and each must carry at least "
+        f"{100 * arguments.pad_share_min:g}% of its rail's current. The table gives each pad's share of the "
+        "feeds from the bond pads and its distance from the rail's worst pin, along x and y.")
     lines += table(["Net", "Pad", "Edge", f"Current at {scale:g} x (mA)", "Share (%)", "Distance (um)"], feed_rows)
+
     lines += ["Result", "======", ""]
     if faults:
         lines += ["Over the limit:", ""] + [f"* {fault}" for fault in faults] + [""]
-    else:
+    if idle:
+        lines += ["Under the pad share:", ""] + [f"* {pad}" for pad in idle] + [""]
+    if not faults and not idle:
         lines += paragraph(f"Every figure above is within its limit at {scale:g} times the workload's power.")
 
     with open(arguments.output, "w") as stream:
         stream.write("\n".join(lines).rstrip() + "\n")
     print(f"wrote {arguments.output}")
+    for line in share_lines:
+        print(line)
     for fault in faults:
         print(f"OVER {fault}")
-    if faults:
-        print(f"FAIL power integrity: {len(faults)} figures over their limits")
+    for pad in idle:
+        print(f"FAULT {pad}")
+    if faults or idle:
+        print(f"FAIL power integrity: {len(faults)} figures over their limits, {len(idle)} pads under their share")
         sys.exit(1)
     print("PASS power integrity")
 
