@@ -71,7 +71,7 @@ records (commit 5a2833f), made without a new run.
      - Set the threshold flags in V2, register them at edge 3 and load their AND into the
        half-rate output register by edge 5. The pad is reached by 43.5 ns.
      - RTL assertion on the 5 edges, sign-off output timing of ``trig_req``
-     - assertion holds in every bench run; sign-off output timing of the trigger ports passes at every corner (layouts of commits 65edf66 and 39203ef)
+     - assertion holds in every bench run; sign-off output timing of the trigger ports passes at every corner (layouts of commits 65edf66 and 39203ef). The 43.5 ns rested on estimates and was missed, see row T1
    * - 6
      - An end marker in a slot of its own makes 513 slots for the 512 votes of the power-virus
        event. The pair generator stalls once per event and misses 512 cycles.

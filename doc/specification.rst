@@ -273,7 +273,13 @@ flag and the above flag of both views from V2 in that cycle and forms the trigge
   edge 4.
 
 The output register therefore loads at edge 3 or 4 depending on the phase, and an RTL assertion
-checks that it loads by edge 4 in both phases. At the slow corner the worst case is:
+checks that it loads by edge 4 in both phases.
+
+The latency is measured on the routed layout by ``make trigger-latency`` at the slow corner, on
+sign-off's slow parasitics, with the 5% derates and 10 pF on ``trig_req``. It runs from the
+earliest clock pin of the V0 registers (early arrival) to ``trig_req`` at its pad (late arrival).
+The check fails above 43.44 ns, so that 1 ns of the 44.44 ns is kept in reserve. The release 1.1
+layout gives:
 
 .. list-table::
    :header-rows: 1
@@ -282,20 +288,25 @@ checks that it loads by edge 4 in both phases. At the slow corner the worst case
    * - Part
      - ns
    * - 4 core cycles to the output register edge (4 x 7.407)
-     - 29.6
-   * - ``clk_half`` tree
-     - to be measured
+     - 29.63
+   * - ``clk_half`` at the output register's clock pin (divider flop 2.17, then the divider,
+       clock mux and tree)
+     - 4.99
+   * - less the ``clk_core`` arrival at the earliest V0 register
+     - -1.65
    * - clock to Q
-     - to be measured
-   * - delay line before the pad
-     - to be measured
-   * - output pad into 10 pF, with OCV
-     - to be measured
-   * - total, against 6 x 7.407 = 44.4
-     - to be measured
+     - 0.36
+   * - delay line
+     - 1.23
+   * - scan-out mux, a buffer and a hold cell
+     - 2.19
+   * - output pad into 10 pF
+     - 4.87
+   * - total, against 6 x 7.407 = 44.44
+     - 41.62
 
-The part after the output register may take up to 13.8 ns, which leaves 1 ns of margin. Sign-off
-output timing of ``trig_req`` covers the part after the register.
+That leaves 2.82 ns. The ``clk_half`` branch is the part that moves most between layouts: the
+divider's output runs about 1 mm to the clock mux, through two buffers that repair added.
 
 The delay line exists for hold at the board. Data and ``trig_clk`` leave the same ``clk_half``
 edge through the same pad type, and the pad rises slower than it falls, so without the line the
@@ -530,6 +541,16 @@ that power.
 
 Straps sized for this take Metal5 and TopMetal1 tracks beside the macros, where the hit signals
 of the y view also cross.
+
+Each core supply pad joins its ring by a strap of its own, 20 um wide: VDD on TopMetal2 into the
+outer ring, VSS on TopMetal1 under it into the inner ring through TopVia2. One such strap can carry
+its rail's whole current at 32 % of the limits, so no pad's connection depends on the others. The
+pad ring's own joins to the core ring, on the short edges, carry the rest. The Metal1 rails end at
+the core's edge and take their current from the TopMetal1 straps, with one strap per net just
+inside the west and east edges. The grid's wires and vias are held to 32 % of their limits, four
+fifths of the 40 %, so that a later change to the load or the floorplan does not reach the bar.
+The pad cells and the pad ring are held to the 40 % itself, at the narrowest point of each path
+from the bond pad.
 
 
 Cell budget
