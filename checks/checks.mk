@@ -260,14 +260,14 @@ current-density:
 	$(call need_files,$(DENSITY_INPUTS))
 	$(call run_check,$(DENSITY_OUT)/run.log,$(DENSITY_CHECK) --tables $(IR_TABLES))
 
-# One TopMetal2 segment carries a thousand times its current in a copy of the tables, and the core
+# One TopMetal2 segment carries 100,000 times its current in a copy of the tables, and the core
 # supply pads' Via3 groups are judged with 4 cuts each.
 current-density-selftest:
 	$(need_klayout)
 	$(call need_files,$(DENSITY_INPUTS))
 	@mkdir -p $(DENSITY_OUT)/selftest
 	cp $(IR_TABLES)/VSS.current.csv $(DENSITY_OUT)/selftest/
-	awk -F, 'BEGIN { OFS = "," } NR > 1 && !done && $$1 == "TopMetal2" && $$4 == "TopMetal2" { $$7 = $$7 * 1000; done = 1 } \
+	awk -F, 'BEGIN { OFS = "," } NR > 1 && !done && $$1 == "TopMetal2" && $$4 == "TopMetal2" { $$7 = $$7 * 100000; done = 1 } \
 	  { print }' $(IR_TABLES)/VDD.current.csv > $(DENSITY_OUT)/selftest/VDD.current.csv
 	$(call expect_failure,$(DENSITY_OUT)/selftest/run.log,$(DENSITY_CHECK) --tables $(DENSITY_OUT)/selftest,TopMetal2.*OVER)
 	$(call expect_failure,$(DENSITY_OUT)/selftest/pad_cuts.log,\

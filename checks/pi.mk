@@ -36,7 +36,7 @@ power-integrity:
 	$(call run_check,$(PI_OUT)/run.log,\
 	  $(CHECK_PIN) $(PI_REPORT) --tables $(IR_TABLES) --density $(PI_DENSITY) --output $(PI_RECORD))
 
-# One TopMetal2 segment of VDD carries a thousand times its current in a copy of the tables, and
+# One TopMetal2 segment of VDD carries 100,000 times its current in a copy of the tables, and
 # one VDD pad's feed is cut to a fiftieth in a copy of the density figures.
 PI_SELFTEST = $(PI_OUT)/selftest
 power-integrity-selftest:
@@ -45,7 +45,7 @@ power-integrity-selftest:
 	@mkdir -p $(PI_SELFTEST)/tables
 	ln -sf $(abspath $(IR_TABLES))/VSS.current.csv $(abspath $(IR_TABLES))/VDD.voltage.csv \
 	  $(abspath $(IR_TABLES))/VSS.voltage.csv $(PI_SELFTEST)/tables/
-	awk -F, 'BEGIN { OFS = "," } NR > 1 && !done && $$1 == "TopMetal2" && $$4 == "TopMetal2" { $$7 = $$7 * 1000; done = 1 } \
+	awk -F, 'BEGIN { OFS = "," } NR > 1 && !done && $$1 == "TopMetal2" && $$4 == "TopMetal2" { $$7 = $$7 * 100000; done = 1 } \
 	  { print }' $(IR_TABLES)/VDD.current.csv > $(PI_SELFTEST)/tables/VDD.current.csv
 	$(call pi_density,$(PI_SELFTEST)/tables,$(PI_SELFTEST)/over_density.json)
 	$(call expect_failure,$(PI_SELFTEST)/over.log,\

@@ -270,14 +270,17 @@ Supply pads and the IR and EM figures
 =====================================
 
 The ``VDD`` and ``VSS`` pads alternate along the south and north edges, five on each, and one
-``IOVDD`` and ``IOVSS`` pair sits on each edge. The core ring lies in the core margin on TopMetal1 and TopMetal2, and
-the grid runs Metal1 rails, TopMetal1 and TopMetal2 straps, and Metal5 over the macros.
+``IOVDD`` and ``IOVSS`` pair sits on each edge. The core ring lies in the core margin on TopMetal1
+and TopMetal2. Each core supply pad joins it by a 20 um strap of its own (VDD on TopMetal2, VSS on
+TopMetal1), and the pad ring's rails join it on the west and east edges too. The grid runs Metal1
+rails, TopMetal1 and TopMetal2 straps, and Metal5 over the macros.
 
 The IR and current-density figures rest on sign-off's static analysis of the workload run, the
 testbench's back-to-back power-virus events on the final netlist, with the power taken over the
-steady seeding phase between the third and the last trigger pulse. That phase drew 51.88 mW at
+steady seeding phase between the third and the last trigger pulse. That phase drew 52.06 mW at
 the slow corner (1.08 V, 125 C), and every figure is taken at 1.25 times it. The record "Power
-integrity" (``make power-integrity``) gives them in full.
+integrity" (``make power-integrity``) gives them in full, with each pad's share of its rail's
+current.
 
 .. list-table::
    :header-rows: 1
@@ -287,22 +290,26 @@ integrity" (``make power-integrity``) gives them in full.
      - Measured
      - Limit
    * - static drop, VDD and VSS
-     - 17.0 and 17.4 mV
+     - 5.3 and 5.5 mV
      - 21.6 mV (2 %)
-   * - worst grid wire (Metal1 rail end at the east side of the core ring, VDD)
-     - 39.0 % of the DC limit
+   * - least share of a rail's current at one pad (``u_pad_vss_n1``)
+     - 14.4 %
+     - at least 10 %
+   * - worst grid wire (Metal1 rail, VDD)
+     - 13.2 % of the DC limit
+     - 32 %
+   * - worst grid via (TopVia1 over a macro, VSS)
+     - 11.9 % of the DC limit
+     - 32 %
+   * - worst pad path (Via3 in the rail stack of ``u_pad_vss_s0``)
+     - 19.7 % of the DC limit
      - 40 %
-   * - worst via (TopVia2 at the core ring, VDD)
-     - 10.3 % of the DC limit
-     - 40 %
-   * - worst pad connection (``u_pad_vdd_s2``)
-     - 3.0 % of the derated limit
-     - 100 %
 
-The derated limit is 40 % of the technology LEF's DC limit. The SRAM figures are estimates,
-because the SRAM power comes from single access energies and the grid sees each macro only
-through its LEF abstract. The board should plan for about 60 mA of core current at 1.25 times the
-peak workload's power at 1.08 V. The I/O supply and the pads' own current were not analysed.
+The current-density figures of the pad paths come from the kit's layout of the pad cells. The SRAM
+figures are estimates, because the SRAM power comes from single access energies and the grid sees
+each macro only through its LEF abstract. The board should plan for about 60 mA of core current at
+1.25 times the peak workload's power at 1.08 V, shared about evenly by the ten core supply pads.
+The I/O supply and the pads' own current were not analysed.
 
 
 Known weaknesses and open items
