@@ -192,7 +192,7 @@ records (commit 5a2833f), made without a new run.
        the register that takes the last vote to ``trig_req`` at its pad. Load the output
        register one core edge earlier in every phase, with at least 1 ns to spare.
      - own latency check, RTL assertion on the edge count, the specification's budget
-     - open
+     - fixed: 46.54 ns on 1.0, 41.62 ns on 10d7ff5 (release run)
    * - T2
      - The core ring joins the pad ring only on the west and east edges. The north and south
        supply pads carry under 0.2 mA of about 52 mA per rail, and a VDD Metal1 rail end runs at
@@ -202,7 +202,7 @@ records (commit 5a2833f), made without a new run.
        Metal1 rail ends near the ring.
      - each pad at least 10% of its rail's current, grid density at most 32% of the DC limit, IR
        per rail no worse than 1.0's
-     - open
+     - fixed: least pad share 14.4%, grid at most 13.2%, IR 5.5 mV (10d7ff5, release run)
    * - T3
      - The current-density check leaves out 40 (VDD) and 41 (VSS) vias inside the pads' pin
        stacks, which have no cut count in the LEF, and judges each pad feed across the 70 um bond
@@ -211,7 +211,7 @@ records (commit 5a2833f), made without a new run.
      - Judge every wire and via of each pad's path at its narrowest point, with cut counts and
        widths read from the kit's layout of the pad cell. A via that cannot be judged fails.
      - ``make current-density`` and its self-test
-     - open
+     - fixed: every pad path judged, worst 19.7% against 40% (10d7ff5, release run)
    * - T4
      - Skew with OCV is not judged. The check judges underated arrivals (0.506 ns), and the
        derated spread (0.698 ns) gives no credit for the common clock path.
@@ -220,7 +220,7 @@ records (commit 5a2833f), made without a new run.
        credited, over every sink pair of the tree. Rebalance the extreme branches if it is over
        0.6 ns.
      - ``make clock-insertion`` and its self-test
-     - open
+     - fixed: 0.572 ns on 1.0, 0.543 ns on 10d7ff5 (release run)
    * - T5
      - Equivalence leaves out ``trig_req``, ``trig_data[1:0]`` and ``spi_miso``, which are listed
        as inserted ports, although their scan-out mux is in the RTL.
@@ -228,4 +228,4 @@ records (commit 5a2833f), made without a new run.
      - Take the four outputs out of the inserted ports, so that every output is compared with
        ``test_mode = 0`` held.
      - sign-off equiv
-     - open
+     - fixed: 5 of 5 outputs proved equal (10d7ff5, release run)

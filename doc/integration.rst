@@ -10,9 +10,8 @@ ports toward the front-end cable. These notes are for the board designers and fo
 integration. What the ports and registers do is given in the Bluff-TST interface, and the bond
 pad of every pad is given in the Bluff-TST pinout.
 
-Figures below come from release 1.0, the layout of commit 5a2833f and the release run of the
-sign-off on it (run record "Release 1.0"), unless another run is named. Its final DEF is the one
-of commit 161bfa9, whose whole sign-off run also ran the kit's extra DRC rules.
+Figures below come from release 1.1, the layout of commit 10d7ff5 and the release run of the
+sign-off on it (run record "Release 1.1"), unless another run is named.
 
 
 Board connections
@@ -177,7 +176,9 @@ Trigger output
 ==============
 
 ``trig_req``, ``trig_data[1:0]`` and ``trig_clk`` leave the chip on the same edge of the half-rate
-clock. The board samples ``trig_req`` and ``trig_data`` on the next rising edge of ``trig_clk``.
+clock. ``trig_req`` reaches its pad at most 41.62 ns after the ``clk_core`` edge that takes an
+event's last vote, at the slow corner into 10 pF, against the 6 core cycles (44.44 ns) of the
+requirement (``make trigger-latency``, release 1.1). The board samples ``trig_req`` and ``trig_data`` on the next rising edge of ``trig_clk``.
 The contract at the pads, into 10 pF, is an output delay of 0 to 6 ns against ``trig_clk``, so the
 receiver may need up to 6 ns of setup and no hold beyond the margin below. A pair of delay cells
 ahead of the data pads keeps the data behind the forwarded clock, because the pad rises more
@@ -193,13 +194,13 @@ Sign-off measured, against ``trig_clk`` at its pad:
      - Fast corner
      - Slow corner
    * - data changes at the earliest (hold slack plus 0.05 ns)
-     - 0.58 ns
-     - 2.05 ns
+     - 0.60 ns
+     - 2.14 ns
    * - setup slack against the 6 ns budget
-     - 6.86 ns
-     - 4.56 ns
+     - 6.62 ns
+     - 3.78 ns
 
-The hold window at the board is therefore 0.58 ns at the fast corner, which must cover the
+The hold window at the board is therefore 0.60 ns at the fast corner, which must cover the
 receiver's hold time and any extra delay of ``trig_clk`` over the data on the board. Traces of
 equal length are assumed. The frame format is in the Bluff-TST interface (section Trigger output).
 
@@ -218,23 +219,23 @@ Scan test
    * - 0
      - ``hit_x0_data[0]``
      - ``trig_data[0]``
-     - 2,129
+     - 2,128
    * - 1
      - ``hit_x2_data[0]``
      - ``trig_data[1]``
-     - 2,129
+     - 2,127
    * - 2
      - ``hit_y0_data[0]``
      - ``trig_req``
-     - 2,129
+     - 2,128
    * - 3
      - ``hit_y2_data[0]``
      - ``spi_miso``
-     - 2,129
+     - 2,127
 
 The tester sets ``test_mode`` high before the clock starts and holds ``rst_n`` high through shift
 and capture. ``scan_en`` high shifts and low captures. ``clk_core`` runs at up to 25 MHz and
-clocks every register, so a load takes 2,129 cycles (85 us). Each scan input and output is timed
+clocks every register, so a load takes 2,128 cycles (85 us). Each scan input and output is timed
 to a fifth of the 40 ns period on each side of the pad. The flush of all four chains passes on the
 final netlist (``make scan-shift``).
 
@@ -315,16 +316,13 @@ The I/O supply and the pads' own current were not analysed.
 Known weaknesses and open items
 ===============================
 
-* Release 1.0 (commit 5a2833f) is signed off. Its release run leaves out the kit's extra DRC
-  rules, which were clean in the whole run of commit 161bfa9 on the same DEF.
-* The worst grid wire carries 39.0 % of the DC limit against the 40 % bar, the least margin of any
-  figure. The core ring joins the pad ring's supply rails only on the west and east edges, so the
-  supply pads on the long edges feed it around the corners, and the middle pads
-  (``u_pad_vdd_s1`` and ``u_pad_vss_n1``) carry almost no current.
-* The trigger outputs leave 0.58 ns of hold at the board at the fast corner, and the 10 pF load
+* Release 1.1 (commit 10d7ff5) is signed off by its release run, which leaves out the kit's extra
+  DRC rules. The whole run with those rules is still to be run on it.
+* The trigger outputs leave 0.60 ns of hold at the board at the fast corner, and the 10 pF load
   is outside the pads' Liberty limit.
-* The clock check judges skew on the underated arrivals (0.506 ns against 0.6 ns). With the 5 %
-  OCV derates on both sides the spread is 0.698 ns.
-* The four mutants that the bench does not catch were examined and no port difference was found,
-  which is an argument, not a proof.
+* The ``clk_half`` branch is the part of the trigger latency that varies most between layouts. The
+  latency keeps 2.82 ns of spare.
+* The survivors of the mutant draw were examined and no port difference was found for four of
+  them, which is an argument, not a proof. One more, a trigger that waits an extra core edge, is
+  not caught by the testbench.
 * No order has been set for the core and I/O supplies at power-up.

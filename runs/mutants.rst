@@ -130,7 +130,7 @@ bars, so the release figure no longer depends on an extra bench.
 Trigger latency change
 ======================
 
-The view result now leaves V2 without a register (commit: this change). The
+The view result now leaves V2 without a register (commit 893d15e, tests in 1ae87db). The
 draw follows each expression's own text, so it stayed as it was. With the
 bench of release 1.0 the mutants check met both bars exactly, and over all
 modules only when the prover decided mutant 10 (``active`` of the x1 list
@@ -265,5 +265,8 @@ touch, and their arguments above still hold.
   behind the header. In test mode the words come every 8 core cycles, and we
   have not examined that case.
 
-Gate-level simulation of the new tests on the netlists was not run, because
-the netlists have not been rebuilt for this change.
+The sign-off patience was raised from 3 to 6 (commit 9a85994), so that the
+prover has the time to decide mutant 10. With it, the partial record run and
+the release run of commit 10d7ff5 both scored 26 of 30 (mutant 10 proved
+equivalent) and 16 of 20 in control, and the release run's gate-level
+simulation passed all 24 runs on both netlists, the new tests included.

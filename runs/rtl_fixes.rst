@@ -64,10 +64,11 @@ inputs, before hold repair.
 Trigger latency
 ===============
 
-The RTL freeze is lifted for this change alone. Finding T1 of the tape-out
-review of release 1.0 showed that ``trig_req`` misses its latency: on the routed
-layout of 5a2833f it reaches its pad about 45.8 ns after the event's last vote,
-against 6 x 7.407 = 44.4 ns.
+The RTL freeze is lifted for this change alone. Finding T1 of the review of
+release 1.0 showed that ``trig_req`` misses its latency, and ``make
+trigger-latency`` measured it on the routed layout of 5a2833f: the pad is
+reached 46.54 ns after the event's last vote, against 6 x 7.407 = 44.44 ns. On
+the release 1.1 layout (10d7ff5) the same check gives 41.62 ns.
 
 The end flag and the above flag were registered in the vote read-modify-write at
 edge 3, and the coincidence unit formed the trigger from those registers. The
@@ -76,7 +77,7 @@ edge and at edge 5 otherwise. Five core cycles (37.0 ns) left 7.4 ns for the
 ``clk_half`` tree, the register, the delay line and the pad, which take about
 8.8 ns on that layout.
 
-The change (commit: this change):
+The change (commit 893d15e):
 
 - The read-modify-write passes the end flag, the parity and the above flag on
   from V2 without a register. The coincidence unit's event records register
@@ -97,7 +98,7 @@ peaks are in. Only the request pulse and the ``TRIGGER_COUNT`` increment move.
 
    * - ``clk_half`` edges at
      - 5a2833f
-     - this change
+     - 893d15e
    * - edges 2 and 4
      - 4
      - 4
@@ -145,7 +146,7 @@ are its 102 and 108, and two are new:
   output inverted and the value held fails bench run 1. We found no test that
   catches the mutant as drawn.
 - 109, ``event_builder.sv``, ``busy[0]`` stuck at 1 in ``busy[drop_half]``.
-  It lies outside this change and was not examined.
+  It lies outside the change. A later bench case catches it (``mutants.rst``).
 
 Layout timing at the slow corner in func (placement with ideal clocks, final
 with propagated clocks on the flow's extraction):
@@ -155,7 +156,7 @@ with propagated clocks on the flow's extraction):
 
    * - Figure (ns)
      - 5a2833f
-     - this change
+     - 893d15e
    * - placement, worst setup slack
      - -0.717
      - +0.165

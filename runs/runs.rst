@@ -10,7 +10,8 @@ the standard-cell area that the floorplan check counts, without macros, or on
 routed rows every cell but fill. DRC on routed rows is the router's count.
 
 The tests added for the mutant draw, and the survivors left, are recorded in
-``mutants.rst``.
+``mutants.rst``. The fixes for the review of release 1.0, with their figures before and
+after, are in ``tapeout_review_fixes.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -171,6 +172,16 @@ The tests added for the mutant draw, and the survivors left, are recorded in
      - 0 (router), 0 (decks, main rules)
      - final DEF equal to that of 161bfa9
 
+   * - `release_1_1`_ fixes of the review of 1.0, release run from a clean clone
+     - 10d7ff5
+     - GDS with seal ring and fill, SIGNOFF PASS (release)
+     - +0.609 (sign-off)
+     - 0
+     - +0.087 (shift and capture, fast, sign-off)
+     - 0
+     - 0 (router), 0 (decks, main rules)
+     - trigger latency 41.62 ns, pad straps, skew 0.543 ns with OCV
+
 .. _first_synthesis: first_synthesis.rst
 .. _placement: placement.rst
 .. _clock_tree_routing: clock_tree_routing.rst
@@ -181,3 +192,5 @@ The tests added for the mutant draw, and the survivors left, are recorded in
 .. _hold_eco: hold_eco.rst
 .. _closure_signoff: closure_signoff.rst
 .. _release_1_0: release_1_0.rst
+.. _release_1_1: release_1_1.rst
+.. _tapeout_review_fixes: tapeout_review_fixes.rst
