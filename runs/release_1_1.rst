@@ -79,4 +79,8 @@ the reports of ``timing_by_mode.rst``, and ``power_integrity.rst`` and ``layout_
 regenerated from this build.
 
 Not run for the release: the kit's extra DRC rules, and the whole run with ``--record``. Both come
-with the next whole sign-off run of this commit.
+with the next whole sign-off run of this commit. After the release we started ``signoff run --only
+drc`` with the extra rules on the same build (23:44) and stopped it after 1 h 38 min, with no
+verdict. By then the density, front-end, well and back-end decks and extra parts 1, 2, 3 and 5 had
+ended with no marker, apart from the 672 Pad.fR markers at the bond pads that the check does not
+count. Extra parts 0 and 4 had not ended.
