@@ -20,7 +20,7 @@ VIEW_LIBS_slow_1p08V_125C = $(call view_libs,slow_1p08V_125C,slow_1p08V_3p0V_125
 VIEW_LIBS_typ_1p20V_25C = $(call view_libs,typ_1p20V_25C,typ_1p2V_3p3V_25C,typ_1p20V_25C)
 VIEW_LIBS_fast_1p32V_m40C = $(call view_libs,fast_1p32V_m40C,fast_1p32V_3p6V_m40C,fast_1p32V_m55C)
 
-.PHONY: views pinout pinout-check pinout-check-selftest
+.PHONY: views clock-arc-check clock-arc-check-selftest pinout pinout-check pinout-check-selftest
 
 views: final
 	@for file in $(VIEW_ODB) $(VIEW_DEF) $(VIEW_GDS) $(BOND_LEF) \
@@ -58,6 +58,7 @@ views: final
 	  if grep -q "STA-16\(47\|50\|54\)" $$log; then \
 	    echo "$$corner: the parasitics do not match the database"; grep -m 5 "STA-16" $$log; exit 1; fi; \
 	  echo "$$corner: $$(grep -c 'pin(' $(VIEWS_OUT)/lib/$(DESIGN_NAME)_$$corner.lib) pins, $$(grep '^worst slack' $$log | tr '\n' ' ')"; \
+	  grep "^trig_clk arc" $$log; \
 	done
 
 	# CONSTRAINTS
@@ -69,6 +70,67 @@ views: final
 	  if grep -q "^\[ERROR" $$log; then grep "^\[ERROR" $$log; exit 1; fi; \
 	done
 	find $(VIEWS_OUT) -type f ! -path '*/logs/*' | sort | xargs ls -l
+	@$(MAKE) --no-print-directory clock-arc-check
+
+# CLOCK ARC CHECK
+# Each model is read back into the timer, and its clk_core to trig_clk arc at the board load and
+# the constraints' input transition at clk_core must lie within the tolerance of the full design's
+# figure, timed in a session of its own. Both leave the derates out, as the models do. The
+# tolerance covers the table's interpolation between its load points.
+ARC_CHECK_OUT = build/checks/clock_arc
+ARC_LOAD ?= 10.0
+ARC_TOLERANCE ?= 0.02
+STA_CMD = sta -no_init -no_splash -threads 1 -exit
+# $(1) corner, $(2) figures
+arc_design = VIEW_LIBS="$(VIEW_LIBS_$(1))" VIEW_ODB=$(VIEW_ODB) VIEW_SDC=constraints/func.sdc \
+  VIEW_SPEF=$(VIEWS_OUT)/spef/$(1).spef ARC_LOAD=$(ARC_LOAD) ARC_FIGURES=$(2) \
+  $(PIN) $(PNR_CMD) flow/views/clock_arc_design.tcl
+# $(1) model, $(2) figures, $(3) probe netlist
+arc_check = ARC_MODEL=$(1) ARC_FIGURES=$(2) ARC_PROBE=$(3) ARC_LOAD=$(ARC_LOAD) ARC_TOLERANCE=$(ARC_TOLERANCE) \
+  $(PIN) $(STA_CMD) flow/views/check_clock_arc.tcl
+
+# One corner's sessions, which add the corner to failed
+# $(1) corner
+arc_corner = if $(call arc_design,$(1),$(ARC_CHECK_OUT)/$(1).design) > $(ARC_CHECK_OUT)/$(1)_design.log 2>&1 \
+  && $(call arc_check,$(VIEWS_OUT)/lib/$(DESIGN_NAME)_$(1).lib,$(ARC_CHECK_OUT)/$(1).design,$(ARC_CHECK_OUT)/$(1).v) \
+  > $(ARC_CHECK_OUT)/$(1).log 2>&1 && tail -1 $(ARC_CHECK_OUT)/$(1).log | grep -q "^PASS"; then \
+  echo "$(1)"; grep "^arc " $(ARC_CHECK_OUT)/$(1).log; \
+  else echo "$(1) failed"; tail -5 $(ARC_CHECK_OUT)/$(1)_design.log $(ARC_CHECK_OUT)/$(1).log; failed="$$failed $(1)"; fi;
+
+clock-arc-check:
+	@mkdir -p $(ARC_CHECK_OUT)
+	@failed=""; $(foreach corner,$(VIEW_CORNERS),$(call arc_corner,$(corner))) \
+	if [ -n "$$failed" ]; then echo "clock-arc-check failed:$$failed"; exit 1; fi
+	@echo "clock-arc-check: every model's trig_clk arc is within $(ARC_TOLERANCE) ns of the design"
+
+# Copies of the slow model, one with 0.1 ns added to the late rise table of trig_clk and one with
+# its arc taken out, must both fail.
+ARC_SELFTEST = $(ARC_CHECK_OUT)/selftest
+ARC_MODEL_SLOW = $(VIEWS_OUT)/lib/$(DESIGN_NAME)_slow_1p08V_125C.lib
+clock-arc-check-selftest:
+	@mkdir -p $(ARC_SELFTEST)
+	awk 'index($$0, "pin(\"trig_clk\")") { pin = 1 } pin && /cell_rise\(/ && ++tables == 2 { table = 1 } \
+	  table && /^ (values\()?"/ { line = $$0; $$0 = ""; \
+	    while (match(line, /[0-9]+\.?[0-9]*/)) { \
+	      $$0 = $$0 substr(line, 1, RSTART - 1) sprintf("%.5f", substr(line, RSTART, RLENGTH) + 0.1); \
+	      line = substr(line, RSTART + RLENGTH) } \
+	    $$0 = $$0 line; if (line ~ /\);$$/) { table = 0; pin = 0 } } { print }' \
+	  $(ARC_MODEL_SLOW) > $(ARC_SELFTEST)/edited.lib
+	awk 'index($$0, "pin(\"trig_clk\")") { pin = 1 } pin && /^      timing\(\) \{$$/ { skip = 1 } \
+	  skip { if (/^      \}$$/) skip = 0; next } pin && /^    \}$$/ { pin = 0 } { print }' \
+	  $(ARC_MODEL_SLOW) > $(ARC_SELFTEST)/removed.lib
+	@for case in edited removed; do \
+	  if cmp -s $(ARC_MODEL_SLOW) $(ARC_SELFTEST)/$$case.lib; then echo "clock-arc-check-selftest: $$case copy is unchanged"; exit 1; fi; \
+	done
+	$(call arc_design,slow_1p08V_125C,$(ARC_SELFTEST)/slow.design) > $(ARC_SELFTEST)/slow_design.log 2>&1 \
+	  || { tail -20 $(ARC_SELFTEST)/slow_design.log; exit 1; }
+	@if $(call arc_check,$(ARC_SELFTEST)/edited.lib,$(ARC_SELFTEST)/slow.design,$(ARC_SELFTEST)/probe.v) \
+	  > $(ARC_SELFTEST)/edited.log 2>&1; then echo "clock-arc-check-selftest: edited table passed"; exit 1; fi
+	grep "^FAULT late rise arc is +" $(ARC_SELFTEST)/edited.log
+	@if $(call arc_check,$(ARC_SELFTEST)/removed.lib,$(ARC_SELFTEST)/slow.design,$(ARC_SELFTEST)/probe.v) \
+	  > $(ARC_SELFTEST)/removed.log 2>&1; then echo "clock-arc-check-selftest: removed arc passed"; exit 1; fi
+	grep "^FAULT the model has 0 arcs from clk_core to trig_clk" $(ARC_SELFTEST)/removed.log
+	@echo "clock-arc-check-selftest: both bad models failed as expected"
 
 # PINOUT
 pinout: final
