@@ -204,6 +204,15 @@ The hold window at the board is therefore 0.60 ns at the fast corner, which must
 receiver's hold time and any extra delay of ``trig_clk`` over the data on the board. Traces of
 equal length are assumed. The frame format is in the Bluff-TST interface (section Trigger output).
 
+The Liberty models of ``make views`` carry an arc from ``clk_core`` to ``trig_clk`` beside those of
+the trigger data, so the board interface can be timed from them. Clocks must be propagated, or the
+timer takes the model's clock insertion off the output arcs. The arcs leave out the 5% derates, and
+both contain the clock path up to ``clk_half``, so derates applied to the models count that shared
+path twice. Without derates the models give the earliest data change 0.84 ns after ``trig_clk`` at
+the fast corner and 2.72 ns at the slow one (``make views`` of commit b78f853, on the layout built
+from commit f74243e, whose design files are those of release 1.1), against the 0.60 and 2.14 ns
+above with the derates and common-path credit.
+
 
 Scan test
 =========
