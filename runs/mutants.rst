@@ -245,6 +245,18 @@ touch, and their arguments above still hold.
   specification sets no spacing between trig_req and the frame, so no check
   at the ports can tell this from the design. The RTL latency assertions
   cannot either, because with path_free at 0 their conditions never hold.
+
+  We then looked for a spacing between ``trig_req`` and the frame that the
+  interface could state. A copy of the bench with prints (outside the
+  committed bench) ran the twelve runs on the RTL and on a copy with the
+  mutant, and both passed with 228 triggers. With the frame queue idle, the
+  frame's first bit follows the pulse by 3 ``trig_clk`` cycles for a trigger
+  formed in a half_phase cycle (126 triggers) and by 2 otherwise (98). With a
+  frame being sent it follows by 29 or 28. The mutant gives 2 (or 28) in both
+  phases. The only rule the interface could state without naming the phase is
+  2 or 3 cycles, which the mutant meets, so we added no check. The mutant's
+  half_phase triggers reach the pad one core cycle after the 4 edges of the
+  latency budget, about 49 ns by that budget's arithmetic (not timed).
 - 98 (``write_access`` of the x1 list collar stuck at 1). The BIST port A
   writes the element's background at the current address in every cycle with
   BIST_EN set. In a read cycle that is the value the element writes next, and
