@@ -11,7 +11,8 @@ integration. What the ports and registers do is given in the Bluff-TST interface
 pad of every pad is given in the Bluff-TST pinout.
 
 Figures below come from release 1.1, the layout of commit 10d7ff5 and the release run of the
-sign-off on it (run record "Release 1.1"), unless another run is named.
+sign-off on it (run record "Release 1.1"), unless another run is named. The whole sign-off run,
+with the kit's extra DRC rules, passed on the same design files and gave the same figures.
 
 
 Board connections
@@ -325,8 +326,6 @@ The I/O supply and the pads' own current were not analysed.
 Known weaknesses and open items
 ===============================
 
-* Release 1.1 (commit 10d7ff5) is signed off by its release run, which leaves out the kit's extra
-  DRC rules. The whole run with those rules is still to be run on it.
 * The trigger outputs leave 0.60 ns of hold at the board at the fast corner, and the 10 pF load
   is outside the pads' Liberty limit.
 * The ``clk_half`` branch is the part of the trigger latency that varies most between layouts. The

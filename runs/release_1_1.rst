@@ -78,9 +78,37 @@ the output register now sits behind a longer ``clk_half`` branch. ``make timing-
 the reports of ``timing_by_mode.rst``, and ``power_integrity.rst`` and ``layout_routed.png`` were
 regenerated from this build.
 
-Not run for the release: the kit's extra DRC rules, and the whole run with ``--record``. Both come
-with the next whole sign-off run of this commit. After the release we started ``signoff run --only
-drc`` with the extra rules on the same build (23:44) and stopped it after 1 h 38 min, with no
-verdict. By then the density, front-end, well and back-end decks and extra parts 1, 2, 3 and 5 had
-ended with no marker, apart from the 672 Pad.fR markers at the bond pads that the check does not
-count. Extra parts 0 and 4 had not ended.
+The release run left out the kit's extra DRC rules and wrote no record. After it we started
+``signoff run --only drc`` with the extra rules on the same build and stopped it after 1 h 38 min
+with no verdict, with extra parts 0 and 4 unfinished. The whole run below replaces it.
+
+Whole run
+=========
+
+The whole sign-off run was made on commit f74243e. Its RTL, constraints, flow, sign-off
+configuration and testbench are those of 10d7ff5. The commits between them changed records,
+documents and the bad input of the current-density self-test. We cloned it into a fresh folder
+with an empty ``build/`` and ran::
+
+    make signoff NUM_CORES=11 CPU_SET=0-10
+
+It took 4 h 4 min (02:49 to 06:53), of which 3 h 56 min was the drc check with the kit's extra
+rules (14,175 s). Its verdict line was::
+
+    SIGNOFF PASS bluff_tst: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+and the own checks ended ``own checks passed``. The excerpt of the log is
+``signoff_f74243e.txt``. ``record`` is not applicable in a run that writes the record. The run
+rewrote ``runs/signoff.csv`` with its 16 figures, and the file came out byte for byte as
+committed, so the record of the two partial runs and that of the whole run agree.
+
+- drc ran 863 rules of the kit's decks with density, on the GDS with seal ring and fill, and found
+  no marker. The 672 Pad.fR markers where a bond pad meets its I/O cell lie inside the kit's pad
+  cells and are not counted, as in every earlier run. Extra parts 0 and 4, which had not ended
+  before, ended clean after 3 h 49 min and 2 h 28 min.
+- Every other check gave the figures of the release run: setup +0.609 ns, hold +0.087 ns, 5 of 5
+  outputs equal, 26 of 30 and 16 of 20 mutants, 99.2% of lines and 99.0% of branches.
+- The own checks gave the release run's figures too: insertion 2.311 ns, skew 0.543 ns judged
+  (0.475 ns underated), latency 41.619 ns, four chains with 8,510 flops, grid density at most
+  13.2%, pad paths at most 19.7%, and 5.28 mV (VDD) and 5.47 mV (VSS) of drop at 1.25 times the
+  peak power.

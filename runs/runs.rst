@@ -182,6 +182,16 @@ after, are in ``tapeout_review_fixes.rst``.
      - 0 (router), 0 (decks, main rules)
      - trigger latency 41.62 ns, pad straps, skew 0.543 ns with OCV
 
+   * - `release_1_1`_ whole run from a clean clone, with the kit's extra DRC rules
+     - f74243e
+     - GDS with seal ring and fill, SIGNOFF PASS (whole run, record written)
+     - +0.609 (sign-off)
+     - 0
+     - +0.087 (shift and capture, fast, sign-off)
+     - 0
+     - 0 (router), 0 (decks, 863 rules with the extra ones)
+     - design files of 10d7ff5; figures equal to the release run's
+
 .. _first_synthesis: first_synthesis.rst
 .. _placement: placement.rst
 .. _clock_tree_routing: clock_tree_routing.rst

@@ -259,8 +259,11 @@ selects the functional data. With only the four scan inputs left in the list, eq
 of 5 outputs equal on the 1.0 layout (1 of 1 before), and on 1.1 as well. Nothing else had to
 change.
 
-What was not run
-================
+Whole run
+=========
 
-The whole sign-off run with the kit's extra DRC rules has not been run on 1.1. The release run
-leaves those rules out above 10,000 cells.
+The release run leaves the kit's extra DRC rules out above 10,000 cells. The whole sign-off run
+with those rules and ``--record`` was made afterwards on commit f74243e, which has the design files
+of 10d7ff5, from a clean clone. It ended ``SIGNOFF PASS`` with no DRC marker, every own check
+passed with the figures above, and its record equals ``runs/signoff.csv`` as committed
+(``release_1_1.rst``, section Whole run).
