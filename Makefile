@@ -335,7 +335,7 @@ signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 # Each step runs even after an earlier one failed, and the last line counts them.
-CI_STEPS = model-check cases-check signoff-ci synth place equivalence early check-floorplan \
+CI_STEPS = model-check cases-check signoff-ci mutant-proof mutant-proof-selftest synth place equivalence early check-floorplan \
   check-floorplan-selftest
 
 ci:

@@ -4,7 +4,8 @@ CHECK_THREADS ?= 4
 # The checks keep off the cores that the flow is pinned to.
 CHECK_CPU_SET ?= 8-11
 CHECK_PIN = taskset -c $(CHECK_CPU_SET)
-OWN_CHECKS = clock-insertion trigger-latency scan-shift reset-x mbist-netlist current-density ir-rails pinout-check
+OWN_CHECKS = clock-insertion trigger-latency scan-shift reset-x mbist-netlist current-density ir-rails pinout-check \
+  mutant-proof
 
 # INPUTS
 # Every check reads what the flow and the sign-off run left in build/ and rebuilds nothing.
@@ -60,7 +61,7 @@ define expect_failure
 	grep "$(3)" $(1) | head -5; echo "$@: the bad input failed as expected"
 endef
 
-SUMMARY = ^(PASS|FAIL|FAULT|BENCH|ERROR|trigger|insertion|skew|tree|derated|clock pins|parasitics|chain|VDD|VSS|net |rail|sources|STATUS|MBIST|ID read|outputs watched|shifted)|OVER
+SUMMARY = ^(PASS|FAIL|FAULT|BENCH|ERROR|collar|trigger|insertion|skew|tree|derated|clock pins|parasitics|chain|VDD|VSS|net |rail|sources|STATUS|MBIST|ID read|outputs watched|shifted)|OVER
 
 .PHONY: own-checks own-checks-selftest $(OWN_CHECKS) $(addsuffix -selftest,$(OWN_CHECKS))
 
@@ -291,3 +292,20 @@ ir-rails-selftest:
 	  > $(IR_OUT)/selftest/VSS.voltage.csv
 	$(call expect_failure,$(IR_OUT)/selftest/run.log,\
 	  $(IR_CHECK) --tables $(IR_OUT)/selftest --report $(IR_REPORT),^VSS.*OVER)
+
+# MUTANT PROOF
+# Sign-off's prover decides the collar mutant with active never reset (mutant 10) in some runs only,
+# so this proof stands in for it. It proves the collar alone, which covers every instance and context.
+MUTANT_OUT = $(CHECK_OUT)/mutant_proof
+MUTANT_CHECK = python3 checks/mutant_proof.py --rtl rtl/mbist_collar.sv --width 16
+
+mutant-proof:
+	$(call run_check,$(MUTANT_OUT)/run.log,$(MUTANT_CHECK) --variant active_never_reset --out $(MUTANT_OUT)/proof)
+
+# A clear that ignores active differs at once, and with check_ready never reset as well the
+# collar differs only after a pulse of rst_n between clock edges.
+mutant-proof-selftest:
+	$(call expect_failure,$(MUTANT_OUT)/selftest_clear.log,\
+	  $(MUTANT_CHECK) --variant fail_ignores_active --out $(MUTANT_OUT)/selftest_clear,^FAIL not equivalent)
+	$(call expect_failure,$(MUTANT_OUT)/selftest_ready.log,\
+	  $(MUTANT_CHECK) --variant active_and_ready_never_reset --out $(MUTANT_OUT)/selftest_ready,^FAIL not equivalent)

@@ -333,4 +333,8 @@ Known weaknesses and open items
 * The survivors of the mutant draw were examined and no port difference was found for four of
   them, which is an argument, not a proof. One more, a trigger that waits an extra core edge, is
   not caught by the testbench.
+* The sign-off's mutant score over all modules reads 26 or 25 of 30 from run to run, because the
+  proof of one equivalent MBIST collar mutant takes nearly all of the command's fixed CPU limit.
+  That item is open as a fault of the sign-off command, and the mutant is proved equivalent by the
+  project's own check (``make mutant-proof``).
 * No order has been set for the core and I/O supplies at power-up.

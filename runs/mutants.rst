@@ -277,8 +277,96 @@ touch, and their arguments above still hold.
   behind the header. In test mode the words come every 8 core cycles, and we
   have not examined that case.
 
-The sign-off patience was raised from 3 to 6 (commit 9a85994), so that the
-prover has the time to decide mutant 10. With it, the partial record run and
-the release run of commit 10d7ff5 both scored 26 of 30 (mutant 10 proved
-equivalent) and 16 of 20 in control, and the release run's gate-level
-simulation passed all 24 runs on both netlists, the new tests included.
+The sign-off patience was raised from 3 to 6 (commit 9a85994) in the belief
+that the prover would then have more time for mutant 10. With it, the partial
+record run and the release run of commit 10d7ff5 both scored 26 of 30 (mutant
+10 proved equivalent) and 16 of 20 in control, and the release run's
+gate-level simulation passed all 24 runs on both netlists, the new tests
+included. The next section shows that the patience did not give the prover
+more time.
+
+Prover time limit
+=================
+
+The project's CI run on commit 7bc04f2, whose design and bench are those of
+release 1.1, read 25 of 30 over all modules, with mutant 10 among the
+survivors. We then ran the mutants check six times on that commit on this
+machine (``signoff run --only mutants``, empty HOME, the last run with the lock
+check as well):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cores (``-j``)
+     - Mutant 10
+     - All modules
+     - Time
+   * - 1
+     - all 15
+     - proved, 16.6 s of CPU
+     - 26 of 30
+     - 118 s
+   * - 2, patience 20
+     - all 15
+     - proved, 17.1 s
+     - 26 of 30
+     - 130 s
+   * - 3
+     - 4
+     - proved, 14.1 s
+     - 26 of 30
+     - 306 s
+   * - 4
+     - 2
+     - undecided
+     - 25 of 30
+     - 549 s
+   * - 5
+     - 2
+     - proved
+     - 26 of 30
+     - 514 s
+   * - 6, with the pending row
+     - all 15
+     - proved
+     - 26 of 30
+     - 123 s
+
+The check runs each proof of a survivor under ``prlimit --cpu``, which its
+logs show as 19 s for this design at a patience of 6 and of 20 alike. The
+command's source sets the limit to 8 s and 1 s for each MB of the proof's
+model, and the patience does not enter it, although the command's help says
+that the patience multiplies every time-out. The check tries several models of
+each survivor under one log name, so the undecided run kept only the last log
+of mutant 10, which ends after 16.6 s of the model checker's time with no
+verdict. The first model of mutant 10, copied while run 5 went on, took 16.9 s
+of CPU on a core of its own and ended ``Property proved``. The proof therefore
+has about 2 s to spare on an idle core and none on a busy or slower host, and
+the score over all modules is 25 or 26 of 30 from run to run of one design and
+bench.
+
+No test can catch mutant 10, because it is equivalent, and the four other
+survivors over all modules are argued above. We therefore listed the item
+``bluff_tst:mutants:all`` in ``signoff/pending`` as a fault of the command,
+with a reason that starts with ``tool:``. Under such a row a passing run gives
+only a note, and a run that reads 25 of 30 is open instead of failed.
+
+``make mutant-proof`` stands in for the prover on this mutant. It writes a
+copy of the collar whose ``active`` register is clocked in reset and never
+cleared by it, as the check's mutant is, and proves with SymbiYosys (ABC's PDR
+engine) that every output of the copy equals the RTL's (``WIDTH`` 16), from a
+start of zeros, under any inputs and any order of clock and reset edges. The
+proof is of the collar alone, so it holds for the x1 list collar in any
+context. It took under a second. The self-test gives it two bad copies, and
+both fail:
+
+::
+
+    fail_ignores_active:           FAIL not equivalent: an output differs at step 7
+    active_and_ready_never_reset:  FAIL not equivalent: an output differs at step 7
+
+The second copy also leaves ``check_ready`` without its reset. It differs
+from the RTL only after a pulse of rst_n between two clock edges, which shows
+that the proof covers such pulses. ``check_ready`` without its reset alone
+was proved equal to the RTL, because ``active`` then clears ``fail``.

@@ -1,6 +1,7 @@
 include = "signoff/bluff_tst.limits.toml"
 design = "design.json"
-# The mutants check decides one equivalent MBIST collar mutant only near its time limit at 3.
+# Time-outs at six times the default for a design of this size. The mutants check's prover limit
+# does not follow it (signoff/pending).
 patience = 6
 
 # The layout's views are the flow platform's, pads and bond pads included.
