@@ -350,7 +350,11 @@ No test can catch mutant 10, because it is equivalent, and the four other
 survivors over all modules are argued above. We therefore listed the item
 ``bluff_tst:mutants:all`` in ``signoff/pending`` as a fault of the command,
 with a reason that starts with ``tool:``. Under such a row a passing run gives
-only a note, and a run that reads 25 of 30 is open instead of failed.
+only a note, and a run that reads 25 of 30 is open instead of failed. The
+local CI run on a clean clone of commit 016a023, which adds the row, read 25
+of 30 with mutant 10 undecided, and the item showed as open. At a release a
+pending row excuses nothing, so a release run passes only when the prover
+decides mutant 10 in time.
 
 ``make mutant-proof`` stands in for the prover on this mutant. It writes a
 copy of the collar whose ``active`` register is clocked in reset and never
