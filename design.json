@@ -25,6 +25,7 @@
     "rtl/seed_view.sv",
     "rtl/spi_slave.sv",
     "rtl/synchronizer.sv",
+    "rtl/trigger_clock.sv",
     "rtl/vote_fifo.sv",
     "rtl/vote_ram.sv",
     "rtl/vote_rmw.sv"

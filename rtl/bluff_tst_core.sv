@@ -22,14 +22,11 @@ module bluff_tst_core
 
   // CLOCKS AND RESETS
   logic       clk;
-  logic       clk_half;
   logic [7:0] link_clk;
   logic       spi_clk;
   logic       rst_n_core;
-  logic       rst_n_half;
   logic [7:0] rst_n_hit;
   logic       rst_n_spi;
-  logic       half_phase;
   logic [7:0] link_reset;
   logic       mbist_hold;
 
@@ -43,14 +40,11 @@ module bluff_tst_core
     .link_reset(link_reset),
     .mbist_hold(mbist_hold),
     .clk_core(clk),
-    .clk_half(clk_half),
     .hit_clk(link_clk),
     .spi_clk(spi_clk),
     .rst_n_core(rst_n_core),
-    .rst_n_half(rst_n_half),
     .rst_n_hit(rst_n_hit),
-    .rst_n_spi(rst_n_spi),
-    .half_phase(half_phase)
+    .rst_n_spi(rst_n_spi)
   );
 
   // LINK, CLUSTERER AND BUILDER NETS
@@ -1318,13 +1312,11 @@ module bluff_tst_core
   logic [1:0] trig_data_q;
   logic       count_trigger;
   logic       count_frame_lost;
+  logic       half_next;
 
   coincidence u_coinc (
     .clk(clk),
     .rst_n(rst_n_core),
-    .clk_half(clk_half),
-    .rst_n_half(rst_n_half),
-    .half_phase(half_phase),
     .start_valid(start_valid),
     .start_half(start_half),
     .start_tag(start_tag),
@@ -1345,6 +1337,7 @@ module bluff_tst_core
     .end_entry_y(end_entry[1]),
     .trig_req_q(trig_req_q),
     .trig_data_q(trig_data_q),
+    .half_next(half_next),
     .count_trigger(count_trigger),
     .count_frame_lost(count_frame_lost),
     .coinc_idle()
@@ -1369,7 +1362,12 @@ module bluff_tst_core
     .data_out(trig_data_late[1])
   );
 
-  assign trig_clk = clk_half;
+  trigger_clock u_trig_clock (
+    .clk(clk),
+    .rst_n(rst_n_core),
+    .half_next(half_next),
+    .trig_clk(trig_clk)
+  );
 
   // SCAN OUTPUT SELECT
   // Tie cells hold the scan_out nets low by name until scan insertion connects the chain ends to them.

@@ -1,4 +1,4 @@
-// Clock selection, the half-rate clock and the reset of every clock domain.
+// Clock selection and the reset of every clock domain.
 module clock_reset (
   input  logic       clk_core_pad,
   input  logic [7:0] hit_clk_pad,
@@ -9,14 +9,11 @@ module clock_reset (
   input  logic [7:0] link_reset,
   input  logic       mbist_hold,
   output logic       clk_core,
-  output logic       clk_half,
   output logic [7:0] hit_clk,
   output logic       spi_clk,
   output logic       rst_n_core,
-  output logic       rst_n_half,
   output logic [7:0] rst_n_hit,
-  output logic       rst_n_spi,
-  output logic       half_phase
+  output logic       rst_n_spi
 );
 
   assign clk_core = clk_core_pad;
@@ -37,49 +34,6 @@ module clock_reset (
     .reset1(rst_n_pad),
     .select(test_mode),
     .reset_out(rst_n_core)
-  );
-
-  // HALF-RATE CLOCK
-  logic half_q;
-  logic half_selected;
-
-  always_ff @(posedge clk_core or negedge rst_n_core) begin
-    if (!rst_n_core) begin
-      half_q <= 1'b0;
-    end else begin
-      half_q <= ~half_q;
-    end
-  end
-
-  assign half_phase = ~half_q;
-
-  clock_mux u_half_mux (
-    .clk0(half_q),
-    .clk1(clk_core),
-    .select(test_mode),
-    .clk_out(half_selected)
-  );
-
-  // The generated clock clk_half is defined on this buffer's output.
-  sg13g2_buf_8 u_half_buffer (
-    .A(half_selected),
-    .X(clk_half)
-  );
-
-  logic half_release;
-
-  synchronizer u_half_reset (
-    .clk(clk_half),
-    .rst_n(rst_n_pad),
-    .d(1'b1),
-    .q(half_release)
-  );
-
-  reset_mux u_half_reset_mux (
-    .reset0(half_release),
-    .reset1(rst_n_pad),
-    .select(test_mode),
-    .reset_out(rst_n_half)
   );
 
   // HIT CLOCKS AND RESETS

@@ -2,9 +2,6 @@
 module coincidence (
     input  logic       clk,
     input  logic       rst_n,
-    input  logic       clk_half,
-    input  logic       rst_n_half,
-    input  logic       half_phase,
 
     // events started by the builder
     input  logic       start_valid,
@@ -30,14 +27,33 @@ module coincidence (
     input  logic [7:0] peak_count_y,
     input  logic       end_entry_y,
 
-    // trigger outputs, clk_half
+    // trigger outputs, loaded on the trig_clk edge
     output logic       trig_req_q,
     output logic [1:0] trig_data_q,
+    output logic       half_next,    // divider state after the next edge
 
     output logic       count_trigger,
     output logic       count_frame_lost,
     output logic       coinc_idle
 );
+
+  // HALF-RATE DIVIDER
+  // trig_clk rises on the core edge that ends a cycle with half_phase high. The trig_clk pad
+  // register loads half_next, so it follows this divider one edge later and an upset of either
+  // register is gone after one edge.
+  logic half_q;
+  logic half_phase;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      half_q <= 1'b0;
+    end else begin
+      half_q <= half_next;
+    end
+  end
+
+  assign half_next  = ~half_q;
+  assign half_phase = ~half_q;
 
   // EVENT RECORDS
 
@@ -176,12 +192,6 @@ module coincidence (
 
   // TRIGGER REQUEST
 
-  // trig_next is kept equal on both sides of every clk_half edge. The
-  // direct term is gated by half_phase and taken over by trig_level at that
-  // edge, and trig_level otherwise changes only at the core edges between
-  // clk_half edges. The request is then right whether the clk_half edge
-  // comes before or after the core registers update, as it does in a
-  // zero-delay simulation of the divider.
   logic [1:0] pending;
   logic       trig_level;
   logic       pulse_prev;
@@ -191,7 +201,7 @@ module coincidence (
   logic       trig_next;
 
   // A trigger that meets a pulse still out, or one already waiting, waits
-  // in pending and leaves a clk_half cycle after the previous pulse.
+  // in pending and leaves a trig_clk cycle after the previous pulse.
   assign path_free   = (pending == 2'd0) & ~trig_level & ~pulse_prev;
   assign fire_direct = half_phase & new_trigger & path_free;
   assign take_late   = ~half_phase & ~pulse_prev & ((pending != 2'd0) | new_trigger);
@@ -216,10 +226,10 @@ module coincidence (
     end
   end
 
-  always_ff @(posedge clk_half or negedge rst_n_half) begin
-    if (!rst_n_half) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       trig_req_q <= 1'b0;
-    end else begin
+    end else if (half_phase) begin
       trig_req_q <= trig_next;
     end
   end
@@ -265,8 +275,8 @@ module coincidence (
 
   // FRAME SENDER
 
-  // For the same reason the sender steps only at the core edges between
-  // clk_half edges.
+  // The sender steps on the core edges between trig_clk edges, and the
+  // output register takes a beat on each trig_clk edge.
   logic [55:0] frame_shift;
   logic [4:0]  frame_beat;
   logic        frame_busy;
@@ -311,13 +321,11 @@ module coincidence (
     end
   end
 
-  always_ff @(posedge clk_half or negedge rst_n_half) begin
-    if (!rst_n_half) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       trig_data_q <= 2'b00;
-    end else if (frame_busy) begin
-      trig_data_q <= frame_shift[55:54];
-    end else begin
-      trig_data_q <= 2'b00;
+    end else if (half_phase) begin
+      trig_data_q <= frame_busy ? frame_shift[55:54] : 2'b00;
     end
   end
 
@@ -331,15 +339,25 @@ module coincidence (
   logic [2:0] entry_age_y;
   logic [2:0] completing_age;
   logic       late_due;
+  logic       output_phase;  // half_phase at the last edge
+  logic [2:0] output_before;  // trigger outputs before the last edge
 
   assign completing_age = (result_valid_y && complete[result_parity_y]) ? entry_age_y : entry_age_x;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      entry_age_x <= 3'd7;
-      entry_age_y <= 3'd7;
-      late_due    <= 1'b0;
+      entry_age_x   <= 3'd7;
+      entry_age_y   <= 3'd7;
+      late_due      <= 1'b0;
+      output_phase  <= 1'b1;
+      output_before <= 3'b000;
     end else begin
+      output_phase  <= half_phase;
+      output_before <= {trig_req_q, trig_data_q};
+
+      // the trigger outputs change only on the trig_clk edge
+      assert (output_phase || {trig_req_q, trig_data_q} == output_before);
+
       if (end_entry_x) begin
         entry_age_x <= 3'd1;
       end else if (entry_age_x != 3'd7) begin

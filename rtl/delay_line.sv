@@ -1,6 +1,6 @@
 // Fixed delay made of a chain of kit delay cells.
 module delay_line #(
-  parameter int STAGES = 2  // about 1.2 ns slow, 0.55 ns fast
+  parameter int STAGES = 4  // about 2.4 ns slow, 1.0 ns fast
 ) (
   input  logic data_in,
   output logic data_out
