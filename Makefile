@@ -3,7 +3,19 @@ NUM_CORES ?= 8
 CPU_SET ?= 0-7
 BENCH_TOP ?= bluff_tst_tb
 BENCH_ARGS ?= +test=start
-SIGNOFF_CONFIG = signoff/bluff_tst.toml
+
+# SPEED GRADES
+# One layout, closed at the 150 MHz grade's core period. Sign-off, the views and the own checks
+# take the grade from CORE_PERIOD_NS: 6.666 ns (150 MHz) or 7.407 ns (135 MHz).
+FLOW_PERIOD_NS = 6.666
+CORE_PERIOD_NS ?= $(FLOW_PERIOD_NS)
+export CORE_PERIOD_NS
+GRADES = 6.666 7.407
+GRADE_NAME_6.666 = bluff_tst_150
+GRADE_NAME_7.407 = bluff_tst
+GRADE_NAME = $(or $(GRADE_NAME_$(CORE_PERIOD_NS)),$(error CORE_PERIOD_NS = $(CORE_PERIOD_NS) is no speed grade))
+SIGNOFF_CONFIG = signoff/$(GRADE_NAME).toml
+FLOW_ENV = CORE_PERIOD_NS=$(FLOW_PERIOD_NS)
 .DEFAULT_GOAL := all
 
 include flow/config.mk
@@ -39,8 +51,8 @@ FLOW_OUT = build/flow
 ORFS_HOME = $(FLOW_OUT)/orfs
 RESULTS = $(ORFS_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/base
 NETLIST = $(SYNTH_OUT)/$(DESIGN_NAME).v
-ORFS = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
-  WORK_HOME=$(ORFS_HOME) FLOW_VARIANT=base OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES)
+ORFS = $(FLOW_ENV) $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+  WORK_HOME=$(ORFS_HOME) FLOW_VARIANT=base OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) CORE_PERIOD_NS=$(FLOW_PERIOD_NS)
 
 # STAGES
 # A stage runs again only when the content of its inputs or its settings change. Its stamp holds
@@ -57,10 +69,19 @@ define staged
 	fi
 endef
 
-.PHONY: ci model-check signoff-ci cases-check all synth constraints floorplan place cts route eco final picture signoff check-floorplan check-floorplan-selftest equivalence early \
+.PHONY: ci model-check signoff-ci signoff-ci-grade design-files cases-check all synth constraints floorplan place cts route eco final picture signoff check-floorplan check-floorplan-selftest equivalence early \
   cases bench ci clean-flow
 
 all: final
+
+# DESIGN DESCRIPTIONS
+# Sign-off reads design.json with the core clock at its grade's period.
+DESIGN_FILES = $(foreach period,$(GRADES),build/design/bluff_tst_$(period).json)
+design-files: $(DESIGN_FILES)
+
+build/design/bluff_tst_%.json: design.json flow/design_json.py
+	@mkdir -p $(dir $@)
+	python3 flow/design_json.py --period-ns $* --output $@
 
 # SYNTHESIS
 # Pads, clock gates and delay cells appear only where the RTL instantiates them, and those
@@ -69,27 +90,27 @@ SYNTH_DONT_USE = sg13g2_IOPad* sg13g2_slgcp_1 sg13g2_lgcp_1 sg13g2_sighold sg13g
 SYNTH_KEEP_FILTER = ref_name == sg13g2_slgcp_1 || ref_name == sg13g2_dlygate4sd3_1 || ref_name == sg13g2_mux2_1
 synth:
 	$(call staged,$(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) tools/tools.mk,\
-	  LANES=$(LANES) $(SYNTH_VERSION) $(SLOW_LIBS) $(SYNTH_DONT_USE),$(SYNTH_OUT)/inputs.sha256)
+	  LANES=$(LANES) $(FLOW_PERIOD_NS) $(SYNTH_VERSION) $(SLOW_LIBS) $(SYNTH_DONT_USE),$(SYNTH_OUT)/inputs.sha256)
 
 do-synth:
 	rm -rf $(SYNTH_OUT)/stages
 	DESIGN_NAME=$(DESIGN_NAME) SYNTH_OUTPUT=$(SYNTH_OUT) SYNTH_LIBS="$(SLOW_LIBS)" TECH_LEF=$(TECH_LEF) \
 	  NUM_CORES=$(NUM_CORES) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_KEEP_FILTER="$(SYNTH_KEEP_FILTER)" \
 	  RTL_FILES="$(RTL_FILES)" LANES=$(LANES) SDC_FILE=constraints/func.sdc \
-	  $(PIN) $(SYNTH_RUN) > $(SYNTH_OUT)/synth.log 2>&1 || { tail -30 $(SYNTH_OUT)/synth.log; exit 1; }
+	  $(FLOW_ENV) $(PIN) $(SYNTH_RUN) > $(SYNTH_OUT)/synth.log 2>&1 || { tail -30 $(SYNTH_OUT)/synth.log; exit 1; }
 	cat $(SYNTH_OUT)/cell_count.txt
 
 # CONSTRAINTS
 # Each mode's constraints are read on the synthesized netlist: every name must match and
 # check_setup must find no gap.
 constraints: synth
-	$(call staged,$(NETLIST) $(CONSTRAINTS) flow/check_constraints.tcl,$(MODES) $(PNR_VERSION),$(FLOW_OUT)/constraints.sha256)
+	$(call staged,$(NETLIST) $(CONSTRAINTS) flow/check_constraints.tcl,$(MODES) $(GRADES) $(PNR_VERSION),$(FLOW_OUT)/constraints.sha256)
 
 do-constraints:
 	@mkdir -p $(FLOW_OUT)/constraints
 	for mode in $(MODES); do \
 	  CHECK_LIBS="$(SLOW_LIBS)" CHECK_NETLIST=$(NETLIST) CHECK_SDC=constraints/$$mode.sdc DESIGN_NAME=$(DESIGN_NAME) \
-	    $(PIN) $(PNR_CMD) flow/check_constraints.tcl > $(FLOW_OUT)/constraints/$$mode.log 2>&1 \
+	    $(FLOW_ENV) $(PIN) $(PNR_CMD) flow/check_constraints.tcl > $(FLOW_OUT)/constraints/$$mode.log 2>&1 \
 	    || { tail -40 $(FLOW_OUT)/constraints/$$mode.log; exit 1; }; \
 	  tail -1 $(FLOW_OUT)/constraints/$$mode.log; \
 	done
@@ -144,7 +165,7 @@ endef
 # Stages are timed with the flow platform's cell views, as sign-off times the layout.
 SLOW_TIMING_LIBS = $(FLOW_HOME)/platforms/$(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(filter-out $(KIT)/sg13g2_stdcell/%,$(SLOW_LIBS))
-REPORT_TIMING = PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM) $(PIN) $(PNR_CMD) flow/report_timing.tcl
+REPORT_TIMING = PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM) $(FLOW_ENV) $(PIN) $(PNR_CMD) flow/report_timing.tcl
 define report_timing
 	$(if $(filter extracted,$(2)),$(call extract,$(1)))
 	STAGE_ODB=$(RESULTS)/$(1).odb REPORT_LIBS="$(SLOW_TIMING_LIBS)" REPORT_PARASITICS=$(2) REPORT_TREE=$(3) \
@@ -204,7 +225,7 @@ do-eco:
 	  ECO_SDC=constraints/shift.sdc ECO_SPEF=$(SPEF_OUT)/5_route/fast_1p32V_m40C.spef \
 	  ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) ECO_HOLD_CELL=$(ECO_HOLD_CELL) ECO_HOLD_STEP=$(ECO_HOLD_STEP) \
 	  ECO_DRC_REPORT=$(ECO_OUT)/drc.rpt PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM) \
-	  $(PIN) $(PNR_CMD) flow/eco.tcl > $(ECO_OUT)/eco.log 2>&1 || { tail -30 $(ECO_OUT)/eco.log; exit 1; }
+	  $(FLOW_ENV) $(PIN) $(PNR_CMD) flow/eco.tcl > $(ECO_OUT)/eco.log 2>&1 || { tail -30 $(ECO_OUT)/eco.log; exit 1; }
 	grep "^ECO" $(ECO_OUT)/eco.log
 	$(call report_timing,5_4_eco,extracted,1)
 
@@ -293,7 +314,7 @@ do-equivalence:
 	tail -1 $(EQUIV_OUT)/run.log
 
 # SIGN-OFF BEFORE ROUTING
-early: place
+early: place design-files
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def
 
 # SIGN-OFF
@@ -301,10 +322,10 @@ early: place
 # read the sign-off run's current and voltage tables. A failure of either fails the target, but
 # both run. The kit's extra DRC rules run flat and take nearly four hours at this die size.
 # A whole run records its figures in runs/signoff.csv; a release run adds --release.
-SIGNOFF_OUT = build/signoff/$(DESIGN_NAME)
+SIGNOFF_OUT = build/signoff/$(GRADE_NAME)
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_TIMEOUT_S ?= 18000
-signoff: final
+signoff: final design-files
 	@status=0; \
 	$(PIN) timeout $(SIGNOFF_TIMEOUT_S) signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
 	  || status=1; \
@@ -331,8 +352,16 @@ cases-check:
 model-check:
 	python3 model/test_model.py
 
-signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+# Both grades, each with its own output folder
+signoff-ci: design-files
+	@status=0; \
+	for period in $(GRADES); do \
+	  $(MAKE) --no-print-directory CORE_PERIOD_NS=$$period signoff-ci-grade || status=1; \
+	done; \
+	exit $$status
+
+signoff-ci-grade:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci/$(GRADE_NAME)
 
 # Each step runs even after an earlier one failed, and the last line counts them.
 CI_STEPS = model-check cases-check signoff-ci mutant-proof mutant-proof-selftest synth place equivalence early check-floorplan \

@@ -15,7 +15,7 @@ FINAL_DEF ?= build/flow/final/$(DESIGN_NAME).def
 CLOCK_SPEF ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
 # The sign-off run's own export (its layout/final.v) may be given instead.
 FINAL_NETLIST ?= $(RESULTS)/6_final.v
-SIGNOFF_OUT ?= build/signoff/$(DESIGN_NAME)
+SIGNOFF_OUT ?= build/signoff/$(GRADE_NAME)
 IR_TABLES ?= $(SIGNOFF_OUT)/ir
 IR_REPORT ?= $(SIGNOFF_OUT)/report.json
 # Sign-off takes the power at the slow corner, so its tables hold the rails at 1.08 V.
@@ -114,10 +114,10 @@ clock-insertion-selftest:
 
 # TRIGGER LATENCY
 # TRIGGER_EDGES is the count of clk_core edges from the last vote's load into V0 to the load of
-# trig_req_q in the worst clk_half phase. It is read from the comment above the RTL assertions that
-# hold that count, and the check fails without it.
+# trig_req_q in the worst trig_clk phase. It is read from the comment above the RTL assertions that
+# hold that count, and the check fails without it. The limit is six core cycles of the grade.
 TRIGGER_EDGES ?= $(shell sed -n 's|^ *// trig_req_q loads within \([0-9][0-9]*\) core edges.*|\1|p' rtl/coincidence.sv)
-TRIGGER_LIMIT ?= 44.44
+TRIGGER_LIMIT ?= $(shell python3 -c 'print(round(6 * $(CORE_PERIOD_NS), 2))')
 TRIGGER_SPARE ?= 1.0
 TRIGGER_SPEF ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
 TRIGGER_STA = TRIGGER_LEFS="$(LAYOUT_LEFS)" TRIGGER_LIBS="$(SLOW_LIBS)" TRIGGER_SDC=constraints/func.sdc \

@@ -232,18 +232,18 @@ set start [get_property $path startpoint]
 set end_pin [get_property $path endpoint]
 set start_cell [get_cells -of_objects $start]
 set start_name [get_full_name $start_cell]
-if {$launch_clock ne "clk_half" || ![regexp {(^|\.)trig_req_q(\$.*)?$} $start_name]} {
-  puts "FAIL the path to trig_req starts at $start_name on $launch_clock, not at trig_req_q on clk_half"
+if {$launch_clock ne "clk_core" || ![regexp {(^|\.)trig_req_q(\$.*)?$} $start_name]} {
+  puts "FAIL the path to trig_req starts at $start_name on $launch_clock, not at trig_req_q on clk_core"
   exit 1
 }
 set launch_pin ""
 foreach pin [get_pins -of_objects $start_cell] {
-  if {[lsearch -exact [lmap found [get_property $pin clocks] {get_name $found}] clk_half] >= 0} {
+  if {[dict exists $clock_pins [get_full_name $pin]]} {
     set launch_pin $pin
   }
 }
 if {$launch_pin eq ""} {
-  puts "FAIL $start_name has no clock pin on clk_half"
+  puts "FAIL $start_name has no clock pin on clk_core"
   exit 1
 }
 set launch [get_property $launch_pin arrival_max_rise]
@@ -284,15 +284,18 @@ set start_report [capture {
 }]
 puts $end_report
 puts $start_report
-if {![regexp {(-?[0-9]+\.[0-9]+)\s+clock clk_half \(rise edge\)} $end_report -> edge_time] || $edge_time != 0} {
-  puts "FAIL the trig_req report is not launched at the clk_half rising edge at 0 ns"
+# The multicycle path moves the reported launch to a later clk_core edge, whose time is taken off.
+if {![regexp {(-?[0-9]+\.[0-9]+)\s+clock clk_core \(rise edge\)} $end_report -> edge_time]
+    || abs($edge_time / $period - round($edge_time / $period)) > 1e-3} {
+  puts "FAIL the trig_req report is not launched at a clk_core rising edge"
   exit 1
 }
 if {![regexp {(-?[0-9]+\.[0-9]+)\s+data arrival time} $end_report -> report_pad]} {
   puts "FAIL the trig_req report has no data arrival time"
   exit 1
 }
-set report_launch [report_time $end_report [get_full_name $launch_pin] "clk_half launch"]
+set report_pad [expr {$report_pad - $edge_time}]
+set report_launch [expr {[report_time $end_report [get_full_name $launch_pin] "clk_core launch"] - $edge_time}]
 set report_v0 [report_time $start_report [get_full_name $v0_pin] "vote register clock"]
 foreach {figure reported} [list $pad_arrival $report_pad $launch $report_launch $v0_arrival $report_v0] {
   if {abs($figure - $reported) > 0.0015} {
@@ -301,6 +304,53 @@ foreach {figure reported} [list $pad_arrival $report_pad $launch $report_launch 
   }
 }
 
+# TRIGGER CLOCK
+# The board takes the data on trig_clk, which leaves its own register at the same clk_core edge.
+if {![regexp {(-?[0-9]+\.[0-9]+)\s+clock trig_clk \(rise edge\)} $end_report -> capture_edge]
+    || ![regexp {(-?[0-9]+\.[0-9]+)\s+\^ trig_clk \(out\)} $end_report -> trig_clk_arrival]} {
+  puts "FAIL the trig_req report does not trace trig_clk to its port"
+  exit 1
+}
+set trig_clk_latency [expr {$trig_clk_arrival - $capture_edge}]
+foreach clock {clk_half trig_clk} {
+  set clocked [all_registers -clock $clock]
+  if {[llength $clocked]} {
+    puts "FAULT [llength $clocked] registers are clocked by $clock, for example [get_full_name [lindex $clocked 0]]"
+    exit 1
+  }
+}
+
+# No cell of the flow's hold repair may stand in the fan-in of a trigger output register.
+set outputs {}
+foreach cell [get_cells -quiet {u_core.u_coinc.trig_req_q* u_core.u_coinc.trig_data_q*}] {
+  foreach pin [get_pins -of_objects $cell] {
+    if {[dict exists $clock_pins [get_full_name $pin]]} {
+      lappend outputs $cell
+    }
+  }
+}
+if {[llength $outputs] != 3} {
+  puts "FAIL [llength $outputs] trigger output registers found, not 3"
+  exit 1
+}
+set hold_cells {}
+foreach register $outputs {
+  foreach pin [get_pins -of_objects $register -filter "direction == input"] {
+    foreach cell [get_fanin -to $pin -flat -only_cells] {
+      if {[regexp {(^|\.)hold[0-9]+$} [get_full_name $cell]]} {
+        lappend hold_cells [get_full_name $cell]
+      }
+    }
+  }
+}
+set hold_cells [lsort -unique $hold_cells]
+if {[llength $hold_cells]} {
+  puts "FAULT [llength $hold_cells] hold repair cells stand in front of the trigger output registers: [lrange $hold_cells 0 9]"
+  exit 1
+}
+puts [format "trigger clock         trig_clk at its pad %.3f ns after its edge, no register on clk_half or trig_clk, no hold cell in front of %s" \
+  $trig_clk_latency [join [lmap register $outputs {get_full_name $register}] {, }]]
+
 # LATENCY
 set cycles [expr {$edges * $period}]
 set data [expr {$pad_arrival - $launch}]
@@ -308,7 +358,7 @@ set latency [expr {$cycles + $pad_arrival - $v0_arrival}]
 set bar [expr {$limit - $spare_required}]
 puts [format "trigger edges         %d x %.3f = %.3f ns, clk_core edges from the vote register load to the output register load" \
   $edges $period $cycles]
-puts [format "trigger launch clock  %.3f ns at %s, late, from the clk_core source edge through the divider" \
+puts [format "trigger launch clock  %.3f ns at %s, late, from the clk_core source edge" \
   $launch [get_full_name $launch_pin]]
 puts [format "trigger clock to pad  %.3f ns, late, trig_req %s into 10 pF (arrival %.3f ns)" $data $transition $pad_arrival]
 puts [format "trigger vote clock    %.3f ns at %s, early, the earliest of %d vote registers" \

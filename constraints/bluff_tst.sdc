@@ -1,7 +1,22 @@
 set functional [expr {$mode in {func mbist}}]
+
+# SPEED GRADE
+# The core period is the speed grade's, from CORE_PERIOD_NS: sign-off's configuration sets it in
+# each mode, and the flow and the project's own checks set it in the environment. The setup
+# uncertainties are the specification's numbers for each grade, written out, since 3% of the
+# period computed here falls just under them.
+if {![info exists ::env(CORE_PERIOD_NS)]} {
+  error "CORE_PERIOD_NS is not set: give the core period of the speed grade in ns"
+}
+switch -exact -- $::env(CORE_PERIOD_NS) {
+  6.666 { set grade_uncertainty {0.2 0.4} }
+  7.407 { set grade_uncertainty {0.2223 0.4445} }
+  default { error "CORE_PERIOD_NS = $::env(CORE_PERIOD_NS) is no speed grade: 6.666 (150 MHz) or 7.407 (135 MHz)" }
+}
+set half_uncertainty [lindex $grade_uncertainty 1]
 if {$functional} {
-  set core_period 7.407
-  set core_uncertainty 0.2223
+  set core_period $::env(CORE_PERIOD_NS)
+  set core_uncertainty [lindex $grade_uncertainty 0]
 } else {
   set core_period 40.0
   set core_uncertainty 1.2
@@ -33,12 +48,13 @@ set_clock_uncertainty -setup $core_uncertainty [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 
 # HALF-RATE CLOCK
-# The divided clock is named on the buffer behind the divider and its test mux, because the
-# tree builder fails on a generated clock at the divider's own output.
-set half_pin [get_pins u_core.u_clocks.u_half_buffer/X]
+# clk_half is named on the buffer behind the trig_clk pad register, because the tree builder fails
+# on a generated clock at a register's own output. No register is clocked by it, and the buffer's
+# net to the pad is kept out of tree building. In the test modes the pad register is a scan flop.
+set half_pin [get_pins u_core.u_trig_clock.u_half_buffer/X]
 if {$functional} {
   create_generated_clock -name clk_half -source [get_ports clk_core] -divide_by 2 $half_pin
-  set_clock_uncertainty -setup 0.4445 [get_clocks clk_half]
+  set_clock_uncertainty -setup $half_uncertainty [get_clocks clk_half]
   set_clock_uncertainty -hold 0.05 [get_clocks clk_half]
 }
 
@@ -68,16 +84,18 @@ set_load 10.0 [get_ports trig_clk]
 set_load 10.0 $trigger_outputs
 if {$functional} {
   create_generated_clock -name trig_clk -source $half_pin -master_clock clk_half -divide_by 1 [get_ports trig_clk]
-  set_clock_uncertainty -setup 0.4445 [get_clocks trig_clk]
+  set_clock_uncertainty -setup $half_uncertainty [get_clocks trig_clk]
   set_clock_uncertainty -hold 0.05 [get_clocks trig_clk]
   set_output_delay -clock trig_clk -max 6.0 $trigger_outputs
   set_output_delay -clock trig_clk -min 0.0 $trigger_outputs
+
+  # The trigger outputs load on the clk_core edge that raises trig_clk, and the board takes them
+  # on the next trig_clk edge, two core cycles later. Hold is checked against the launching edge.
+  set_multicycle_path -setup -start 2 -from [get_clocks clk_core] -to [get_clocks trig_clk]
+  set_multicycle_path -hold -start 1 -from [get_clocks clk_core] -to [get_clocks trig_clk]
 } else {
-  create_generated_clock -name trig_clk -source $half_pin -master_clock clk_core -divide_by 1 [get_ports trig_clk]
-  set_clock_uncertainty -setup $core_uncertainty [get_clocks trig_clk]
-  set_clock_uncertainty -hold 0.05 [get_clocks trig_clk]
-  set_output_delay -clock clk_core -max [expr {0.2 * $core_period}] $trigger_outputs
-  set_output_delay -clock clk_core -min 0.0 $trigger_outputs
+  set_output_delay -clock clk_core -max [expr {0.2 * $core_period}] [get_ports {trig_clk trig_req trig_data*}]
+  set_output_delay -clock clk_core -min 0.0 [get_ports {trig_clk trig_req trig_data*}]
 }
 
 # SPI
@@ -107,7 +125,7 @@ set_false_path -hold -from [get_ports rst_n]
 
 # CLOCK CROSSINGS
 if {$functional} {
-  set core_clocks [get_clocks {clk_core clk_half}]
+  set core_clocks [get_clocks clk_core]
 
   # Link FIFO words and pointers cross to clk_core through synchronizers. The bound of one
   # core period keeps the Gray pointer bits within one sampling edge of each other.

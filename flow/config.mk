@@ -95,7 +95,7 @@ export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/check_macros.tcl
 # KEPT CELLS
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/preserve.tcl
 export DONT_TOUCH_MASTERS = sg13g2_slgcp_1 sg13g2_dlygate4sd3_1
-export DONT_TOUCH_INSTANCES = u_core.u_clocks.u_half_buffer *_mux.u_cell u_core.u_scan_out_*.u_cell
+export DONT_TOUCH_INSTANCES = u_core.u_trig_clock.u_half_buffer *_mux.u_cell u_core.u_scan_out_*.u_cell
 
 # SCAN
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
@@ -109,9 +109,10 @@ export GRID_MACRO_STRAP_WIDTH ?= 2.0
 export GRID_MACRO_STRAP_PITCH ?= 10.0
 # Edge straps sit this far inside the core's west and east edges, clear of the first stripes.
 export GRID_EDGE_OFFSET ?= 2.0
-# One pad strap can carry its whole rail, 52 mA at 1.25 times the peak workload, at 32% of the
-# technology LEF's DC limits: 10.8 um of TopMetal1 (15 mA/um), 10.2 um of TopMetal2 (16 mA/um) and
-# 17 TopVia2 cuts (10 mA each), two rows of nine in the 5 um ring, so 17.7 um. 20 um gives 20 cuts.
+# One pad strap can carry its whole rail at 1.25 times the peak workload of the 150 MHz grade, the
+# higher of the two, at 32% of the technology LEF's DC limits. 58 mA (52 mA at 135 MHz scaled by the
+# clock) needs 12.0 um of TopMetal1 (15 mA/um), 11.3 um of TopMetal2 (16 mA/um) and 19 TopVia2 cuts
+# (10 mA each), two rows of ten in the 5 um ring, so 19.7 um. 20 um gives 20 cuts.
 export GRID_PAD_STRAP_WIDTH ?= 20.0
 
 # PLACEMENT
@@ -119,7 +120,8 @@ export PLACE_DENSITY ?= 0.60
 # Timing-driven placement is off, because it removes every buffer, fan-out trees included.
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# The trigger output cells move beside their pads before the scan chains are stitched.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 
 # CLOCK TREE
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl

@@ -62,12 +62,16 @@ views: final
 	done
 
 	# CONSTRAINTS
-	@set -e; for mode in $(MODES); do \
-	  log=$(VIEWS_OUT)/logs/sdc_$$mode.log; \
-	  VIEW_LIBS="$(VIEW_LIBS_slow_1p08V_125C)" VIEW_ODB=$(VIEW_ODB) VIEW_SDC=constraints/$$mode.sdc \
-	    VIEW_OUTPUT=$(VIEWS_OUT)/sdc/$$mode.sdc $(PIN) $(PNR_CMD) flow/views/write_sdc.tcl \
-	    > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
-	  if grep -q "^\[ERROR" $$log; then grep "^\[ERROR" $$log; exit 1; fi; \
+	# One set for each speed grade
+	@set -e; for period in $(GRADES); do \
+	  mkdir -p $(VIEWS_OUT)/sdc/$$period; \
+	  for mode in $(MODES); do \
+	    log=$(VIEWS_OUT)/logs/sdc_$${period}_$$mode.log; \
+	    CORE_PERIOD_NS=$$period VIEW_LIBS="$(VIEW_LIBS_slow_1p08V_125C)" VIEW_ODB=$(VIEW_ODB) \
+	      VIEW_SDC=constraints/$$mode.sdc VIEW_OUTPUT=$(VIEWS_OUT)/sdc/$$period/$$mode.sdc \
+	      $(PIN) $(PNR_CMD) flow/views/write_sdc.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	    if grep -q "^\[ERROR" $$log; then grep "^\[ERROR" $$log; exit 1; fi; \
+	  done; \
 	done
 	find $(VIEWS_OUT) -type f ! -path '*/logs/*' | sort | xargs ls -l
 	@$(MAKE) --no-print-directory clock-arc-check

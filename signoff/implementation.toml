@@ -1,5 +1,5 @@
-include = "signoff/bluff_tst.limits.toml"
-design = "design.json"
+# design.json at the grade's core period, written by make design-files
+design = "build/design/bluff_tst_${core_period_ns}.json"
 # Time-outs at six times the default for a design of this size. The mutants check's prover limit
 # does not follow it (signoff/pending).
 patience = 6
@@ -37,18 +37,22 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_NS = "$core_period_ns" }
 
 [[mode]]
 name = "mbist"
 sdc = ["constraints/mbist.sdc"]
+vars = { CORE_PERIOD_NS = "$core_period_ns" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD_NS = "$core_period_ns" }
 
 [[mode]]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
+vars = { CORE_PERIOD_NS = "$core_period_ns" }
 
 # TEST-MODE PORTS
 # Scan shift and capture run at 25 MHz from the tester; each side of a port takes a fifth of the period.
@@ -58,7 +62,7 @@ modes = ["shift", "capture"]
 input_ns = [0.0, 8.0]
 
 [[timing.port]]
-name = ["trig_req", "trig_data*", "spi_miso"]
+name = ["trig_clk", "trig_req", "trig_data*", "spi_miso"]
 modes = ["shift", "capture"]
 output_ns = [0.0, 8.0]
 

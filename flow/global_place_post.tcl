@@ -1,0 +1,2 @@
+source [file join $::env(FLOW_DIR) trigger_cells.tcl]
+source [file join $::env(FLOW_DIR) scan_stitch.tcl]
