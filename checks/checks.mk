@@ -82,13 +82,21 @@ own-checks-selftest:
 	echo "self-tests passed"
 
 # CLOCK INSERTION
+# Insertion and skew of clk_core in every mode of MODES, each with its own constraints
+# CLOCK_SDC_DIR/<mode>.sdc, which read CORE_PERIOD_NS, against the same limits. The check passes
+# only if every mode passes. The cell Liberty is the flow platform's, which sign-off reads.
 CLOCK_INSERTION_MAX ?= 3.5
 CLOCK_SKEW_MAX ?= 0.6
-CLOCK_STA = CLOCK_LEFS="$(LAYOUT_LEFS)" CLOCK_LIBS="$(SLOW_LIBS)" CLOCK_SDC=constraints/func.sdc \
+CLOCK_SDC_DIR ?= constraints
+CLOCK_PLACED_DEF ?= $(RESULTS)/3_place.def
+CLOCK_STA = CLOCK_LEFS="$(LAYOUT_LEFS)" CLOCK_LIBS="$(SLOW_TIMING_LIBS)" CLOCK_SDC_DIR=$(CLOCK_SDC_DIR) \
+  CLOCK_MODES="$(MODES)" CORE_PERIOD_NS=$(CORE_PERIOD_NS) \
   CLOCK_RC=$(PLATFORM_DIR)/setRC.tcl CLOCK_RCX_RULES=$(PLATFORM_DIR)/IHP_rcx_patterns.rules \
   CLOCK_INSERTION_MAX=$(CLOCK_INSERTION_MAX) CLOCK_SKEW_MAX=$(CLOCK_SKEW_MAX) \
   $(CHECK_PIN) openroad -exit -no_init -threads $(CHECK_THREADS)
 
+# The console shows each mode's figures.
+clock-insertion: SUMMARY := ^(mode |core period)|$(SUMMARY)
 clock-insertion:
 	$(call need_files,$(FINAL_DEF) $(CLOCK_SPEF))
 	$(call run_check,$(CHECK_OUT)/clock_insertion/run.log,\
@@ -96,10 +104,17 @@ clock-insertion:
 
 # The placed layout has no clock tree, and the final one held to 0.4 ns must fail on skew alone. In
 # a copy of the final layout one trunk buffer becomes an AND gate, which the tree walk must refuse.
-CLOCK_UNTRACED = $(CHECK_OUT)/clock_insertion/selftest/untraced.def
+# In a copy of the constraints one hit clock mux selects its pad clock in shift mode alone, which
+# the walk must refuse in that mode while it judges the other modes.
+# A copy of the parasitics without the net of one trunk buffer must be refused as not matching.
+CLOCK_SELFTEST = $(CHECK_OUT)/clock_insertion/selftest
+CLOCK_UNTRACED = $(CLOCK_SELFTEST)/untraced.def
+CLOCK_MISSELECTED = $(CLOCK_SELFTEST)/misselected
+CLOCK_UNANNOTATED = $(CLOCK_SELFTEST)/unannotated.spef
 clock-insertion-selftest:
+	$(call need_files,$(CLOCK_PLACED_DEF))
 	$(call expect_failure,$(CHECK_OUT)/clock_insertion/selftest.log,\
-	  CLOCK_DEF=$(RESULTS)/3_place.def CLOCK_SPEF= $(CLOCK_STA) checks/clock_insertion.tcl,^FAULT)
+	  CLOCK_DEF=$(CLOCK_PLACED_DEF) CLOCK_SPEF= $(CLOCK_STA) checks/clock_insertion.tcl,^FAULT)
 	$(call need_files,$(FINAL_DEF) $(CLOCK_SPEF))
 	$(call expect_failure,$(CHECK_OUT)/clock_insertion/selftest_skew.log,\
 	  CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(CLOCK_SPEF) \
@@ -111,6 +126,25 @@ clock-insertion-selftest:
 	$(call expect_failure,$(CHECK_OUT)/clock_insertion/selftest_untraced.log,\
 	  CLOCK_DEF=$(CLOCK_UNTRACED) CLOCK_SPEF=$(CLOCK_SPEF) $(CLOCK_STA) checks/clock_insertion.tcl,^FAULT unknown cell kind)
 	@rm -f $(CLOCK_UNTRACED)
+	@rm -rf $(CLOCK_MISSELECTED) && mkdir -p $(CLOCK_MISSELECTED)
+	cp $(CLOCK_SDC_DIR)/*.sdc $(CLOCK_MISSELECTED)/
+	echo 'set_case_analysis 0 [get_pins u_core.u_clocks.g_link?3?.u_hit_mux.u_cell/S]' >> $(CLOCK_MISSELECTED)/shift.sdc
+	$(call expect_failure,$(CHECK_OUT)/clock_insertion/selftest_misselected.log,\
+	  CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(CLOCK_SPEF) \
+	  $(subst CLOCK_SDC_DIR=$(CLOCK_SDC_DIR),CLOCK_SDC_DIR=$(CLOCK_MISSELECTED),$(CLOCK_STA)) \
+	  checks/clock_insertion.tcl,^FAULT the clock mux .*g_link.*3.*u_hit_mux.u_cell selects A0.* in mode shift$$)
+	@log=$(CHECK_OUT)/clock_insertion/selftest_misselected.log; \
+	  grep '^mode shift: not judged; FAIL$$' $$log || { echo "$@: shift was judged, see $$log"; exit 1; }; \
+	  for mode in $(filter-out shift,$(MODES)); do \
+	    grep -q "^mode $$mode: insertion " $$log || { echo "$@: mode $$mode was not judged, see $$log"; exit 1; }; \
+	  done; echo "$@: the other modes were judged"
+	@rm -rf $(CLOCK_MISSELECTED)
+	awk '$$2 == "clock_trunk_3_net" && !id { id = $$1 } $$1 == "*D_NET" { skip = ($$2 == id) } !skip { print } \
+	  $$1 == "*END" { skip = 0 }' $(CLOCK_SPEF) > $(CLOCK_UNANNOTATED)
+	! cmp -s $(CLOCK_SPEF) $(CLOCK_UNANNOTATED)
+	$(call expect_failure,$(CHECK_OUT)/clock_insertion/selftest_unannotated.log,\
+	  CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(CLOCK_UNANNOTATED) $(CLOCK_STA) checks/clock_insertion.tcl,^FAULT the parasitics .* do not match the layout: 1 clk_core tree nets)
+	@rm -f $(CLOCK_UNANNOTATED)
 
 # TRIGGER LATENCY
 # TRIGGER_EDGES is the count of clk_core edges from the last vote's load into V0 to the load of
