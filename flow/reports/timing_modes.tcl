@@ -11,6 +11,7 @@ proc need {name} {
 set mode [need TIMING_MODE]
 set corner [need TIMING_CORNER]
 set report [need TIMING_REPORT]
+set period [need CORE_PERIOD_NS]
 foreach library [need TIMING_LIBS] {
   read_liberty $library
 }
@@ -23,6 +24,8 @@ read_spef [need TIMING_SPEF]
 set out [open $report w]
 puts $out "mode $mode"
 puts $out "corner $corner"
+puts $out "core period $period"
+puts $out "clk_core period [format %.4f [get_property [get_clocks clk_core] period]]"
 puts $out "database $::env(TIMING_ODB)"
 puts $out "constraints $::env(TIMING_SDC)"
 puts $out "parasitics $::env(TIMING_SPEF)"
@@ -37,6 +40,23 @@ report_worst_slack -max -digits 4 >> $report
 report_tns -max -digits 4 >> $report
 report_worst_slack -min -digits 4 >> $report
 report_tns -min -digits 4 >> $report
+
+# CORE CLOCK
+# The worst setup and hold path captured by clk_core, whose period is the speed grade's, apart from
+# the port paths above, whose budgets are the same at both grades.
+set out [open $report a]
+puts $out "\nCORE CLOCK"
+foreach {delay check} {max setup min hold} {
+  set path [lindex [find_timing_paths -to [get_clocks clk_core] -path_delay $delay -group_path_count 1 \
+    -sort_by_slack] 0]
+  if {$path eq ""} {
+    puts $out "clk_core $check no path"
+    continue
+  }
+  puts $out [format "clk_core %s slack %.4f from %s to %s" $check [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+close $out
 
 # PARASITICS
 # Only the port nets, which have no wires, and unused macro outputs may go without parasitics. A
