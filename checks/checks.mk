@@ -16,8 +16,13 @@ CLOCK_SPEF ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
 # The sign-off run's own export (its layout/final.v) may be given instead.
 FINAL_NETLIST ?= $(RESULTS)/6_final.v
 SIGNOFF_OUT ?= build/signoff/$(GRADE_NAME)
-IR_TABLES ?= $(SIGNOFF_OUT)/ir
-IR_REPORT ?= $(SIGNOFF_OUT)/report.json
+# Power, IR drop and current density are judged at the higher power of the two speed grades, the
+# 150 MHz one, whichever grade the other checks run for. make power-integrity sets the two grades'
+# power side by side and fails if the other grade's is the higher.
+POWER_GRADE = bluff_tst_150
+POWER_SIGNOFF_OUT ?= build/signoff/$(POWER_GRADE)
+IR_TABLES ?= $(POWER_SIGNOFF_OUT)/ir
+IR_REPORT ?= $(POWER_SIGNOFF_OUT)/report.json
 # Sign-off takes the power at the slow corner, so its tables hold the rails at 1.08 V.
 IR_SUPPLY_V ?= 1.08
 PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)

@@ -7,10 +7,14 @@ PI_RECORD ?= runs/power_integrity.rst
 PI_DENSITY = $(PI_OUT)/density.json
 PI_PAD_SHARE_MIN ?= 0.10
 LAYOUT_COMMIT ?= $(shell git rev-parse --short HEAD)
-PI_INPUTS = $(DENSITY_INPUTS) $(IR_REPORT) $(SIGNOFF_OUT)/power/instances.tsv $(SIGNOFF_OUT)/activity/run.log \
-  $(foreach net,VDD VSS,$(IR_TABLES)/$(net).voltage.csv)
+# The other grade, whose power is listed beside the judged one
+PI_OTHER_GRADE = bluff_tst
+PI_OTHER_OUT ?= build/signoff/$(PI_OTHER_GRADE)
+PI_INPUTS = $(DENSITY_INPUTS) $(IR_REPORT) $(POWER_SIGNOFF_OUT)/power/instances.tsv $(POWER_SIGNOFF_OUT)/activity/run.log \
+  $(foreach net,VDD VSS,$(IR_TABLES)/$(net).voltage.csv) $(PI_OTHER_OUT)/report.json $(PI_OTHER_OUT)/activity/run.log
 PI_REPORT = python3 checks/power_integrity.py --def $(FINAL_DEF) --lef $(LAYOUT_LEFS) --report $(IR_REPORT) \
-  --instance-power $(SIGNOFF_OUT)/power/instances.tsv --activity-log $(SIGNOFF_OUT)/activity/run.log \
+  --instance-power $(POWER_SIGNOFF_OUT)/power/instances.tsv --activity-log $(POWER_SIGNOFF_OUT)/activity/run.log \
+  --grade $(POWER_GRADE) --other-grade $(PI_OTHER_GRADE)=$(PI_OTHER_OUT) \
   --power VDD --ground VSS --supply $(IR_SUPPLY_V) --scale 1.25 --limit-pct 2 --pad-share-min $(PI_PAD_SHARE_MIN) \
   --commit $(LAYOUT_COMMIT) --target "make power-integrity"
 
@@ -36,8 +40,9 @@ power-integrity:
 	$(call run_check,$(PI_OUT)/run.log,\
 	  $(CHECK_PIN) $(PI_REPORT) --tables $(IR_TABLES) --density $(PI_DENSITY) --output $(PI_RECORD))
 
-# One TopMetal2 segment of VDD carries 100,000 times its current in a copy of the tables, and
-# one VDD pad's feed is cut to a fiftieth in a copy of the density figures.
+# One TopMetal2 segment of VDD carries 100,000 times its current in a copy of the tables, one VDD
+# pad's feed is cut to a fiftieth in a copy of the density figures, and a copy of the other grade's
+# run draws twice its power.
 PI_SELFTEST = $(PI_OUT)/selftest
 power-integrity-selftest:
 	$(need_klayout)
@@ -57,3 +62,10 @@ power-integrity-selftest:
 	$(call expect_failure,$(PI_SELFTEST)/idle.log,\
 	  $(CHECK_PIN) $(PI_REPORT) --tables $(IR_TABLES) --density $(PI_SELFTEST)/idle_density.json \
 	  --output $(PI_SELFTEST)/idle.rst,^FAULT VDD pad .* under 10%)
+	@mkdir -p $(PI_SELFTEST)/hotter/activity
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); report["checks"]["power"]["figures"]["power_mw"]["value"] *= 2; \
+	  json.dump(report, open(sys.argv[2], "w"))' $(PI_OTHER_OUT)/report.json $(PI_SELFTEST)/hotter/report.json
+	ln -sf $(abspath $(PI_OTHER_OUT))/activity/run.log $(PI_SELFTEST)/hotter/activity/run.log
+	$(call expect_failure,$(PI_SELFTEST)/hotter.log,\
+	  $(CHECK_PIN) $(PI_REPORT) --tables $(IR_TABLES) --density $(PI_SELFTEST)/clean_density.json \
+	  --other-grade hotter=$(PI_SELFTEST)/hotter --output $(PI_SELFTEST)/hotter.rst,^OVER hotter draws .* more than the judged grade)

@@ -183,6 +183,9 @@ def main():
     parser.add_argument("--limit-pct", type=float, default=2.0)
     parser.add_argument("--pad-share-min", type=float, default=0.10,
                         help="least share of its rail's current that every supply pad must carry")
+    parser.add_argument("--grade", required=True, help="name of the configuration whose sign-off run is judged")
+    parser.add_argument("--other-grade", action="append", default=[], metavar="NAME=FOLDER",
+                        help="another configuration's sign-off folder, whose power is listed and must not be higher")
     parser.add_argument("--commit", required=True, help="commit of the layout")
     parser.add_argument("--target", default="make power-integrity")
     parser.add_argument("--output", required=True)
@@ -192,6 +195,12 @@ def main():
 
     # LAYOUT AND RUN
     workload = read_workload(arguments.report, arguments.activity_log)
+    grades = [(arguments.grade, workload)]
+    for entry in arguments.other_grade:
+        name, _, folder = entry.partition("=")
+        if not name or not folder:
+            fail(f"--other-grade {entry} is not NAME=FOLDER")
+        grades.append((name, read_workload(f"{folder}/report.json", f"{folder}/activity/run.log")))
     watts = read_instance_power(arguments.instance_power)
     sources, ir_check = rails.read_sources(arguments.report, nets)
     figures = read_density(arguments.density, arguments.def_file, arguments.tables, nets, scale)
@@ -360,6 +369,22 @@ def main():
         "macro's pins or over a macro is marked as an estimate.")
     for bullet in bullets:
         lines += textwrap.wrap(bullet, 100, initial_indent="* ", subsequent_indent="  ", break_on_hyphens=False)
+    lines += [""]
+    lines += paragraph(
+        f"Each speed grade's sign-off run measured its own power on the same layout and workload. The figures "
+        f"below are judged at the power of {arguments.grade}, which must be the highest.")
+    grade_rows = []
+    for name, entry in grades:
+        period = entry["clocks"]["clk_core"][0]
+        power = entry["figures"]
+        grade_rows.append([name, f"{period:g}", f"{power['power_mw']:.2f}", f"{power['clock_power_mw']:.2f}",
+                           f"{power['macro_power_mw']:.2f}", f"{power['pad_power_mw']:.2f}",
+                           f"{scale * power['power_mw']:.2f}", str(entry["seed_cycles"])])
+        if power["power_mw"] > workload["figures"]["power_mw"]:
+            faults.append(f"{name} draws {power['power_mw']:.2f} mW, more than the judged grade "
+                          f"{arguments.grade} ({workload['figures']['power_mw']:.2f} mW)")
+    lines += table(["Grade", "clk_core (ns)", "Total (mW)", "Clock (mW)", "SRAM (mW)", "Pads (mW)",
+                    f"{scale:g} x total (mW)", "seed_cycles"], grade_rows)
 
     lines += ["", "Grid wires and vias", "===================", ""]
     lines += paragraph(
