@@ -210,8 +210,12 @@ close $list
 # A clock pin's arrival is only that of the built tree with propagated clocks.
 if {$tree} {
   set forwarded [get_ports trig_clk]
-  set register_clock [get_pins {u_core.u_coinc.trig_req_q$_DFF_PN0_/CLK}]
-  write_line [format "trig_clk at its port rise max %.3f min %.3f, clk_half at trig_req_q rise max %.3f min %.3f" \
+  # The register's name ends in the cell kind that synthesis chose, which differs between layouts.
+  set register_clock [get_pins {u_core.u_coinc.trig_req_q*/CLK}]
+  if {[llength $register_clock] != 1} {
+    error "[llength $register_clock] clock pins match u_core.u_coinc.trig_req_q*/CLK"
+  }
+  write_line [format "trig_clk at its port rise max %.3f min %.3f, clock at trig_req_q rise max %.3f min %.3f" \
     [get_property $forwarded arrival_max_rise] [get_property $forwarded arrival_min_rise] \
     [get_property $register_clock arrival_max_rise] [get_property $register_clock arrival_min_rise]]
 }
