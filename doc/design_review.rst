@@ -18,7 +18,8 @@ found that they close. Their arithmetic is in the Bluff-TST specification.
 
 Later changes to the architecture get the same review and add rows here. Row 17 is a finding on
 the layout flow rather than the design. Rows T1 to T5 come from a reading of the release 1.0
-records (commit 5a2833f), made without a new run.
+records (commit 5a2833f), made without a new run. Rows S1 to S4 are the findings on the plan
+for the 150 MHz speed grade of release 2.0, read before its RTL and constraints were changed.
 
 .. list-table::
    :header-rows: 1
@@ -229,3 +230,48 @@ records (commit 5a2833f), made without a new run.
        ``test_mode = 0`` held.
      - sign-off equiv
      - fixed: 5 of 5 outputs proved equal (10d7ff5, release run)
+   * - S1
+     - ``clk_half`` at the toggle register's own output. The tree builder fails on a generated
+       clock at a register's output, and with the toggle register driving only its pad there is
+       no later buffer to name it on. Both grades' limits bind ``clk_half`` in func and mbist,
+       so the name can't go either, and the flow would stop at clock tree synthesis.
+     - medium
+     - One buffer beside the ``trig_clk`` pad after the register (``u_half_buffer``, kept from
+       optimization). ``clk_half`` is generated on its output, ``trig_clk`` on the port from it,
+       and the net is kept out of tree building, with the reason in the constraints.
+     - clock tree synthesis; sign-off's clocks and sdc checks at both grades
+     - fixed: the flow builds the tree; clocks 74 of 74 and sdc 47 of 47 passed in the release
+       run of ``bluff_tst_150`` on ae8bc39
+   * - S2
+     - Two dividers can drift apart. ``half_phase`` comes from a core divider and ``trig_clk``
+       from the pad toggle, which agree only because they leave reset together. One upset puts
+       ``trig_clk`` a core cycle off the data until the next ``rst_n``, leaving at most 5.44 ns
+       against the 6.0 ns budget at 150 MHz.
+     - medium
+     - The pad register loads the core divider's next state, so an upset is gone after one
+       edge; an RTL assertion holds the two equal after reset. The core divider sits in the
+       coincidence unit, near the trigger pads.
+     - RTL assertion in every bench run; sign-off timing of the path from the core divider to
+       the pad register at both grades
+     - fixed: the assertion holds in every bench run at both grades; slack 84 of 84 in the
+       release run of ``bluff_tst_150`` on ae8bc39
+   * - S3
+     - A setup uncertainty computed as 3% of the period falls under the locked numbers
+       (0.19998 ns against 0.2 ns at 150 MHz, 0.22221 ns against 0.2223 ns at 135 MHz).
+     - low
+     - The constraints write the locked numbers for each grade, chosen by ``CORE_PERIOD_NS``, and
+       stop on any other period.
+     - sign-off's sdc check at both grades
+     - fixed: sdc 47 of 47 in the release run of ``bluff_tst_150`` on ae8bc39
+   * - S4
+     - The pad straps sized for 1.1 (17 TopVia2 cuts for one strap to carry its whole rail at
+       32% of the DC limit) are short at 1.25 times the 150 MHz power, which needs 19.
+     - low
+     - Size the straps and via arrays for the 150 MHz power. One strap's whole rail, about 58 mA
+       at 1.25 times, needs 19 cuts; the 20 um straps of 1.1 hold 20, so they stay, and the
+       flow configuration gives the 150 MHz sizing.
+     - ``make current-density`` and ``make ir-rails`` on the 150 MHz grade's power, whichever
+       grade the checks run for, and ``make power-integrity``
+     - fixed: at 1.25 times the 57.41 mW of the release run of ``bluff_tst_150`` on ae8bc39, the
+       VDD pads carry 57.4 mA together, the least pad share is 14.3%, the grid reads at most
+       15.4% and the worst pad path 21.6% of the DC limit, and IR 6.38 mV against 21.6 mV

@@ -31,15 +31,15 @@ Clocks and modes
      - Drives
    * - ``clk_core``
      - pad ``clk_core``
-     - 7.407 ns
-     - event logic, all ten SRAMs, MBIST, register file
+     - 7.407 ns (135 MHz grade), 6.666 ns (150 MHz grade)
+     - event logic, all ten SRAMs, MBIST, register file, trigger output registers
    * - ``clk_half``
-     - divide-by-2 register of ``clk_core``, named on a buffer after it
-     - 14.814 ns
-     - trigger output registers
+     - ``clk_core`` divided by 2, named on the buffer after the ``trig_clk`` pad register
+     - twice ``clk_core``
+     - no register, only the ``trig_clk`` pad
    * - ``trig_clk``
      - generated on output port ``trig_clk`` from ``clk_half``
-     - 14.814 ns
+     - twice ``clk_core``
      - the board
    * - ``hit_x0_clk`` .. ``hit_y3_clk``
      - pads
@@ -51,9 +51,30 @@ Clocks and modes
      - SPI shift logic
 
 ``clk_core``, the eight hit clocks and ``spi_sclk`` are asynchronous to each other. ``clk_half``
-and ``trig_clk`` are derived from ``clk_core``. The coincidence unit works in ``clk_core`` and
-hands its result to the ``clk_half`` output registers with an enable (``half_phase``) that marks
-the core cycle ending on a ``clk_half`` rising edge.
+and ``trig_clk`` are derived from ``clk_core``. The die has two speed grades on one layout: 135
+MHz, the requirements' grade, and 150 MHz. Only the core period differs between them; the hit,
+SPI and scan clocks, the ports' budgets and the test modes are the same.
+
+Trigger output clocking
+-----------------------
+
+* The core divider ``half_q`` sits in the coincidence unit, near the trigger pads. Its
+  ``half_phase`` marks the core cycle that ends on a rising ``trig_clk`` edge.
+* The trigger output registers ``trig_req_q`` and ``trig_data_q`` run on ``clk_core`` and load
+  only when ``half_phase`` is high, so they change on the core edge that raises ``trig_clk``. An
+  RTL assertion checks that they hold their value on every other edge.
+* The ``trig_clk`` pad has its own register, ``u_core.u_trig_clock.toggle_q``, beside the pad.
+  It loads the core divider's next state (``half_next``), not its own inverse, so an upset of
+  either register is gone after one core edge and the two can't drift apart. An RTL assertion
+  holds them equal after reset.
+* That register drives one buffer, ``u_half_buffer``, and the pad. ``clk_half`` is defined on
+  the buffer's output, since the tree builder fails on a generated clock at a register's own
+  output, and the net to the pad is kept out of tree building. No register is clocked by
+  ``clk_half``.
+* The data leave on the edge that raises ``trig_clk`` and the board takes them on the next rising
+  ``trig_clk`` edge, two core cycles later. The constraints say so with a multicycle of 2 (setup)
+  and 1 (hold) from ``clk_core`` to ``trig_clk``, both counted at the start clock.
+* In the test modes the pad register is a scan flop and the trigger pads carry chain ends.
 
 .. list-table::
    :header-rows: 1
@@ -245,8 +266,8 @@ that led to each.
 * **Register copy.** The datapath uses working copies of the group sets and thresholds. The copy
   is made only on ``COMMIT``, with the next start held until both views are idle.
 * **Close event ends.** ``trig_req`` is a one-cycle pulse of ``trig_clk``. Two events whose
-  results arrive one core cycle apart would load the same ``clk_half`` cycle, so each view spaces
-  its end-flagged slots by at least 4 core cycles. Two results are then at least two ``clk_half``
+  results arrive one core cycle apart would load the same ``trig_clk`` cycle, so each view spaces
+  its end-flagged slots by at least 4 core cycles. Two results are then at least two ``trig_clk``
   cycles apart and leave a low cycle between pulses.
 * **SRAM timing.** DOUT goes straight into a register at the macro pins (see `Memories`_).
   Address hold at the slow corner is about 0.85 ns, so hold buffers are expected on every SRAM
@@ -644,7 +665,7 @@ Resets
 ======
 
 ``rst_n`` asserts asynchronously in every domain. Its release passes a two-flop synchronizer in
-each domain with a free-running clock (``clk_core``, ``clk_half`` and each hit clock). A link
+each domain with a free-running clock (``clk_core`` and each hit clock). A link
 soft reset is asserted in the same way on its hit domain, on the read side of its FIFO and on its
 clusterer, and released through the synchronizer of each side. The SPI shift logic is held in
 asynchronous reset while ``rst_n`` is low or ``spi_cs_n`` is high. It leaves reset when
@@ -653,7 +674,7 @@ after reset is kept. In test mode every reset comes straight from ``rst_n``.
 
 The minimum lengths are in the Bluff-TST interface (section Resets). Every flop takes its reset
 asynchronously, so the ``rst_n`` minimum of 100 ns only has to exceed the pad and reset tree, and
-it also spans two cycles of every free-running clock (2 x 14.814 ns for ``clk_half``). A link
+it also spans two cycles of every free-running clock (2 x 10 ns for a hit clock). A link
 soft reset must clear both sides of its FIFO, which needs two cycles of each clock (20 ns and
 15 ns). The 1 us minimum is met by construction, because the bit is set and cleared by two SPI
 writes at least 3.2 us apart.

@@ -34,6 +34,21 @@ passed all its runs after each one (``signoff run --only design,bench``).
      - Credits return from a register, with nine queue entries so that the
        power virus still takes 1,024 cycles; the clusterer keeps last + 1 in a
        register. Logic cells rise from 35,621 to 35,942.
+   * - f362e3d
+     - The gap record at 6.666 ns (``runs/speed_grade_150.rst``, class 1):
+       on the routed layout of release 1.1 ``clk_half`` reaches
+       ``trig_req_q`` 4.93 ns after the ``clk_core`` source edge, and the
+       path into it holds six hold delay cells (3.855 ns of its 7.83 ns).
+     - The trigger output registers run on ``clk_core`` with the enable
+       ``half_phase``; the core divider moves into the coincidence unit; the
+       new ``trigger_clock`` unit holds the ``trig_clk`` pad register, which
+       loads the divider's next state, and one buffer; the board-hold delay
+       line grows from 2 to 4 stages, since data and ``trig_clk`` now leave
+       different registers. Two RTL assertions are added (the two dividers
+       equal, the outputs changing only on the enable edge). Every bench run
+       passes at 7.407 ns; at 6.666 ns only the late-link sweep of run
+       ``test=spi`` fails, as it does on release 1.1's RTL
+       (``signoff/pending``).
 
 Placement after d572093 (slow corner, func, ideal clocks, scan flops):
 

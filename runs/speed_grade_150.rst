@@ -4,12 +4,12 @@ Speed grade 150 MHz
 
 The 150 MHz grade runs ``clk_core`` at 6.666 ns on the die of release 1.1, with a setup
 uncertainty of 0.2 ns on ``clk_core`` and 0.4 ns on ``clk_half`` and ``trig_clk``. Before any
-change we timed the release 1.1 layout at that period to see which paths set the gap.
+change, the release 1.1 layout was timed at that period to see which paths set the gap.
 
 The gap on release 1.1
 ======================
 
-We timed two databases of release 1.1 (commit 10d7ff5, the same layout as the build of
+Two databases of release 1.1 were timed (commit 10d7ff5, the same layout as the build of
 21a97b3), both in func mode at the slow corner (slow_1p08V_125C) with the 5% derates of the
 constraints:
 
@@ -492,3 +492,148 @@ Not checked here:
 - With ideal wires the routed clock tree loses its wires too, so only data path delays are
   compared between the two sessions, never slacks.
 - The final database leaves 36 nets without parasitics, the nets between pads and ports.
+
+
+The release 2.0 layout
+======================
+
+The release 2.0 layout is the build of commit ae8bc39 (DEF md5 ``f89fcdbbb4e8``, the same in
+the two clean clones of that commit and in the working build of cf965f8, whose design and flow
+files it shares). It closes the flow at 6.666 ns. The one RTL change (f362e3d,
+``runs/rtl_fixes.rst``) and the placement script ``flow/trigger_cells.tcl`` follow from class 1.
+Classes 2 to 4 met on the routed release 1.1 layout at 6.666 ns, and got no change.
+
+Each class at its cause
+-----------------------
+
+* **Class 1, view result into the coincidence unit.** On 1.1 the routed path into
+  ``trig_req_q`` met setup by +0.325 ns only because ``clk_half`` came 2.54 ns after the V2
+  registers' ``clk_core``, and hold was met by six delay cells (3.855 ns); at placement the
+  class was wire-bound (-0.464 ns, 46% load share). The cause was the clock, not the logic, so
+  the change is in the clock: the trigger output registers run on ``clk_core`` with the enable
+  ``half_phase``, the divider sits in the coincidence unit, and ``flow/trigger_cells.tcl``
+  places each output register and its pad-side cells below its pad after global placement.
+* **Class 2, prediction products and fan-out.** Logic depth (25 to 31 cells, 15 to 22% load).
+  No change: the products keep +0.328 ns routed and the fan-out +0.780 ns.
+* **Class 3, vote increment and write.** Wire in the map lookup, logic depth in the increment.
+  No change; +0.987 ns routed.
+* **Class 4, SRAM outputs to first registers.** Clock to ``DOUT`` and a short wire. No change;
+  these are now the closest ends on the core clock (+0.247 ns at ``list_capture[3]`` of the y
+  seeding view), since the classes with logic gained from the repair at the new period.
+
+Before and after
+----------------
+
+Worst slack of each class at 6.666 ns, func, slow corner, 5% derates (ns). The release 1.1
+columns are those of the tables above. The release 2.0 columns come from the same script on the
+build of ae8bc39: placed on ``3_place.odb`` with wires estimated from placement, routed on
+``6_final.odb`` with the slow SPEF of the release run of ``bluff_tst_150`` on that build. The
+load share is the part of the data path that goes when the same pins are timed with ideal wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - 1.1 placed
+     - 1.1 routed
+     - 2.0 placed
+     - 2.0 routed
+     - 2.0 depth, routed load share
+   * - 1 view result into ``u_coinc`` (``count_trigger``, ``trig_req_q``)
+     - -0.464
+     - +0.325
+     - -0.378
+     - +0.736
+     - 25 cells, 31%
+   * - 2 prediction products
+     - +0.337
+     - +0.311
+     - +0.313
+     - +0.328
+     - 27 cells, 17%
+   * - 2 prediction fan-out to the lanes
+     - +0.550
+     - +0.822
+     - +0.646
+     - +0.780
+     - 28 cells, 18%
+   * - 3 vote increment and write (V1 to V2 and V2 to V3)
+     - +0.991
+     - +1.080
+     - +1.182
+     - +0.987
+     - 17 cells, 48%
+   * - 4 SRAM outputs to first registers
+     - +0.032
+     - +0.345
+     - +0.123
+     - +0.247
+     - 1 to 2 cells, 42 to 68%
+   * - vote credit return
+     - -0.383
+     - +1.378
+     - +0.667
+     - +1.311
+     - 19 cells, 27%
+   * - clusterer count
+     - -0.109
+     - +1.260
+     - +0.360
+     - +0.966
+     - 19 cells, 32%
+   * - trigger ports
+     - -1.272
+     - +2.344
+     - -1.911
+     - +2.555
+     - 10 cells, 3%
+
+Each row is the worst of its class's sub-classes in the script's output (x and y view, and for
+class 3 the step from V1 to V2 and the increment into V3), as in the 1.1 summary. The trigger
+ports fail at placement only because clocks are ideal there: the port budget is measured from
+``trig_clk`` at its pad, which then has no latency while the data still pass their pad, the same
+effect as on 1.1. The worst placed core path, ``count_trigger`` at -0.378 ns with 45% load
+share, is wire that the later stages shorten, as on 1.1: the same class reads +0.866 ns
+routed.
+
+On the release run of ``bluff_tst_150`` on this build, sign-off's slack check passed all 84
+items, with ``setup_slack_ns = 0.24218`` (a hit input port, whose budget is the same at both
+grades) and ``hold_slack_ns = 0.032566``. ``make timing-reports`` on the same layout gives the
+worst ``clk_core`` setup as +0.247 ns at 6.666 ns and +0.966 ns at 7.407 ns
+(``runs/timing_by_mode.rst``).
+
+Trigger clock before and after
+------------------------------
+
+Figures at the slow corner with the derates, on sign-off's slow SPEF of each layout (1.1: the
+gap session above; 2.0: the path classes session and ``make trigger-latency`` of the release
+run of ``bluff_tst_150``, commit ae8bc39):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (10d7ff5)
+     - Release 2.0 (ae8bc39)
+   * - clock at ``trig_req_q``, late / early (ns after the ``clk_core`` source edge)
+     - 4.930 / 4.460 (``clk_half``)
+     - 1.921 / 1.738 (``clk_core``)
+   * - ``trig_clk`` at its port, late / early (ns)
+     - 9.438 / 8.534
+     - 7.528 / 6.803
+   * - hold delay cells on the internal paths into the trigger output registers
+     - six, 3.855 ns, in front of ``trig_req_q``
+     - none (the latency check looks for them and fails on one)
+   * - registers clocked by ``clk_half``
+     - the three trigger output registers
+     - none (the latency check fails on one)
+   * - latency at 135 MHz, last vote register to ``trig_req`` at its pad
+     - 41.62 ns (bar 43.44)
+     - LATENCY135
+   * - latency at 150 MHz
+     - 41.62 - 4 x 0.741 = 38.66 ns by arithmetic, never built
+     - 36.074 ns = 26.664 + 1.960 + 9.139 - 1.688 (bar 39.0)
+
+The launch clock of the trigger outputs fell from about 4.9 ns to 1.96 ns, which is most of the
+gain; the register-to-pad part grew from 8.65 to 9.14 ns with the two further delay-line stages
+for board hold.
