@@ -192,6 +192,19 @@ after, are in ``tapeout_review_fixes.rst``.
      - 0 (router), 0 (decks, 863 rules with the extra ones)
      - design files of 10d7ff5; figures equal to the release run's
 
+   * - `speed_grade_150`_ release 2.0, release run of ``bluff_tst_150`` from a clean clone
+     - ae8bc39
+     - GDS with seal ring and fill, SIGNOFF FAIL (release): bench, coverage, mutants and gatesim
+       stop on the locked bench's late-link sweep at 6.666 ns, and no recorded row yet
+     - +0.242 (sign-off, a hit port; clk_core +0.247)
+     - 0
+     - +0.033 (shift and capture, fast, sign-off)
+     - 0
+     - 0 (router), 0 (decks, main rules)
+     - trigger latency 36.07 ns at 150 MHz, no register on ``clk_half``, no hold cell before the
+       trigger registers
+
+.. _speed_grade_150: speed_grade_150.rst
 .. _first_synthesis: first_synthesis.rst
 .. _placement: placement.rst
 .. _clock_tree_routing: clock_tree_routing.rst
