@@ -383,7 +383,7 @@ def main():
         if power["power_mw"] > workload["figures"]["power_mw"]:
             faults.append(f"{name} draws {power['power_mw']:.2f} mW, more than the judged grade "
                           f"{arguments.grade} ({workload['figures']['power_mw']:.2f} mW)")
-    lines += table(["Grade", "clk_core (ns)", "Total (mW)", "Clock (mW)", "SRAM (mW)", "Pads (mW)",
+    lines += table(["Grade", "clk_core as the run measured it (ns)", "Total (mW)", "Clock (mW)", "SRAM (mW)", "Pads (mW)",
                     f"{scale:g} x total (mW)", "seed_cycles"], grade_rows)
 
     lines += ["", "Grid wires and vias", "===================", ""]
