@@ -10,9 +10,40 @@ ports toward the front-end cable. These notes are for the board designers and fo
 integration. What the ports and registers do is given in the Bluff-TST interface, and the bond
 pad of every pad is given in the Bluff-TST pinout.
 
-Figures below come from release 1.1, the layout of commit 10d7ff5 and the release run of the
-sign-off on it (run record "Release 1.1"), unless another run is named. The whole sign-off run,
-with the kit's extra DRC rules, passed on the same design files and gave the same figures.
+Figures below come from release 2.0, the layout of commit ae8bc39, and the release runs of the
+sign-off on it at both speed grades, unless another run is named. Release 1.1 (commit 10d7ff5)
+had the 135 MHz grade alone; its figures are in the run record "Release 1.1".
+
+
+Speed grades
+============
+
+One die and one GDS serve two speed grades, which differ only in the core clock:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Grade
+     - ``clk_core``
+     - ``trig_clk``
+     - Trigger latency (limit)
+     - Core power, power virus
+   * - 135 MHz
+     - 7.407 ns
+     - 67.5 MHz
+     - 39.04 ns (44.44 ns)
+     - 52.18 mW
+   * - 150 MHz
+     - 6.666 ns
+     - 75 MHz
+     - 36.07 ns (40.0 ns)
+     - 57.41 mW
+
+The hit links, SPI, scan clock, port budgets, pads and pinout are the same at both grades. A part
+is run at its grade's ``clk_core`` or slower; the sign-off configuration of each grade is named
+in the README, and the 150 MHz grade's sign-off is not complete (see `Known weaknesses and open
+items`_).
 
 
 Board connections
@@ -35,8 +66,8 @@ Every signal pad runs at the I/O supply. The kit characterizes the I/O cells fro
      - 100 MHz, data valid 0 to 4.5 ns after the clock's rising edge
    * - ``clk_core``
      - in
-     - 135 MHz oscillator or clock fan-out
-     - 7.407 ns period
+     - oscillator or clock fan-out at the grade's rate
+     - 7.407 ns period (135 MHz grade), 6.666 ns (150 MHz grade)
    * - ``trig_clk``, ``trig_req``, ``trig_data[1:0]``
      - out
      - trigger receiver
@@ -76,7 +107,7 @@ in reset and its layer would hold every event.
 Power-up and reset
 ==================
 
-We have not set an order for the core and I/O supplies. The board must hold ``rst_n`` low until
+No order has been set for the core and I/O supplies. The board must hold ``rst_n`` low until
 both supplies are up and ``clk_core`` and every fitted hit clock are running, and then for at
 least the minimum below. The chip then needs no further action before the first SPI transaction.
 
@@ -115,8 +146,8 @@ Clocks
      - Used by
    * - ``clk_core``
      - board oscillator, west pad
-     - 135 MHz
-     - all event logic, the ten SRAMs, MBIST, registers
+     - 135 or 150 MHz, by grade
+     - all event logic, the ten SRAMs, MBIST, registers, the trigger outputs
    * - ``hit_<v><l>_clk``
      - each front-end link, forwarded with its data
      - 100 MHz
@@ -127,7 +158,7 @@ Clocks
      - SPI shift logic
    * - ``trig_clk``
      - the chip, ``clk_core`` divided by 2
-     - 67.5 MHz
+     - 67.5 or 75 MHz
      - forwarded to the trigger receiver
 
 ``clk_core``, the hit clocks and ``spi_sclk`` are asynchronous to each other, and the board need
@@ -176,43 +207,53 @@ The link has no back-pressure. An event that cannot be taken is dropped and coun
 Trigger output
 ==============
 
-``trig_req``, ``trig_data[1:0]`` and ``trig_clk`` leave the chip on the same edge of the half-rate
-clock. ``trig_req`` reaches its pad at most 41.62 ns after the ``clk_core`` edge that takes an
-event's last vote, at the slow corner into 10 pF, against the 6 core cycles (44.44 ns) of the
-requirement (``make trigger-latency``, release 1.1). The board samples ``trig_req`` and ``trig_data`` on the next rising edge of ``trig_clk``.
-The contract at the pads, into 10 pF, is an output delay of 0 to 6 ns against ``trig_clk``, so the
-receiver may need up to 6 ns of setup and no hold beyond the margin below. A pair of delay cells
-ahead of the data pads keeps the data behind the forwarded clock, because the pad rises more
-slowly than it falls.
+The trigger outputs leave ``clk_core`` registers beside their pads on the core edge that raises
+``trig_clk``, which has its own register and buffer beside its pad. The board samples ``trig_req``
+and ``trig_data`` on the next rising edge of ``trig_clk``, two core cycles later. ``trig_req``
+reaches its pad at most 36.07 ns (150 MHz) or 39.04 ns (135 MHz) after the ``clk_core`` edge
+that takes an event's last vote, at the slow corner into 10 pF, against the 6 core cycles of the
+requirement (40.0 and 44.44 ns; ``make trigger-latency`` in the release runs). The contract at the
+pads, into 10 pF, is an output delay of 0 to 6 ns against ``trig_clk``, so the receiver may need
+up to 6 ns of setup and no hold beyond the margin below. Four delay cells ahead of each data pad
+keep the data behind the forwarded clock.
 
-Sign-off measured, against ``trig_clk`` at its pad:
+Measured on the layout against ``trig_clk`` at its pad, with the 5% derates and common-path
+credit (``make timing-reports``, ``runs/timing_by_mode.rst``, on the extraction that sign-off
+makes):
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 40 15 15 15 15
 
    * - Figure
-     - Fast corner
-     - Slow corner
+     - 135 MHz, fast
+     - 135 MHz, slow
+     - 150 MHz, fast
+     - 150 MHz, slow
    * - data changes at the earliest (hold slack plus 0.05 ns)
-     - 0.60 ns
-     - 2.14 ns
+     - 0.59 ns
+     - 2.10 ns
+     - 0.59 ns
+     - 2.10 ns
    * - setup slack against the 6 ns budget
-     - 6.62 ns
-     - 3.78 ns
+     - 6.49 ns
+     - 3.99 ns
+     - 5.05 ns
+     - 2.55 ns
 
-The hold window at the board is therefore 0.60 ns at the fast corner, which must cover the
-receiver's hold time and any extra delay of ``trig_clk`` over the data on the board. Traces of
-equal length are assumed. The frame format is in the Bluff-TST interface (section Trigger output).
+The hold window at the board is therefore 0.59 ns at the fast corner at either grade, which must
+cover the receiver's hold time and any extra delay of ``trig_clk`` over the data on the board.
+Traces of equal length are assumed. The frame format is in the Bluff-TST interface (section
+Trigger output).
 
 The Liberty models of ``make views`` carry an arc from ``clk_core`` to ``trig_clk`` beside those of
 the trigger data, so the board interface can be timed from them. Clocks must be propagated, or the
 timer takes the model's clock insertion off the output arcs. The arcs leave out the 5% derates, and
-both contain the clock path up to ``clk_half``, so derates applied to the models count that shared
-path twice. Without derates the models give the earliest data change 0.84 ns after ``trig_clk`` at
-the fast corner and 2.72 ns at the slow one (``make views`` of commit b78f853, on the layout built
-from commit f74243e, whose design files are those of release 1.1), against the 0.60 and 2.14 ns
-above with the derates and common-path credit.
+both contain the ``clk_core`` tree up to the trigger registers, so derates applied to the models
+count that shared path twice. ``make clock-arc-check`` held the models' ``trig_clk`` arc at 10 pF
+within 0.02 ns of the full design at every corner on this layout (late rise 7.17 ns slow, 3.04 ns
+fast). The arcs don't depend on the core period, so one set of models serves both grades; the
+hand-off constraints are written for each grade's period (``build/views/sdc/<period>/``).
 
 
 Scan test
@@ -288,48 +329,56 @@ rails, TopMetal1 and TopMetal2 straps, and Metal5 over the macros.
 
 The IR and current-density figures rest on sign-off's static analysis of the workload run, the
 testbench's back-to-back power-virus events on the final netlist, with the power taken over the
-steady seeding phase between the third and the last trigger pulse. That phase drew 52.06 mW at
-the slow corner (1.08 V, 125 C), and every figure is taken at 1.25 times it. The record "Power
+steady seeding phase between the third and the last trigger pulse, at the slow corner (1.08 V,
+125 C). Each grade's sign-off run measures its own power on the same layout: 57.41 mW at
+150 MHz and 52.18 mW at 135 MHz (release runs of ae8bc39). Every figure below is taken at 1.25
+times the 150 MHz power, the higher of the two, and so covers both grades. The record "Power
 integrity" (``make power-integrity``) gives them in full, with each pad's share of its rail's
-current.
+current and both grades' power.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 25 25
 
-   * - Figure at 1.25 times the peak workload's power
+   * - Figure at 1.25 times the 150 MHz peak workload's power
      - Measured
      - Limit
    * - static drop, VDD and VSS
-     - 5.3 and 5.5 mV
+     - 5.8 and 6.4 mV
      - 21.6 mV (2 %)
    * - least share of a rail's current at one pad (``u_pad_vss_n1``)
-     - 14.4 %
+     - 14.3 %
      - at least 10 %
-   * - worst grid wire (Metal1 rail, VDD)
-     - 13.2 % of the DC limit
+   * - worst grid wire (Metal1 rail, VSS)
+     - 15.4 % of the DC limit
      - 32 %
-   * - worst grid via (TopVia1 over a macro, VSS)
-     - 11.9 % of the DC limit
+   * - worst grid via (TopVia1 over a macro, VSS, an estimate)
+     - 13.1 % of the DC limit
      - 32 %
    * - worst pad path (Via3 in the rail stack of ``u_pad_vss_s0``)
-     - 19.7 % of the DC limit
+     - 21.6 % of the DC limit
      - 40 %
 
 The current-density figures of the pad paths come from the kit's layout of the pad cells. The SRAM
 figures are estimates, because the SRAM power comes from single access energies and the grid sees
-each macro only through its LEF abstract. The board should plan for about 60 mA of core current at
-1.25 times the peak workload's power at 1.08 V, shared about evenly by the ten core supply pads.
+each macro only through its LEF abstract. The board should plan for about 67 mA of core current at
+1.25 times the 150 MHz peak workload's power at 1.08 V (about 60 mA at 135 MHz), shared about
+evenly by the five core supply pads of each rail.
 The I/O supply and the pads' own current were not analysed.
 
 
 Known weaknesses and open items
 ===============================
 
-* The trigger outputs leave 0.60 ns of hold at the board at the fast corner, and the 10 pF load
+* The 150 MHz grade is not signed off. The locked testbench's late-link sweep (bench run 6, SPI)
+  sends its late header at a fixed hit-clock time that falls inside an event's seeding only with
+  a core period of 7.3 ns or more, so at 6.666 ns it reads ``DROP_COUNT`` 0 where it expects 2,
+  on the RTL and on both netlists, as release 1.1's RTL does too; coverage and mutants stop on it.
+  By the specification's drop rule an event that has finished seeding is not dropped, which is
+  what the design does there. Every other check of the 150 MHz configuration passed in its
+  release run on this layout. The items are listed in ``signoff/pending``.
+* The trigger outputs leave 0.59 ns of hold at the board at the fast corner, and the 10 pF load
   is outside the pads' Liberty limit.
-* The ``clk_half`` branch is the part of the trigger latency that varies most between layouts. The
-  latency keeps 2.82 ns of spare.
 * The survivors of the mutant draw were examined and no port difference was found for four of
   them, which is an argument, not a proof. One more, a trigger that waits an extra core edge, is
   not caught by the testbench.

@@ -284,59 +284,70 @@ that led to each.
 Latency and throughput
 ======================
 
-The trigger request must reach its pad within 6 core cycles of the event's last vote. The last
-vote enters V0 at edge 0 and is in V2 between edges 2 and 3. The coincidence unit takes the end
-flag and the above flag of both views from V2 in that cycle and forms the trigger there:
+The trigger request must reach its pad within 6 core cycles of the event's last vote, at each
+grade's core period: 44.44 ns at 135 MHz and 40.0 ns at 150 MHz. The last vote enters V0 at
+edge 0 and is in V2 between edges 2 and 3. The coincidence unit takes the end flag and the above
+flag of both views from V2 in that cycle and forms the trigger there:
 
-* If edge 3 is a ``clk_half`` edge, the trigger goes straight into the ``clk_half`` output
-  register, which loads at edge 3.
-* Otherwise it is held in a core register at edge 3 and loaded into the output register at
-  edge 4.
+* If ``half_phase`` is high in that cycle, the trigger goes straight into ``trig_req_q``, which
+  loads at edge 3.
+* Otherwise it is held in a core register at edge 3 and loaded into ``trig_req_q`` at edge 4.
 
 The output register therefore loads at edge 3 or 4 depending on the phase, and an RTL assertion
-checks that it loads by edge 4 in both phases.
+checks that it loads by edge 4 in both phases. Both are ``clk_core`` edges, and the register
+sits beside its pad, so the launch has the core tree's latency and no hold delay cell stands on
+the internal paths into it.
 
 The latency is measured on the routed layout by ``make trigger-latency`` at the slow corner, on
 sign-off's slow parasitics, with the 5% derates and 10 pF on ``trig_req``. It runs from the
-earliest clock pin of the V0 registers (early arrival) to ``trig_req`` at its pad (late arrival).
-The check fails above 43.44 ns, so that 1 ns of the 44.44 ns is kept in reserve. The release 1.1
-layout gives:
+earliest clock pin of the V0 registers (early arrival) to ``trig_req`` at its pad (late arrival),
+with the 4 core edges at the grade's period. The check fails above the grade's limit less 1 ns
+of spare (43.44 ns and 39.0 ns), if any register is clocked by ``clk_half`` or ``trig_clk``, or
+if a hold delay cell stands in the fan-in of a trigger output register. The one layout of
+release 2.0 (commit ae8bc39, release runs of both grades) gives:
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 58 21 21
 
-   * - Part
-     - ns
-   * - 4 core cycles to the output register edge (4 x 7.407)
-     - 29.63
-   * - ``clk_half`` at the output register's clock pin (divider flop 2.17, then the divider,
-       clock mux and tree)
-     - 4.99
-   * - less the ``clk_core`` arrival at the earliest V0 register
-     - -1.65
-   * - clock to Q
-     - 0.36
-   * - delay line
-     - 1.23
-   * - scan-out mux, a buffer and a hold cell
-     - 2.19
-   * - output pad into 10 pF
-     - 4.87
-   * - total, against 6 x 7.407 = 44.44
-     - 41.62
+   * - Part (ns)
+     - 135 MHz
+     - 150 MHz
+   * - 4 core cycles to the output register edge
+     - 29.628
+     - 26.664
+   * - ``clk_core`` at ``trig_req_q``'s clock pin, late
+     - 1.960
+     - 1.960
+   * - ``trig_req_q`` to ``trig_req`` at its pad into 10 pF, late: clock to Q 0.89, delay line
+       2.63, scan-out mux and two repair inverters 0.69, pad 4.90
+     - 9.139
+     - 9.139
+   * - less ``clk_core`` at the earliest V0 register, early
+     - -1.688
+     - -1.688
+   * - total
+     - 39.038
+     - 36.074
+   * - limit (6 core cycles) and bar (limit less 1 ns)
+     - 44.44, 43.44
+     - 40.00, 39.00
 
-That leaves 2.82 ns. The ``clk_half`` branch is the part that moves most between layouts: the
-divider's output runs about 1 mm to the clock mux, through two buffers that repair added.
+The split of the register-to-pad part comes from the path report of the same session without
+derates, which reads 9.109 ns for it. On release 1.1 the output registers were clocked by
+``clk_half``, which reached them 4.93 ns after the ``clk_core`` source edge, and the path into
+``trig_req_q`` held 3.855 ns of hold cells; the latency was 41.62 ns at 135 MHz
+(``runs/speed_grade_150.rst``, section Trigger clock before and after).
 
-The delay line exists for hold at the board. Data and ``trig_clk`` leave the same ``clk_half``
-edge through the same pad type, and the pad rises slower than it falls, so without the line the
-board sees -0.43 ns of hold at the fast corner and -0.41 ns at the slow one. A chain of two
-``sg13g2_dlygate4sd3_1`` cells gives about 0.5 ns (fast) and 1.1 ns (slow). The fast corner is
-then left with about 0.07 ns before the 0.05 ns hold uncertainty, which is thin, so sign-off
-output hold at the fast corner decides whether the line needs a third cell. The 10 pF board
-load is above the pads' Liberty ``max_capacitance`` (2.1 pF at slow), so the sign-off
-configuration holds the pad pins to their table range instead.
+The delay line exists for hold at the board. ``trig_clk`` leaves its own register beside the
+pad through one buffer, and the data leave ``trig_req_q`` and ``trig_data_q`` on the same core
+edge through four ``sg13g2_dlygate4sd3_1`` cells, the scan-out mux and the same pad type. The
+line gives about 2.6 ns at slow and 1.0 ns at fast. The board then sees a hold margin of
+0.544 ns at the fast corner (``trig_req``, with the 0.05 ns hold uncertainty taken) and 2.049 ns
+at slow, the same at both grades since hold doesn't depend on the period
+(``runs/timing_by_mode.rst``). The 10 pF board load is above the pads' Liberty
+``max_capacitance`` (2.1 pF at slow), so the sign-off configuration holds the pad pins to their
+table range instead.
 
 Seeding throughput for the power-virus event (16 clusters in every layer, one accept per pair)
 follows from the vote order. Each group runs ceil(16 / ``LANES``) batches of 16 x 16 = 256 pairs,

@@ -629,7 +629,7 @@ run of ``bluff_tst_150``, commit ae8bc39):
      - none (the latency check fails on one)
    * - latency at 135 MHz, last vote register to ``trig_req`` at its pad
      - 41.62 ns (bar 43.44)
-     - LATENCY135
+     - 39.038 ns = 29.628 + 1.960 + 9.139 - 1.688 (bar 43.44)
    * - latency at 150 MHz
      - 41.62 - 4 x 0.741 = 38.66 ns by arithmetic, never built
      - 36.074 ns = 26.664 + 1.960 + 9.139 - 1.688 (bar 39.0)
