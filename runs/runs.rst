@@ -204,6 +204,17 @@ after, are in ``tapeout_review_fixes.rst``.
      - trigger latency 36.07 ns at 150 MHz, no register on ``clk_half``, no hold cell before the
        trigger registers
 
+   * - `speed_grade_150`_ release 2.0, release run of ``bluff_tst`` on the same build
+     - ae8bc39
+     - GDS with seal ring and fill, SIGNOFF FAIL (release): mutants 25 of 30 (the prover's time
+       limit, ``tool:`` row) and record, whose rows are still release 1.1's
+     - +0.242 (sign-off, a hit port; clk_core +0.966)
+     - 0
+     - +0.033 (shift and capture, fast, sign-off)
+     - 0
+     - 0 (router), 0 (decks, main rules)
+     - trigger latency 39.04 ns at 135 MHz; every other check passed
+
 .. _speed_grade_150: speed_grade_150.rst
 .. _first_synthesis: first_synthesis.rst
 .. _placement: placement.rst
