@@ -765,20 +765,24 @@ The run records in ``runs/`` give the measured results.
 
    * - Target
      - Where it is measured
-   * - setup, hold, ports, OCV and uncertainty in all four modes
-     - sign-off timing, against the locked limits in ``signoff/bluff_tst.limits.toml``
+   * - setup, hold, ports, OCV and uncertainty in all four modes, at each grade
+     - sign-off timing, against the locked limits of each grade
+       (``signoff/bluff_tst.limits.toml``, ``signoff/bluff_tst_150.limits.toml``)
    * - IR drop 2 % at 1.25 times peak power
-     - sign-off IR at the slow corner with ``ir_drop_pct`` = 1.6
+     - sign-off IR at the slow corner with ``ir_drop_pct`` = 1.6, and the own check at 1.25
+       times the 150 MHz power, the higher grade's
    * - current density under 40 % of the DC limit at 1.25 times peak power
-     - own script on the IR current tables, scaled by 1.25
+     - own script on the IR current tables of the 150 MHz run, scaled by 1.25
    * - insertion 3.5 ns and skew 0.6 ns
-     - own script at the slow corner, from the ``clk_core`` pad
+     - own script at the slow corner, from the ``clk_core`` pad, in every mode, with the 5%
+       derates and common-path credit
+   * - trigger latency, 6 core cycles to the pad, at each grade
+     - own script on the routed layout at the slow corner (``make trigger-latency``), and the RTL
+       assertion on the edge count
    * - utilization 52 %, pin sides, macro orientation, chains, routing layers
      - own floorplan check in CI
    * - seeding throughput, 512 x ceil(16 / ``LANES``) cycles
      - the workload run prints ``FIGURE seed_cycles``, the steady interval between
        ``trig_req`` pulses under back-to-back power-virus events
-   * - trigger latency, 6 core cycles to the pad
-     - RTL assertion on the 4 edges, output timing for the rest
    * - scan, MBIST, no unknown control output after reset
      - netlist simulations
