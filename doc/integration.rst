@@ -170,7 +170,7 @@ SPI configuration
 
 A transaction is 32 ``spi_sclk`` cycles in mode 0, a 16-bit command (bit 15 set for a write,
 address in bits 14:8) followed by 16 bits of data. The register map and the SPI timing are in the
-Bluff-TST interface (sections SPI and Registers). We configure the chip in this order:
+Bluff-TST interface (sections SPI and Registers). Configure the chip in this order:
 
 1. Wait 200 ns after ``rst_n`` rises.
 2. Read ``ID`` (command 0x0000), which returns 0xB75E.

@@ -8,8 +8,9 @@ two three-layer groups. Residual lanes test every pair against the middle layer,
 tracks vote into a 32 x 32 array of angle and vertex cells. When both views of an event pass
 their thresholds the chip raises a trigger request and sends a primitive frame.
 
-We build it in IHP SG13G2 as one flat level, ``bluff_tst``, with its pad ring, ten two-port
-SRAMs and about 32,000 standard cells, on a 135 MHz core clock. At this size a flat layout runs
+It is built in IHP SG13G2 as one flat level, ``bluff_tst``, with its pad ring, ten two-port
+SRAMs and about 32,000 standard cells, on a 135 MHz core clock (150 MHz in the second speed
+grade of the same layout). At this size a flat layout runs
 in minutes, and partitions would only add abstracts and a split IR budget. Everything seen at the
 ports and registers, including the link protocol, the event rules and the seeding arithmetic, is
 given in the Bluff-TST interface.
@@ -568,7 +569,7 @@ that power.
   corner (1.08 V) that is 17.3 mV per rail.
 * Every grid wire, via and pad connection must carry less than 40 % of its DC current limit from
   the technology LEF, which is less than 0.4 / 1.25 = 32 % at the measured power. The 40 % stands
-  for a 125 C junction over a 15-year orbit. We apply it to the whole die, because the hottest
+  for a 125 C junction over a 15-year orbit. It applies to the whole die, because the hottest
   region sets the derating temperature.
 
 Straps sized for this take Metal5 and TopMetal1 tracks beside the macros, where the hit signals
@@ -645,7 +646,7 @@ Cell budget
      -
      - 33,700
 
-After the first synthesis we set ``LANES`` within 8 to 24 to bring the count nearest 32,000,
+After the first synthesis ``LANES`` is set within 8 to 24 to bring the count nearest 32,000,
 counting logic cells without synthesis buffers and ties. The throughput goal is then locked at
 512 x ceil(16 / ``LANES``) cycles, so any value from 8 to 15 doubles it.
 

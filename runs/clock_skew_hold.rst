@@ -3,7 +3,7 @@ Clock skew and test hold
 ========================
 
 This run closed the clk_core skew, hold in all four modes and setup after
-routing. We started from the routed layout of the previous run, rebuilt from
+routing. It started from the routed layout of the previous run, rebuilt from
 this branch, and ended with a routed GDS that a partial sign-off run (``slack``,
 ``clocks``, ``electrical``, ``sdc``) and the own clock insertion check accept.
 Figures are at the slow corner unless a line names another.
@@ -26,7 +26,7 @@ each tap the builder spent 310 to 410 ps of skew on data paths, since nothing
 bounded it. The working gate stood at the west end of its registers, which span
 1.1 mm, so its own tree was five levels deep.
 
-We changed the tree as follows:
+The tree was changed as follows:
 
 - The builder now grows one tree for each clock below the taps, through the
   gates and test muxes, and balances the branches behind them. The trunk and

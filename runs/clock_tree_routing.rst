@@ -30,9 +30,9 @@ on any net, 18 levels deep.
 Clock trees
 -----------
 
-We first ran the stock tree builder with the constraints alone (first pass).
+The first pass ran the stock tree builder with the constraints alone.
 clk_core got one tree of 2,216 buffers, 1.61 to 2.53 ns of latency and 923 ps
-of skew. We then gave clk_core a trunk of 30 placed ``sg13g2_buf_16`` from the
+of skew. The next pass gave clk_core a trunk of 30 placed ``sg13g2_buf_16`` from the
 west pad to the centre of the logic band and an H-tree to eight taps, with the
 tree builder below the taps and below every clock gate and clock mux
 (``flow/clock_trunk.tcl``). Two horizontal levels of the H-tree split the core

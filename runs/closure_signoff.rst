@@ -2,7 +2,7 @@
 Sign-off of the closed layout
 =============================
 
-We cloned commit 161bfa9 into a fresh folder with an empty ``build/`` and ran
+Commit 161bfa9 was cloned into a fresh folder with an empty ``build/``, where it ran
 ``make signoff NUM_CORES=11 CPU_SET=0-10``. The flow went from synthesis to the
 GDS in 7 minutes, through the hold ECO on sign-off's parasitics
 (``hold_eco.rst``). Its ECO database was byte for byte the one of the working

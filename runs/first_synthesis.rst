@@ -2,7 +2,7 @@
 First synthesis
 ===============
 
-We synthesized the whole design at the slow corner with the functional
+The whole design was synthesized at the slow corner with the functional
 constraints, first at the planned 16 lanes a view and then at 8
 (``make synth LANES=16`` and ``make synth LANES=8``). Logic cells are all
 standard cells less buffers and tie cells. Inverters, delay cells and the cells
@@ -32,7 +32,7 @@ that the RTL instantiates count as logic.
 
 Each lane step of both views costs about 966 logic cells, so the count falls
 from 43,346 at 16 lanes to 35,621 at 8. No value from 8 to 24 comes nearer to
-32,000 than 8, so we set ``LANES`` to 8 in the RTL and the Makefile.
+32,000 than 8, so ``LANES`` is set to 8 in the RTL and the Makefile.
 
 The count is 35% over the plan's budget at 16 lanes. The largest overshoots are
 the two vote FIFOs (about 1,970 cells each, against 400), which hold whole pair

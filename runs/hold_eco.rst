@@ -8,7 +8,7 @@ Test-mode hold
 The whole sign-off of commit 65edf66 missed hold in shift and capture at the
 fast corner by 8.6 ps, on five ends that ``hit_y1_data[1]`` reaches in the link
 receiver and FIFO of y1. The flow's own extraction read +0.098 ns on the same
-path. We timed the routed design in shift mode at the fast corner, one corner
+path. The routed design was timed in shift mode at the fast corner, one corner
 and one mode loaded, once with sign-off's fast-corner SPEF and once with the
 flow's, and compared the worst hold ends:
 
@@ -174,7 +174,7 @@ Flow and sign-off on the same parasitics
 
 The ECO above chose its ends with the flow's own extraction and a 0.17 ns
 target that rested on the 0.11 ns gap measured on one layout. The gap had two
-causes, which we found by comparing the two SPEF files of one layout:
+causes, found by comparing the two SPEF files of one layout:
 
 - The router's own extractor finds 643,000 coupling capacitors on the final
   layout where OpenROAD's finds 407,000 with the same rules file, and the flow's
@@ -207,7 +207,7 @@ The ECO target is now sign-off's hold requirement plus an allowance:
   one ``sg13g2_buf_1`` added between 0.036 and 0.049 ns at the seven ends of
   this layout, so a chain gives at least its estimate.
 
-We keep 0.03 ns as the allowance, for the routed buffers' spread and the timers'
+The allowance stays at 0.03 ns, for the routed buffers' spread and the timers'
 residual. The target is therefore 0.03 ns and no longer depends on a measured
 gap. A first run with a 0.04 ns step gave one buffer to
 ``u_fifo_y1.memory[0][1]``, which then ended at +0.028 ns, under the target,

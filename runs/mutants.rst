@@ -11,7 +11,7 @@ bench run entered:
 - the test enable of the register file's working clock gate stuck at 0
   (survivor 18).
 
-We added two runs. ``+test=test_mode`` configures the chip in functional mode,
+Two runs were added. ``+test=test_mode`` configures the chip in functional mode,
 sends an event through all eight links with test_mode high and the hit clock
 pins following clk_core, asserts rst_n in test mode in the middle of link
 traffic, and then checks the frames, the counters and a reconfigured event in
@@ -23,8 +23,8 @@ survivor 18.
 
 A netlist with scan chains shifts on that edge instead, so the run first stood
 as an ``[[extra_bench]]`` of the sign-off configuration and stayed off the
-netlists. We have since made it one that holds on the RTL and on both netlists,
-and listed it in the design's bench. It now starts with a probe in test mode.
+netlists. It has since become one that holds on the RTL and on both netlists,
+and is listed in the design's bench. It now starts with a probe in test mode.
 The bench drives ones into the four chain heads (bit 0 of hit_x0_data,
 hit_x2_data, hit_y0_data and hit_y2_data) with scan_en high for 2,400 cycles,
 then a single zero and ones again for 2,400 more, and watches the four chain ends (trig_data,
@@ -90,14 +90,14 @@ The control draw is a separate sample of 20. It read 17 of 20 in the run of
 65edf66 and 16 of 20 in the whole run of 39203ef, on the same RTL; the bench
 files were being edited for the new runs while that run read them. Its four
 survivors there are 91, 98, 102 and 108, and the same four survive on 87ca34a.
-We have not traced which mutant moved between the two runs.
+Which mutant moved between the two runs was not traced.
 
 Survivors left
 ==============
 
-For each of the four survivors left in the draw over all modules we looked for
+For each of the four survivors left in the draw over all modules, a search was made for
 an input sequence within the specification that changes trig_req, trig_data or
-a register read on spi_miso. We recorded those ports in the eleven bench runs
+a register read on spi_miso. Those ports were recorded in the eleven bench runs
 and four further trial runs on the RTL and on a copy with each mutant (60 runs),
 and no trace differed. The comparison itself was seen to fail on a mutant that
 sets the MBIST element to all ones.
@@ -222,10 +222,10 @@ sequencer's reset value at the first edge.
 Survivors left
 --------------
 
-We found no test for the survivors below. Each is an argument, backed by
+No test was found for the survivors below. Each is an argument, backed by
 simulation where noted, and not a proof. Scratch copies of 2, 91, 98 and 106
-passed all twelve runs, and we compared their trig_req, trig_data and spi_miso
-traces with those of the RTL. 1, 9 and 27 lie in code that this change did not
+passed all twelve runs, and their trig_req, trig_data and spi_miso
+traces were compared with those of the RTL. 1, 9 and 27 lie in code that this change did not
 touch, and their arguments above still hold.
 
 - 106 (``peak_half_y`` inverted). The register toggles in every cycle without
@@ -246,7 +246,7 @@ touch, and their arguments above still hold.
   at the ports can tell this from the design. The RTL latency assertions
   cannot either, because with path_free at 0 their conditions never hold.
 
-  We then looked for a spacing between ``trig_req`` and the frame that the
+  A spacing was then sought between ``trig_req`` and the frame that the
   interface could state. A copy of the bench with prints (outside the
   committed bench) ran the twelve runs on the RTL and on a copy with the
   mutant, and both passed with 228 triggers. With the frame queue idle, the
@@ -254,7 +254,7 @@ touch, and their arguments above still hold.
   formed in a half_phase cycle (126 triggers) and by 2 otherwise (98). With a
   frame being sent it follows by 29 or 28. The mutant gives 2 (or 28) in both
   phases. The only rule the interface could state without naming the phase is
-  2 or 3 cycles, which the mutant meets, so we added no check. The mutant's
+  2 or 3 cycles, which the mutant meets, so no check was added. The mutant's
   half_phase triggers reach the pad one core cycle after the 4 edges of the
   latency budget, about 49 ns by that budget's arithmetic (not timed).
 - 98 (``write_access`` of the x1 list collar stuck at 1). The BIST port A
@@ -274,8 +274,8 @@ touch, and their arguments above still hold.
   except while it waits for the builder's answer to a header or trailer. The
   builder answers one report per cycle in round-robin order, held up only by a
   few drop conversions, so the wait ends before two more words can queue
-  behind the header. In test mode the words come every 8 core cycles, and we
-  have not examined that case.
+  behind the header. In test mode the words come every 8 core cycles, and
+  that case has not been examined.
 
 The sign-off patience was raised from 3 to 6 (commit 9a85994) in the belief
 that the prover would then have more time for mutant 10. With it, the partial
@@ -290,7 +290,7 @@ Prover time limit
 
 The project's CI run on commit 7bc04f2, whose design and bench are those of
 release 1.1, read 25 of 30 over all modules, with mutant 10 among the
-survivors. We then ran the mutants check six times on that commit on this
+survivors. The mutants check then ran six times on that commit on this
 machine (``signoff run --only mutants``, empty HOME, the last run with the lock
 check as well):
 
@@ -347,8 +347,8 @@ the score over all modules is 25 or 26 of 30 from run to run of one design and
 bench.
 
 No test can catch mutant 10, because it is equivalent, and the four other
-survivors over all modules are argued above. We therefore listed the item
-``bluff_tst:mutants:all`` in ``signoff/pending`` as a fault of the command,
+survivors over all modules are argued above. The item
+``bluff_tst:mutants:all`` is therefore listed in ``signoff/pending`` as a fault of the command,
 with a reason that starts with ``tool:``. Under such a row a passing run gives
 only a note, and a run that reads 25 of 30 is open instead of failed. The
 local CI run on a clean clone of commit 016a023, which adds the row, read 25

@@ -26,7 +26,7 @@ at their placed size, so repair buffers, tie fan-out, the clock tree, filler
 and decap are left out. Scan replacement keeps every name, so each flop counts
 at the size of its scan twin.
 
-We resized the core to 52% of the measured area: (788,056 + 652,698) / 0.52 =
+The core was resized to 52% of the measured area: (788,056 + 652,698) / 0.52 =
 2.77 mm2, or 2,884 x 961 um at 3:1. The macro row (2,603 um) fits with 281 um to
 spare, split between the two ends. Each side of the die adds the core margin
 (35 um), the pad row (180 um), the bond pad (70 um) and the seal ring offset

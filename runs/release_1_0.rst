@@ -2,8 +2,8 @@
 Release 1.0
 ===========
 
-Release 1.0 of Bluff-TST is the layout built from commit 5a2833f. We cloned
-that commit into a fresh folder with an empty ``build/`` and ran::
+Release 1.0 of Bluff-TST is the layout built from commit 5a2833f. That
+commit was cloned into a fresh folder with an empty ``build/``, where these ran::
 
     make signoff SIGNOFF_FLAGS=--release NUM_CORES=11 CPU_SET=0-10
     make views timing-reports NUM_CORES=11 CPU_SET=0-10

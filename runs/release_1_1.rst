@@ -3,8 +3,8 @@ Release 1.1
 ===========
 
 Release 1.1 of Bluff-TST is the layout built from commit 10d7ff5. It fixes the five faults of the
-review of release 1.0 (``tapeout_review_fixes.rst``). We cloned that commit into a fresh folder
-with an empty ``build/`` and ran::
+review of release 1.0 (``tapeout_review_fixes.rst``). That commit was cloned into a fresh folder
+with an empty ``build/``, where these ran::
 
     make signoff SIGNOFF_FLAGS=--release NUM_CORES=11 CPU_SET=0-3,8-14
     make views timing-reports NUM_CORES=11 CPU_SET=0-10
@@ -78,8 +78,8 @@ the output register now sits behind a longer ``clk_half`` branch. ``make timing-
 the reports of ``timing_by_mode.rst``, and ``power_integrity.rst`` and ``layout_routed.png`` were
 regenerated from this build.
 
-The release run left out the kit's extra DRC rules and wrote no record. After it we started
-``signoff run --only drc`` with the extra rules on the same build and stopped it after 1 h 38 min
+The release run left out the kit's extra DRC rules and wrote no record. After it,
+``signoff run --only drc`` with the extra rules on the same build was stopped after 1 h 38 min
 with no verdict, with extra parts 0 and 4 unfinished. The whole run below replaces it.
 
 Whole run
@@ -87,8 +87,8 @@ Whole run
 
 The whole sign-off run was made on commit f74243e. Its RTL, constraints, flow, sign-off
 configuration and testbench are those of 10d7ff5. The commits between them changed records,
-documents and the bad input of the current-density self-test. We cloned it into a fresh folder
-with an empty ``build/`` and ran::
+documents and the bad input of the current-density self-test. It was cloned into a fresh folder
+with an empty ``build/``, where these ran::
 
     make signoff NUM_CORES=11 CPU_SET=0-10
 

@@ -158,7 +158,7 @@ are its 102 and 108, and two are new:
   its hold path, so the register toggles in every cycle without a result. The
   peak is read exactly two cycles after the result, when the toggled value
   equals the loaded one, and no input changes that spacing. A copy with the
-  output inverted and the value held fails bench run 1. We found no test that
+  output inverted and the value held fails bench run 1. No test was found that
   catches the mutant as drawn.
 - 109, ``event_builder.sv``, ``busy[0]`` stuck at 1 in ``busy[drop_half]``.
   It lies outside the change. A later bench case catches it (``mutants.rst``).
