@@ -241,16 +241,19 @@ reset-x: $(NETLIST_FILES)
 	$(call run_bench,$(RESET_OUT)/run.log,\
 	  $(CHECK_PIN) $(call SIM_NETLIST,$(NETLIST_FILES),$(FINAL_NETLIST) $(RESET_BENCH),netlist_reset_tb,))
 
-# The trigger request register loses its reset in a copy of the netlist.
+# The core divider loses its reset in a copy of the netlist. Nothing else sets it, so trig_clk,
+# whose pad register follows it, stays unknown. (The trigger request register, the bad input of
+# release 1.1, now loads on every enabled core edge while rst_n is low, so it is known by the
+# release even without its reset.)
 reset-x-selftest: $(NETLIST_FILES)
 	$(call need_files,$(FINAL_NETLIST))
 	$(need_simulator)
 	@mkdir -p $(RESET_OUT)/selftest
-	sed '/u_coinc\.trig_req_q\$$/,/;/ s/\.RESET_B([^)]*)/.RESET_B(1'"'"'b1)/' $(FINAL_NETLIST) > $(RESET_OUT)/selftest/unreset.v
+	sed '/u_coinc\.half_q\$$/,/;/ s/\.RESET_B([^)]*)/.RESET_B(1'"'"'b1)/' $(FINAL_NETLIST) > $(RESET_OUT)/selftest/unreset.v
 	! cmp -s $(FINAL_NETLIST) $(RESET_OUT)/selftest/unreset.v
 	$(call expect_failure,$(RESET_OUT)/selftest/run.log,\
 	  $(CHECK_PIN) $(call SIM_NETLIST,$(NETLIST_FILES),$(RESET_OUT)/selftest/unreset.v $(RESET_BENCH),netlist_reset_tb,),\
-	  trig_req x)
+	  trig_clk x)
 
 # MBIST
 # All ten macros pass, and a macro whose read port is held at zero is flagged alone.
