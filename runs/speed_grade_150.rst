@@ -637,3 +637,51 @@ run of ``bluff_tst_150``, commit ae8bc39):
 The launch clock of the trigger outputs fell from about 4.9 ns to 1.96 ns, which is most of the
 gain; the register-to-pad part grew from 8.65 to 9.14 ns with the two further delay-line stages
 for board hold.
+
+Sign-off of release 2.0
+=======================
+
+Release runs
+------------
+
+A clean clone of commit ae8bc39 with an empty ``build/`` (``/var/cache`` folder, HOME empty) ran::
+
+    make final NUM_CORES=8 CPU_SET=7-14
+    make signoff CORE_PERIOD_NS=6.666 SIGNOFF_FLAGS=--release NUM_CORES=8 CPU_SET=7-14 CHECK_CPU_SET=7-14
+    make signoff CORE_PERIOD_NS=7.407 SIGNOFF_FLAGS=--release NUM_CORES=8 CPU_SET=7-14 CHECK_CPU_SET=7-14
+
+The flow took 11 minutes (15:01 to 15:12) and gave a final DEF with md5 ``f89fcdbbb4e8``, the
+same as a second clean clone built beside it and as the working build of cf965f8. The release
+run of ``bluff_tst_150`` and its own checks took 35 minutes, those of ``bluff_tst`` 29 minutes,
+with the flow's stages found unchanged. Verdicts:
+
+::
+
+    SIGNOFF FAIL bluff_tst_150 (not signed off): 25 passed; failed: bench, coverage, mutants,
+      gatesim, record; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL bluff_tst (not signed off): 28 passed; failed: mutants, record; not applicable:
+      frozen, rebuilt, levels, faults
+
+* ``bluff_tst_150``: bench, coverage, mutants and both netlist runs of gatesim fail or stop on
+  run ``test=spi``, the locked bench's late-link sweep, as ``signoff/pending`` lists. ``record``
+  failed because ``runs/signoff.csv`` had no row for the name yet. Every other check passed:
+  slack 84 of 84 (setup +0.242 ns, hold +0.033 ns), clocks 74 of 74, sdc 47 of 47, equivalence,
+  LVS, DRC with the main rules, power (57.41 mW), IR.
+* ``bluff_tst``: mutants read 25 of 30 against 26, the prover's time limit of the existing
+  ``tool:`` row; ``record`` compared the run with release 1.1's rows (setup +0.609 ns there,
+  +0.242 ns now, and the exception counts of the new constraints). Every other check passed,
+  bench and gatesim among them, with power 52.18 mW.
+* The own checks passed after both runs (clock insertion and skew in every mode, trigger latency,
+  scan flush, four-state reset, MBIST on the netlist, current density and IR at the 150 MHz
+  power, pinout table, collar mutant proof).
+
+The excerpts are ``signoff_release_ae8bc39_150.txt`` and ``signoff_release_ae8bc39_135.txt``.
+``make views timing-reports`` then ran on the same clone (at commit 346fd42, whose flow files are
+those of ae8bc39): every view was written, ``make clock-arc-check`` held the ``trig_clk`` arc
+within 0.02 ns at each corner, and the 24 timing sessions gave the figures of
+``timing_by_mode.rst``, the same as the working build's. ``make power-integrity`` on it wrote
+``power_integrity.rst``. ``make own-checks-selftest`` at 6.666 ns then showed every self-test
+failing as expected but the four-state reset one, whose bad netlist (``trig_req_q`` without its
+reset) now passes, since that register loads on every enabled core edge while ``rst_n`` is low;
+its bad input is now the core divider without its reset, which leaves ``trig_clk`` unknown and
+fails as expected.
