@@ -112,3 +112,19 @@ committed, so the record of the two partial runs and that of the whole run agree
   (0.475 ns underated), latency 41.619 ns, four chains with 8,510 flops, grid density at most
   13.2%, pad paths at most 19.7%, and 5.28 mV (VDD) and 5.47 mV (VSS) of drop at 1.25 times the
   peak power.
+
+Rebuild from its commit
+=======================
+
+On 2026-12-24 a clean clone of 10d7ff5 with an empty ``build/`` and an empty HOME ran
+``make signoff SIGNOFF_FLAGS=--release NUM_CORES=11 CPU_SET=0-3,8-14`` again (16:26 to 17:04),
+with release 2.0's lock beside it. The flow rebuilt the final DEF byte for byte (md5
+``05a8bf13f22f``, that of the release build), and every own check passed. The verdict was::
+
+    SIGNOFF FAIL bluff_tst (not signed off): 28 passed; failed: lock, mutants; not applicable:
+      frozen, rebuilt, levels, faults
+
+``lock`` failed on the one locked file that release 2.0 added, ``signoff/bluff_tst_150.limits.toml``,
+which 10d7ff5 does not have; ``mutants`` read 25 of 30, the prover's time limit that release 2.0
+lists as a ``tool:`` row (10d7ff5's pending list is empty). Every other check passed as in the
+release run above.
