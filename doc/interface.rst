@@ -46,13 +46,13 @@ functional and MBIST modes at the slow and fast corners.
      - ``sg13g2_IOPadIn``
      - west
      - own
-     - period 7.407 ns (135 MHz)
+     - period 7.407 ns (135 MHz grade) or 6.666 ns (150 MHz grade)
    * - ``trig_clk``
      - out
      - ``sg13g2_IOPadOut16mA``
      - north, east end
      - ``clk_core`` / 2
-     - period 14.814 ns, 10 pF load
+     - period twice ``clk_core`` (14.814 or 13.332 ns), 10 pF load
    * - ``trig_req``
      - out
      - ``sg13g2_IOPadOut16mA``

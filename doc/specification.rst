@@ -390,35 +390,54 @@ Every macro runs on ``clk_core``, with ``A_DLY`` and ``B_DLY`` tied high and the
 driven by its MBIST collar. The list macros hold two halves of 128 clusters. The vote macros hold
 1,024 eight-bit counters, four to a word.
 
-Clock to DOUT is long against the 7.407 ns period, so DOUT is captured by a register placed at
-the macro pins with no logic in between. The capture margin at the slow corner, from the largest
+Clock to DOUT is long against the core period, so DOUT is captured by a register placed at the
+macro pins with no logic in between. The capture margin at the slow corner, from the largest
 entries of the Liberty tables, is:
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 40 15 15 15 15
 
    * - Part (ns)
-     - 256x16
-     - 256x32
+     - 256x16, 135 MHz
+     - 256x32, 135 MHz
+     - 256x16, 150 MHz
+     - 256x32, 150 MHz
    * - period
      - 7.407
      - 7.407
+     - 6.666
+     - 6.666
    * - clock to DOUT
      - -5.28
      - -5.46
-   * - setup uncertainty (3 %)
+     - -5.28
+     - -5.46
+   * - setup uncertainty
      - -0.22
      - -0.22
+     - -0.20
+     - -0.20
    * - register setup
+     - -0.20
+     - -0.20
      - -0.20
      - -0.20
    * - wire and local skew (estimate)
      - -0.30
      - -0.30
+     - -0.30
+     - -0.30
    * - margin
      - 1.41
      - 1.23
+     - 0.69
+     - 0.51
+
+On the release 2.0 layout at 6.666 ns, with sign-off's slow parasitics and the 5% derates, the
+list captures (256x16) keep +0.247 ns at the least and the vote captures (256x32) +0.470 ns
+(``runs/speed_grade_150.rst``, section Before and after). The derates and the macros' clock
+arrival take the rest of the estimate.
 
 
 Floorplan
