@@ -215,6 +215,28 @@ after, are in ``tapeout_review_fixes.rst``.
      - 0 (router), 0 (decks, main rules)
      - trigger latency 39.04 ns at 135 MHz; every other check passed
 
+   * - `speed_grade_150`_ release 2.0, whole run of ``bluff_tst_150`` with ``--record`` and the
+       kit's extra DRC rules, from a clean clone
+     - 33dbde0
+     - GDS with seal ring and fill, SIGNOFF FAIL: gatesim (late-link sweep, rows added after that
+       commit); bench, coverage, mutants open
+     - +0.242 (sign-off)
+     - 0
+     - +0.033 (shift and capture, fast, sign-off)
+     - 0
+     - 0 (router), 0 (decks, every rule with the extra ones)
+     - layout of ae8bc39; figures written to ``signoff.csv``
+
+   * - `speed_grade_150`_ release 2.0, recorded run of ``bluff_tst`` on the same build
+     - 33dbde0
+     - GDS with seal ring and fill, SIGNOFF PASS (record written)
+     - +0.242 (sign-off)
+     - 0
+     - +0.033 (shift and capture, fast, sign-off)
+     - 0
+     - 0 (router), 0 (decks, main rules; the extra ones in the run above)
+     - mutants 26 of 30; every own check passed
+
 .. _speed_grade_150: speed_grade_150.rst
 .. _first_synthesis: first_synthesis.rst
 .. _placement: placement.rst

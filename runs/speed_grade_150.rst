@@ -685,3 +685,27 @@ failing as expected but the four-state reset one, whose bad netlist (``trig_req_
 reset) now passes, since that register loads on every enabled core edge while ``rst_n`` is low;
 its bad input is now the core divider without its reset, which leaves ``trig_clk`` unknown and
 fails as expected.
+
+Whole run and recorded run
+--------------------------
+
+A clean clone of commit 33dbde0 (whose design and flow files are those of ae8bc39) with an empty
+``build/`` rebuilt the layout (final DEF md5 ``f89fcdbbb4e8``) and ran
+``make signoff CORE_PERIOD_NS=6.666 SIGNOFF_FLAGS=--record`` at 8 threads, 15:15 to 20:02. The
+kit's extra DRC rules judged the GDS clean (drc 3 of 3, 17,106 s; 672 Pad.fR markers inside the
+kit's pad cells noted and not counted). Its verdict::
+
+    SIGNOFF FAIL bluff_tst_150 (not signed off): 25 passed; failed: gatesim; open: bench,
+      coverage, mutants; not applicable: frozen, rebuilt, levels, faults, record
+
+gatesim failed rather than stood open only because the two pending rows of the netlist runs were
+added after 33dbde0. The own checks passed. On the same build, ``make signoff CORE_PERIOD_NS=7.407
+SIGNOFF_FLAGS=--record`` ran from 19:46 to 20:14, alongside the last extra DRC part of the run
+above, so that both could land in the session; the flow found every stage unchanged::
+
+    SIGNOFF PASS bluff_tst: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its mutants check read 26 of 30 this time. The own checks passed after it, with IR and current
+density read from the 150 MHz run. The two runs wrote ``runs/signoff.csv`` (17 figures each),
+committed as they left it. The excerpts are ``signoff_whole_33dbde0_150.txt`` and
+``signoff_whole_33dbde0_135.txt``.
