@@ -648,6 +648,7 @@ module bluff_tst_tb;
     plan = null;
     if (test_name != "") begin
       plan = new();
+      plan.period_ns = period_ns;
       if (test_name == "resets")
         plan.build_resets();
       else if (test_name == "spi")

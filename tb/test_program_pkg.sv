@@ -13,6 +13,7 @@ package test_program_pkg;
     logic [7:0]  enabled_layers;
     int unsigned expected_triggers;
     logic [55:0] current_mask;
+    real         period_ns = 7.407;   // the core clock period of the run, which the bench sets
 
     function new();
       reset_shadow();
@@ -536,11 +537,20 @@ package test_program_pkg;
     // LINK ENABLED AS AN EVENT ENDS
 
     localparam int LATE_LINK = 3;
-    localparam int LATE_HEADER_CYCLE = 381;   // hit clock cycles from the aligned start
     localparam int LATE_MERGES_MIN = 0;
     localparam int LATE_MERGES_MAX = 8;
+    localparam real HIT_PERIOD_NS = 10.0;
+    localparam int WORD_CYCLES = 8;           // hit clock cycles of one link word
+    // Core cycles from the handling of an event's last trailer to its start, and from its start
+    // to its free half beyond one cycle for each pair (pair generation, window test, vote
+    // pipeline and the views' done reports). Both are the design's; make late-link-sweep prints
+    // them for every trial of the RTL runs.
+    localparam int START_CYCLES = 2;
+    localparam int FREE_CYCLES = 17;
+    localparam int LANES_MIN = 8;             // the smallest legal lane count
 
     int link_cycles [8];                      // hit clock cycles queued since the aligned start
+    int late_header_cycle;                    // hit clock cycle of the late header, per period
 
     function void emit_timed_word(input int link, input logic [15:0] word);
       emit({8'h03, 20'h00000, 4'(link), 16'h0000, word});
@@ -596,6 +606,60 @@ package test_program_pkg;
       end
     endfunction
 
+    // Core cycles that the views seed the event in event_strips: one cycle for each outer pair and
+    // batch of middle clusters (Bluff-TST specification, "Seeding"), in the view that takes longer.
+    // No middle layer of the late event holds more than LANES_MIN clusters, so every legal lane
+    // count gives the same length.
+    function int seed_cycles();
+      int longest;
+
+      longest = 0;
+      for (int view = 0; view < 2; view++) begin
+        int counts [4];
+        int cycles;
+
+        for (int layer = 0; layer < 4; layer++) begin
+          layer_list_t list;
+          bit          overflow;
+
+          counts[layer] = cluster_strips(event_strips[view*4+layer], list, overflow);
+          if (!enabled_layers[view*4+layer])
+            counts[layer] = 0;
+        end
+        cycles = 0;
+        for (int group = 0; group < 2; group++)
+          if (counts[group] != 0 && counts[group+1] != 0 && counts[group+2] != 0)
+            cycles += counts[group] * counts[group+2] * ((counts[group+1] + LANES_MIN - 1) / LANES_MIN);
+        if (cycles > longest)
+          longest = cycles;
+      end
+      return longest;
+    endfunction
+
+    // The hit clock cycle at which the late link starts the header of B. The trailer of A ends at
+    // trailer_end on x0 and is the event's last word; A starts START_CYCLES core cycles after it
+    // is handled. B's header is to reach the event builder midway between the free halves of the
+    // shortest and the longest A of the sweep, so that the longest still seeds and the shortest is
+    // free (Bluff-TST interface, "Halves and drops"). Both words cross a link receiver and a
+    // synchronizer of the same kind, so the two crossings take the same time, give or take the
+    // phases of the clocks, and the header's word is timed from the trailer's: it ends at the
+    // last hit clock edge that is not after the midpoint. At 7.407 ns this is cycle 381.
+    function int derive_late_header_cycle(input int trailer_end);
+      int  saved [8][$];
+      int  shortest;
+      int  longest;
+      real target_cycles;
+
+      saved = event_strips;
+      late_event(LATE_MERGES_MAX);
+      shortest = seed_cycles();
+      late_event(LATE_MERGES_MIN);
+      longest = seed_cycles();
+      event_strips = saved;
+      target_cycles = START_CYCLES + FREE_CYCLES + (shortest + longest) / 2.0;
+      return trailer_end - WORD_CYCLES + int'($floor(target_cycles * period_ns / HIT_PERIOD_NS));
+    endfunction
+
     // Event A starts without the late link, which is enabled while A seeds and then sends the
     // header of a newer event. A lead event first holds half 0 when A is to take half 1.
     function void emit_late_link_trial(input bit second_half, input int merges,
@@ -631,14 +695,15 @@ package test_program_pkg;
         emit_timed_word(0, STRIP | 16'(event_strips[0][index]));
       emit_idle_until(0, last_trailer + 24);
       emit_timed_word(0, TRAILER | 16'(tag + 8'd1));
+      late_header_cycle = derive_late_header_cycle(link_cycles[0]);
 
       // B, first on the late link
-      emit_idle_until(LATE_LINK, LATE_HEADER_CYCLE);
+      emit_idle_until(LATE_LINK, late_header_cycle);
       emit_timed_word(LATE_LINK, HEADER | 16'(tag + 8'd2));
       emit_timed_word(LATE_LINK, TRAILER | 16'(tag + 8'd2));
       for (int link = 0; link < 8; link++)
         if (link != LATE_LINK) begin
-          emit_idle_until(link, LATE_HEADER_CYCLE + 48);
+          emit_idle_until(link, late_header_cycle + 48);
           emit_timed_word(link, HEADER | 16'(tag + 8'd2));
           emit_timed_word(link, TRAILER | 16'(tag + 8'd2));
         end
