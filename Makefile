@@ -22,6 +22,7 @@ include flow/config.mk
 include tools/tools.mk
 -include checks/checks.mk
 -include checks/pi.mk
+-include checks/late_link.mk
 include flow/views.mk
 include flow/timing.mk
 
@@ -364,7 +365,8 @@ signoff-ci-grade:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci/$(GRADE_NAME)
 
 # Each step runs even after an earlier one failed, and the last line counts them.
-CI_STEPS = model-check cases-check signoff-ci mutant-proof mutant-proof-selftest synth place equivalence early check-floorplan \
+CI_STEPS = model-check cases-check signoff-ci late-link-sweep late-link-sweep-selftest late-link-program \
+  late-link-program-selftest mutant-proof mutant-proof-selftest synth place equivalence early check-floorplan \
   check-floorplan-selftest
 
 ci:
