@@ -22,7 +22,8 @@ LATE_LINK_REFERENCE_COMMIT = 5bd4337
 PROGRAM_DUMP = checks/program_dump.sv
 
 # RTL files of a folder, packages first: $(1) folder
-late_link_rtl = $(filter %_pkg.sv,$(sort $(wildcard $(1)/*.sv))) $(filter-out %_pkg.sv,$(sort $(wildcard $(1)/*.sv)))
+# (listed by the shell when the run starts, since the copies are made by the same recipe)
+late_link_rtl = $$(ls $(1)/*_pkg.sv) $$(ls $(1)/*.sv | grep -v '_pkg\.sv$$')
 
 # One run of test spi: $(1) log, $(2) bench sources, $(3) RTL files, $(4) period
 define late_link_run
