@@ -16,8 +16,6 @@ SIM_CMD = poppy sim
 # Netlist simulation: $(1) file list, $(2) sources, $(3) top, $(4) plusargs
 SIM_NETLIST = $(SIM_CMD) -f $(1) $(2) --top $(3) --threads $(CHECK_THREADS) $(4)
 SIM_RUN = $(SIM_CMD) -f tb/bench.f -f tb/models.f $(RTL_FILES) --top $(BENCH_TOP) --threads $(NUM_CORES) $(BENCH_ARGS)
-# Any sources: $(1) files, file lists (-f LIST) and defines (+define+NAME), $(2) top, $(3) plusargs
-SIM_SOURCES = $(SIM_CMD) $(1) --top $(2) --threads $(CHECK_THREADS) $(3)
 
 # EQUIVALENCE
 EQUIV_CMD = eqcheck
