@@ -20,6 +20,7 @@ FLOW_ENV = CORE_PERIOD_NS=$(FLOW_PERIOD_NS)
 
 include flow/config.mk
 include tools/tools.mk
+include tools/simulation.mk
 -include checks/checks.mk
 -include checks/pi.mk
 -include checks/late_link.mk
