@@ -10,8 +10,9 @@ ports toward the front-end cable. These notes are for the board designers and fo
 integration. What the ports and registers do is given in the Bluff-TST interface, and the bond
 pad of every pad is given in the Bluff-TST pinout.
 
-Figures below come from release 2.0, the layout of commit ae8bc39, and the release runs of the
-sign-off on it at both speed grades, unless another run is named. Release 1.1 (commit 10d7ff5)
+Figures below come from the layout of commit ae8bc39, which releases 2.0 and 2.1 share, and from
+the release runs of the sign-off on it at both speed grades, unless another run is named. Release
+2.1 (commit d0b9105) judges both grades on that one GDS. Release 1.1 (commit 10d7ff5)
 had the 135 MHz grade alone; its figures are in the run record "Release 1.1".
 
 
@@ -41,9 +42,12 @@ One die and one GDS serve two speed grades, which differ only in the core clock:
      - 57.41 mW
 
 The hit links, SPI, scan clock, port budgets, pads and pinout are the same at both grades. A part
-is run at its grade's ``clk_core`` or slower; the sign-off configuration of each grade is named
-in the README, and the 150 MHz grade's sign-off is not complete (see `Known weaknesses and open
-items`_).
+is run at its grade's ``clk_core`` or slower. A part of either grade is the same die, and the
+release runs of release 2.1 judge the same GDS under each grade's sign-off configuration (named in
+the README). At both grades every check passed but one, the mutants score over all modules (25 of
+30 against 26), which rests on a prover that can't decide one equivalent MBIST collar mutant
+within its fixed CPU limit on the build host (see `Known weaknesses and open items`_). Nothing
+that the boards see depends on that item.
 
 
 Board connections
@@ -370,20 +374,17 @@ The I/O supply and the pads' own current were not analysed.
 Known weaknesses and open items
 ===============================
 
-* The 150 MHz grade is not signed off. The locked testbench's late-link sweep (bench run 6, SPI)
-  sends its late header at a fixed hit-clock time that falls inside an event's seeding only with
-  a core period of 7.3 ns or more, so at 6.666 ns it reads ``DROP_COUNT`` 0 where it expects 2,
-  on the RTL and on both netlists, as release 1.1's RTL does too; coverage and mutants stop on it.
-  By the specification's drop rule an event that has finished seeding is not dropped, which is
-  what the design does there. Every other check of the 150 MHz configuration passed in its
-  release run on this layout. The items are listed in ``signoff/pending``.
 * The trigger outputs leave 0.59 ns of hold at the board at the fast corner, and the 10 pF load
   is outside the pads' Liberty limit.
 * The survivors of the mutant draw were examined and no port difference was found for four of
   them, which is an argument, not a proof. One more, a trigger that waits an extra core edge, is
-  not caught by the testbench.
-* The sign-off's mutant score over all modules reads 26 or 25 of 30 from run to run, because the
-  proof of one equivalent MBIST collar mutant takes nearly all of the command's fixed CPU limit.
-  That item is open as a fault of the sign-off command, and the mutant is proved equivalent by the
-  project's own check (``make mutant-proof``).
+  not caught by the testbench. It delays the pulse of a trigger formed in one phase of
+  ``half_phase`` by one ``trig_clk`` cycle and would put it beyond the latency limit on the
+  layout, but no rule of the interface at the ports tells it from the design.
+* Neither grade has ``SIGNOFF PASS`` in a release run. The sign-off's mutant score over all
+  modules reads 25 of 30 against 26 at both grades, because the proof of one equivalent MBIST
+  collar mutant needs about 340 s of CPU on the build host against the command's fixed limit of
+  20 s (it needed 14 to 17 s on an earlier host, where runs read 26). That item is open as a fault
+  of the sign-off command, and the mutant is proved equivalent by the project's own check
+  (``make mutant-proof``). Every other check of both grades passed in the release runs.
 * No order has been set for the core and I/O supplies at power-up.

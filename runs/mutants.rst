@@ -374,3 +374,118 @@ The second copy also leaves ``check_ready`` without its reset. It differs
 from the RTL only after a pulse of rst_n between two clock edges, which shows
 that the proof covers such pulses. ``check_ready`` without its reset alone
 was proved equal to the RTL, because ``active`` then clears ``fail``.
+
+Both speed grades
+=================
+
+Release 2.1 derives the late header of the sweep "link enabled as an event ends" from the core
+period (``late_link_sweep.rst``), so every bench run passes at 6.666 ns and the mutants check now
+runs under ``bluff_tst_150`` as well as under ``bluff_tst``. The draw follows the RTL's text, and
+the RTL is release 2.0's, so both grades draw the same mutants.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (commit d0b9105, one clean build)
+     - All modules (26 needed)
+     - Control (14 needed)
+     - Survivors
+   * - ``bluff_tst_150``, first recorded run (``--record --only bench,coverage,mutants,gatesim``)
+     - 25 of 30
+     - 16 of 20
+     - 1, 2, 9, 10, 28; 91, 98, 101, 106
+   * - ``bluff_tst_150``, second recorded run
+     - 25 of 30
+     - 16 of 20
+     - the same
+   * - ``bluff_tst_150``, release run
+     - 25 of 30
+     - 16 of 20
+     - the same
+   * - ``bluff_tst``, release run
+     - 25 of 30
+     - 16 of 20
+     - the same
+
+The first recorded run was made on d0b9105's parent, whose bench is the same; it still had the
+late-link rows in ``signoff/pending``.
+
+Both grades leave the same survivors: 1, 2, 9, 10 and 28 over all modules and 91, 98, 101 and 106
+in control. Mutants 107 and 109 are caught at both grades by the sweep, whose header lands in A's
+freeing cycle at 6 merged strips at 6.666 ns and at 5 at 7.407 ns. Survivor 28
+(``pair_generator.sv``, ``read_real`` without its reset) is the same change as survivor 27 of the
+earlier sections, under the number that the draws of releases 2.0 and 2.1 give it, and its
+argument above still holds.
+
+Mutant 10 is the equivalent collar mutant of the section Prover time limit, and it decides the
+bar over all modules at both grades. In all four runs the prover's CPU limit (20 s for its first
+model, 19 s for its second) stopped both models without a verdict. The first model was copied
+while the release run of ``bluff_tst_150`` went on and run afterwards on a core of its own with
+the check's own prover command and no limit:
+
+::
+
+    No output failed in 7 frames.  Time =     0.02 sec
+    Reached limit on the number of timeframes (8).
+    Networks are equivalent.  Time =   313.46 sec
+    User time (seconds): 342.47
+
+On this host the proof needs 342 s of CPU against a limit of 20 s, so no run here can decide it,
+and both release runs read 25 of 30 and fail the mutants check alone. Release 1.1's runs proved the
+same mutant in 14 to 17 s on the machine of that time. ``signoff/pending`` now holds a ``tool:`` row for
+``bluff_tst_150:mutants:all`` with these runs, beside the existing one of ``bluff_tst``. At a
+release a pending row excuses nothing, and ``make mutant-proof`` stands in for the prover on this
+mutant at both grades; it passed after both release runs.
+
+Mutant 91 under the release 2.0 trigger clocking
+------------------------------------------------
+
+Release 2.0 moved the trigger output registers to ``clk_core`` with the ``half_phase`` enable, so
+the argument for survivor 91 (``trig_level`` stuck at 1 in ``path_free``) was made again on that
+structure. With ``path_free`` at 0 no trigger fires directly. A trigger formed in a cycle with
+``half_phase`` high then takes the late path and loads ``trig_req_q`` two core edges later, at
+edge 5 counted from the last vote's entry into V0 instead of edge 3. A trigger formed with
+``half_phase`` low loads at edge 4 in both. The mutant is therefore not equivalent: it moves half
+of the pulses by one ``trig_clk`` cycle.
+
+A probe bound into the bench in a scratch build, outside the committed bench, ran the twelve
+sign-off runs on the RTL and on a copy with the mutant at 6.666 and 7.407 ns. It sampled
+``trig_req`` and ``trig_data`` at each rising edge of ``trig_clk``, as the board does, and read
+``half_phase`` at each trigger's formation. All 48 runs passed. What it found:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trigger formed with
+     - RTL load edge
+     - Mutant load edge
+     - Pulse in the mutant
+     - Pulse to frame start (``trig_clk`` cycles, queue idle)
+   * - ``half_phase`` high
+     - 3
+     - 5
+     - 2 core cycles later
+     - RTL 3, mutant 2
+   * - ``half_phase`` low
+     - 4
+     - 4
+     - unchanged
+     - 2 in both
+
+Frames had the same contents and start times in both, every pulse was one ``trig_clk`` cycle wide,
+and the shortest gap between pulses was one low cycle in both. The only other bench output that
+moved was the workload figure, which is taken from pulse times (14.8 ns at 7.407 ns). In
+``test=resets`` at 7.407 ns the RTL gave one pulse more than the mutant, in the cycle where
+``rst_n`` fell, and the bench counts neither.
+
+The interface (section Trigger output) fixes the pulse width, the gap between pulses, the frame
+and the launch edge, and all of them hold for the mutant. Its latency rule counts from the last
+vote's entry into the vote pipeline, which is not seen at any port, and the spacing between a
+pulse and its frame is not specified. A test at the ports could only compare pulse times with the
+RTL's own, which is not a rule of the interface, so no test was added and 91 stays a survivor.
+It is not harmless. Adding the layout's figures after the output register (1.960 + 9.139 - 1.688
+ns, the 135 MHz trigger-latency check) to edge 5 gives about 42.7 ns against the 40.0 ns limit at
+150 MHz and 46.4 ns against 44.4 ns at 135 MHz, by arithmetic and not by a timing run. The RTL
+assertions on the edge count are conditioned on ``path_free`` and hold trivially under the
+mutant, and the mutants check runs without assertions. It stays listed as a known weakness in
+``doc/integration.rst``.
