@@ -141,7 +141,7 @@ the routed one, final DEF md5 ``f89fcdbbb4e8``):
 
 These runs are four-state and start from X, with cell models written from the kit's Liberty. The
 sign-off gate-level check runs the same bench on both netlists from four start states in the
-release runs below.
+release runs (section Sign-off).
 
 Checks
 ======
@@ -152,20 +152,20 @@ Checks
   commands of the late link alone.
 - ``make late-link-sweep-selftest``: every bad input fails.
 
-::
+  ::
 
-    fixed header, RTL, 6.666 ns:  LATE LINK CHECK FAIL: trial 16 (0 merged strips): B's header
-                                  came after A's half was free, 173 cycles after A's start
-    fixed header, 6.666 ns:       BENCH FAIL ... 0 merged strips: register 0b reads 0000,
-                                  expected 0002
-    never-drop copy, 6.666 ns:    BENCH FAIL ... 0 merged strips: register 0b reads 0000,
-                                  expected 0002
-    never-drop copy, 7.407 ns:    the same
-    mutant 109 copy, 6.666 ns:    BENCH FAIL ... 6 merged strips: register 0b reads 0001,
-                                  expected 0000
-    mutant 109 copy, 7.407 ns:    BENCH FAIL ... 5 merged strips: the same reading
-    mutant 107 copy, 6.666 ns:    BENCH FAIL three events: 3 expected frames not received
-    mutant 107 copy, 7.407 ns:    the same
+      fixed header, RTL, 6.666 ns:  LATE LINK CHECK FAIL: trial 16 (0 merged strips): B's header
+                                    came after A's half was free, 173 cycles after A's start
+      fixed header, 6.666 ns:       BENCH FAIL ... 0 merged strips: register 0b reads 0000,
+                                    expected 0002
+      never-drop copy, 6.666 ns:    BENCH FAIL ... 0 merged strips: register 0b reads 0000,
+                                    expected 0002
+      never-drop copy, 7.407 ns:    the same
+      mutant 109 copy, 6.666 ns:    BENCH FAIL ... 6 merged strips: register 0b reads 0001,
+                                    expected 0000
+      mutant 109 copy, 7.407 ns:    BENCH FAIL ... 5 merged strips: the same reading
+      mutant 107 copy, 6.666 ns:    BENCH FAIL three events: 3 expected frames not received
+      mutant 107 copy, 7.407 ns:    the same
 
   The never-drop copy lets a header overtake only a half whose event has not started. It fails
   at both grades. The mutant 107 copy now fails at an earlier step of the run than in release
@@ -174,3 +174,23 @@ Checks
 - The sign-off mutants check caught 107 and 109 at both grades (``mutants.rst``).
 
 All four run in CI (``make ci``).
+
+Sign-off
+========
+
+The release runs of release 2.1 (commit d0b9105, one clean build, final DEF md5 ``f89fcdbbb4e8``)
+passed the bench (24 of 24 items), coverage (3 of 3) and gatesim (24 of 24, both netlists from
+three random starts and all ones) at both grades, with the sweep included:
+
+::
+
+    PASS  bench        24 of 24 items passed, 225 s          (bluff_tst_150)
+    PASS  coverage     3 of 3 items passed, 264 s
+    PASS  gatesim      24 of 24 items passed, 1978 s
+    PASS  bench        24 of 24 items passed, 64 s           (bluff_tst)
+    PASS  coverage     3 of 3 items passed, 231 s
+    PASS  gatesim      24 of 24 items passed, 1702 s
+
+Both release runs failed the mutants check alone, on the prover's limit for mutant 10
+(``mutants.rst``, section Both speed grades). The excerpts are
+``signoff_release_d0b9105_150.txt`` and ``signoff_release_d0b9105_135.txt``.

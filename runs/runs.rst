@@ -237,6 +237,62 @@ after, are in ``tapeout_review_fixes.rst``.
      - 0 (router), 0 (decks, main rules; the extra ones in the run above)
      - mutants 26 of 30; every own check passed
 
+   * - `late_link_sweep`_ release 2.1, ``test=spi`` with the derived late header at 6.666, 7.0
+       and 7.407 ns, RTL with the timing assertion and both netlists
+     - 4381e66
+     - simulation; release 2.0's fixed header fails at 6.666 and 7.0 ns on the RTL and both
+       netlists, the derived one passes everywhere
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - netlists of the release clone (final DEF ``f89fcdbbb4e8``)
+
+   * - `mutants`_ release 2.1, two recorded runs of ``bluff_tst_150``
+       (``--record --only bench,coverage,mutants,gatesim``)
+     - 4381e66, d0b9105
+     - bench, coverage and gatesim pass; mutants 25 of 30 (``tool:``), control 16 of 20
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench figures written to ``signoff.csv``, unchanged
+
+   * - `late_link_sweep`_ release 2.1, release run of ``bluff_tst_150`` on a clean clone
+     - d0b9105
+     - GDS with seal ring and fill, SIGNOFF FAIL (release): mutants 25 of 30 (the prover's limit,
+       ``tool:`` row); 29 passed
+     - +0.242 (sign-off, a hit port; clk_core +0.247)
+     - 0
+     - +0.033 (shift and capture, fast, sign-off)
+     - 0
+     - 0 (router), 0 (decks, main rules)
+     - layout of ae8bc39, GDS md5 ``c659bd634278``; every own check passed
+
+   * - `late_link_sweep`_ release 2.1, release run of ``bluff_tst`` on the same build
+     - d0b9105
+     - GDS with seal ring and fill, SIGNOFF FAIL (release): mutants 25 of 30 (the prover's limit,
+       ``tool:`` row); 29 passed
+     - +0.242 (sign-off, a hit port; clk_core +0.966)
+     - 0
+     - +0.033 (shift and capture, fast, sign-off)
+     - 0
+     - 0 (router), 0 (decks, main rules)
+     - trigger latency 39.04 ns; every own check passed
+
+   * - `late_link_sweep`_ release 2.1, ``signoff run --only drc`` of ``bluff_tst_150`` with the
+       kit's extra DRC rules on the same GDS
+     - 5bd4337 (same GDS)
+     - DRC_ROW_STAGE
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - DRC_ROW_DRC
+     - DRC_ROW_NOTE
+
 .. _speed_grade_150: speed_grade_150.rst
 .. _first_synthesis: first_synthesis.rst
 .. _placement: placement.rst
@@ -250,3 +306,5 @@ after, are in ``tapeout_review_fixes.rst``.
 .. _release_1_0: release_1_0.rst
 .. _release_1_1: release_1_1.rst
 .. _tapeout_review_fixes: tapeout_review_fixes.rst
+.. _late_link_sweep: late_link_sweep.rst
+.. _mutants: mutants.rst
