@@ -165,6 +165,13 @@ in half 1, where a lead event holds half 0 when A arrives. The halves must
 agree, so ``DROP_COUNT`` must read 0 or 2 after the two trials. The shortest A
 must read 0 and the longest 2, which keeps the end of A inside the sweep.
 
+Up to release 2.0 the header left x3 at hit clock cycle 381 from the aligned start at every
+period. Since release 2.1 the bench derives that cycle from ``+period_ns``: it counts the seeding
+length of the shortest and the longest A in core cycles (136 and 144), adds A's start delay (2)
+and the delay from its last seeding cycle to its free half (17), aims the header at the midpoint
+(159 core cycles after A's last trailer) and sends it on the last hit clock edge not after it.
+That gives cycle 381 at 7.407 ns, 375 at 7.0 ns and 369 at 6.666 ns (``late_link_sweep.rst``).
+
 Each trial starts on a clk_core edge at the same phase to the hit clocks (bench
 command 8D). At 7.408 ns that phase comes back every 625 edges, and the two
 trials of a length then see the same order of edges at every clock crossing.
