@@ -285,13 +285,13 @@ after, are in ``tapeout_review_fixes.rst``.
    * - `late_link_sweep`_ release 2.1, ``signoff run --only drc`` of ``bluff_tst_150`` with the
        kit's extra DRC rules on the same GDS
      - 5bd4337 (same GDS)
-     - DRC_ROW_STAGE
+     - running when this row was written
      - n/a
      - n/a
      - n/a
      - n/a
-     - DRC_ROW_DRC
-     - DRC_ROW_NOTE
+     - not yet judged
+     - GDS md5 ``c659bd634278``
 
 .. _speed_grade_150: speed_grade_150.rst
 .. _first_synthesis: first_synthesis.rst
