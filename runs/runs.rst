@@ -285,7 +285,8 @@ after, are in ``tapeout_review_fixes.rst``.
    * - `late_link_sweep`_ release 2.1, ``signoff run --only drc`` of ``bluff_tst_150`` with the
        kit's extra DRC rules on the same GDS
      - 5bd4337 (same GDS)
-     - running when this row was written
+     - running at 03:07 on 2026-12-25: five of six extra-rule parts ended with no marker, part 0
+       still running, no verdict
      - n/a
      - n/a
      - n/a
