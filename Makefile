@@ -53,8 +53,10 @@ FLOW_OUT = build/flow
 ORFS_HOME = $(FLOW_OUT)/orfs
 RESULTS = $(ORFS_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/base
 NETLIST = $(SYNTH_OUT)/$(DESIGN_NAME).v
-ORFS = $(FLOW_ENV) $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
-  WORK_HOME=$(ORFS_HOME) FLOW_VARIANT=base OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) CORE_PERIOD_NS=$(FLOW_PERIOD_NS)
+ORFS = $(call orfs_in,$(ORFS_HOME))
+# $(1) the flow's work folder
+orfs_in = $(FLOW_ENV) $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+  WORK_HOME=$(1) FLOW_VARIANT=base OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) CORE_PERIOD_NS=$(FLOW_PERIOD_NS)
 
 # STAGES
 # A stage runs again only when the content of its inputs or its settings change. Its stamp holds
@@ -71,6 +73,7 @@ define staged
 	fi
 endef
 
+.PHONY: gds-repeat gds-repeat-selftest gds-time-selftest gds-xor gds-xor-selftest
 .PHONY: ci model-check signoff-ci signoff-ci-grade design-files cases-check all synth constraints floorplan place cts route eco final picture signoff check-floorplan check-floorplan-selftest equivalence early \
   cases bench ci clean-flow
 
@@ -243,29 +246,121 @@ FINAL = $(FLOW_OUT)/final
 KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_LAYOUT_SCRIPTS = $(KIT_KLAYOUT)/tech/scripts
 KLAYOUT_KIT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) $(PIN) klayout -n sg13g2 -zz
+GDS_SCRIPTS = flow/fill.py flow/gds_time.py
 final: eco
-	$(call staged,$(RESULTS)/5_4_eco.odb $(FLOW_SCRIPTS) flow/fill.py,$(PNR_VERSION) $(DIE_AREA),$(FLOW_OUT)/final.sha256)
+	$(call staged,$(RESULTS)/5_4_eco.odb $(FLOW_SCRIPTS) $(GDS_SCRIPTS),$(PNR_VERSION) $(DIE_AREA),$(FLOW_OUT)/final.sha256)
 
 # The flow's final steps start from the ECO's database, in place of its own copy of the routed one.
 do-final:
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/6_1_fill.odb
 	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc
 	$(ORFS) do-6_final.sdc do-6_report elapsed
-	$(ORFS) do-gds
 	mkdir -p $(FINAL)
 	STAGE_ODB=$(RESULTS)/6_final.odb STAGE_DEF=$(FINAL)/$(DESIGN_NAME).def $(PIN) $(PNR_CMD) flow/write_def.tcl
-	$(KLAYOUT_KIT) -r $(KIT_LAYOUT_SCRIPTS)/sealring.py -rd input=$(abspath $(RESULTS)/6_final.gds) \
-	  -rd width=$(word 4,$(DIE_AREA)) -rd height=$(word 3,$(DIE_AREA)) -rd output=$(abspath $(FINAL)/sealed.gds) \
-	  > $(FINAL)/sealring.log 2>&1 || { tail -20 $(FINAL)/sealring.log; exit 1; }
-	$(PIN) klayout -zz -r flow/fill.py -rd input=$(FINAL)/sealed.gds -rd output=$(FINAL)/filled.gds \
-	  -rd width=$(word 3,$(DIE_AREA)) -rd height=$(word 4,$(DIE_AREA)) > $(FINAL)/fill.log 2>&1 \
-	  || { tail -20 $(FINAL)/fill.log; exit 1; }
-	cat $(FINAL)/fill.log
-	$(KLAYOUT_KIT) -r $(KIT_LAYOUT_SCRIPTS)/filler.py -rd output_file=$(abspath $(FINAL)/$(DESIGN_NAME).gds) \
-	  -rd no_activ -rd no_metal $(abspath $(FINAL)/filled.gds) > $(FINAL)/filler.log 2>&1 \
-	  || { tail -20 $(FINAL)/filler.log; exit 1; }
-	rm $(FINAL)/sealed.gds $(FINAL)/filled.gds
+	$(call write_gds,$(ORFS_HOME),$(FINAL),$(GDS_TIME))
 	$(call report_timing,6_final,extracted,1)
+
+# REPRODUCIBLE GDS
+# A GDS carries the time it was written, in its library header and at the head of every cell.
+# flow/gds_time.py writes every GDS of the flow again (merged, sealed, filled, final) with all of
+# those fields zero, so that two builds of one final database give one md5, and a verdict on one
+# file holds for every rebuild. $(1) the flow's work folder, whose results hold 6_final.def,
+# $(2) the folder of the final GDS, $(3) the command that rewrites a GDS in place.
+GDS_TIME = python3 flow/gds_time.py
+define write_gds
+	$(call orfs_in,$(1)) do-gds
+	$(3) $(1)/results/$(PLATFORM)/$(DESIGN_NAME)/base/6_1_merged.gds
+	$(3) $(1)/results/$(PLATFORM)/$(DESIGN_NAME)/base/6_final.gds
+	mkdir -p $(2)
+	$(KLAYOUT_KIT) -r $(KIT_LAYOUT_SCRIPTS)/sealring.py \
+	  -rd input=$(abspath $(1)/results/$(PLATFORM)/$(DESIGN_NAME)/base/6_final.gds) \
+	  -rd width=$(word 4,$(DIE_AREA)) -rd height=$(word 3,$(DIE_AREA)) -rd output=$(abspath $(2)/sealed.gds) \
+	  > $(2)/sealring.log 2>&1 || { tail -20 $(2)/sealring.log; exit 1; }
+	$(3) $(2)/sealed.gds
+	$(PIN) klayout -zz -r flow/fill.py -rd input=$(2)/sealed.gds -rd output=$(2)/filled.gds \
+	  -rd width=$(word 3,$(DIE_AREA)) -rd height=$(word 4,$(DIE_AREA)) > $(2)/fill.log 2>&1 \
+	  || { tail -20 $(2)/fill.log; exit 1; }
+	cat $(2)/fill.log
+	$(3) $(2)/filled.gds
+	$(KLAYOUT_KIT) -r $(KIT_LAYOUT_SCRIPTS)/filler.py -rd output_file=$(abspath $(2)/$(DESIGN_NAME).gds) \
+	  -rd no_activ -rd no_metal $(abspath $(2)/filled.gds) > $(2)/filler.log 2>&1 \
+	  || { tail -20 $(2)/filler.log; exit 1; }
+	$(3) $(2)/$(DESIGN_NAME).gds
+	rm $(2)/sealed.gds $(2)/filled.gds
+	md5sum $(1)/results/$(PLATFORM)/$(DESIGN_NAME)/base/6_final.gds $(2)/$(DESIGN_NAME).gds
+endef
+
+# The GDS steps run again from the final database's DEF into a folder of their own, and both the
+# merged and the final GDS must equal the build's byte for byte. The self-test writes two GDS
+# without the rewrite, one after the other, and the same comparison must find them different.
+GDS_REPEAT = $(FLOW_OUT)/gds_repeat
+GDS_REPEAT_BASE = $(GDS_REPEAT)/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base
+gds-repeat: final
+	rm -rf $(GDS_REPEAT) && mkdir -p $(GDS_REPEAT_BASE)
+	cp $(RESULTS)/6_final.def $(GDS_REPEAT_BASE)/
+	$(call write_gds,$(GDS_REPEAT)/orfs,$(GDS_REPEAT)/final,$(GDS_TIME))
+	$(GDS_TIME) --check $(FINAL)/$(DESIGN_NAME).gds
+	cmp $(RESULTS)/6_final.gds $(GDS_REPEAT_BASE)/6_final.gds
+	cmp $(FINAL)/$(DESIGN_NAME).gds $(GDS_REPEAT)/final/$(DESIGN_NAME).gds
+	@echo "gds-repeat: the merged and the final GDS are the same in both builds"
+
+gds-repeat-selftest: final
+	rm -rf $(GDS_REPEAT)_bad && mkdir -p $(GDS_REPEAT)_bad/1/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base \
+	  $(GDS_REPEAT)_bad/2/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base
+	for build in 1 2; do cp $(RESULTS)/6_final.def $(GDS_REPEAT)_bad/$$build/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base/; done
+	$(call write_gds,$(GDS_REPEAT)_bad/1/orfs,$(GDS_REPEAT)_bad/1/final,true)
+	sleep 2
+	$(call write_gds,$(GDS_REPEAT)_bad/2/orfs,$(GDS_REPEAT)_bad/2/final,true)
+	@if cmp -s $(GDS_REPEAT)_bad/1/final/$(DESIGN_NAME).gds $(GDS_REPEAT)_bad/2/final/$(DESIGN_NAME).gds; then \
+	  echo "gds-repeat-selftest: two builds without the rewrite gave one file, so the test shows nothing"; exit 1; fi
+	@if $(GDS_TIME) --check $(GDS_REPEAT)_bad/1/final/$(DESIGN_NAME).gds; then \
+	  echo "gds-repeat-selftest: the time check passed a GDS with write times"; exit 1; fi
+	@echo "gds-repeat-selftest: two builds without the rewrite differ, and the time check fails on them, as expected"
+
+# The rewrite's own test, small enough for CI: a two-cell GDS written with its times must fail the
+# time check, pass it once rewritten, and two writes a second apart must give one file once both
+# are rewritten.
+GDS_TIME_TEST = build/checks/gds_time
+GDS_TIME_WRITE = python3 -c 'import sys, klayout.db as db; layout = db.Layout(); top = layout.create_cell("top"); \
+  leaf = layout.create_cell("leaf"); leaf.shapes(layout.layer(8, 0)).insert(db.Box(0, 0, 100, 200)); \
+  top.insert(db.CellInstArray(leaf.cell_index(), db.Trans(db.Vector(500, 0)))); layout.write(sys.argv[1])'
+gds-time-selftest:
+	rm -rf $(GDS_TIME_TEST) && mkdir -p $(GDS_TIME_TEST)
+	$(GDS_TIME_WRITE) $(GDS_TIME_TEST)/first.gds
+	sleep 1.1
+	$(GDS_TIME_WRITE) $(GDS_TIME_TEST)/second.gds
+	@if cmp -s $(GDS_TIME_TEST)/first.gds $(GDS_TIME_TEST)/second.gds; then \
+	  echo "gds-time-selftest: two writes with their times gave one file, so the test shows nothing"; exit 1; fi
+	@if $(GDS_TIME) --check $(GDS_TIME_TEST)/first.gds; then \
+	  echo "gds-time-selftest: the time check passed a GDS with write times"; exit 1; fi
+	$(GDS_TIME) $(GDS_TIME_TEST)/first.gds
+	$(GDS_TIME) $(GDS_TIME_TEST)/second.gds $(GDS_TIME_TEST)/second_zero.gds
+	$(GDS_TIME) --check $(GDS_TIME_TEST)/first.gds
+	cmp $(GDS_TIME_TEST)/first.gds $(GDS_TIME_TEST)/second_zero.gds
+	@if printf 'junk' >> $(GDS_TIME_TEST)/second.gds && $(GDS_TIME) --check $(GDS_TIME_TEST)/second.gds; then \
+	  echo "gds-time-selftest: the time check read past the end of a GDS"; exit 1; fi
+	@echo "gds-time-selftest: the check fails on write times and on bytes after the end, and the rewrite makes two writes one file"
+
+# The geometry of two GDS files compared on every layer, fill and seal ring included
+# (checks/gds_xor.py). GDS_XOR_REF names the other file; the self-test moves one shape of the
+# final GDS and must see the comparison fail.
+GDS_XOR_REF ?=
+GDS_XOR_OUT = build/checks/gds_xor
+gds-xor: final
+	@test -n "$(GDS_XOR_REF)" || { echo "gds-xor: set GDS_XOR_REF to the GDS to compare with"; exit 1; }
+	mkdir -p $(GDS_XOR_OUT)
+	$(PIN) python3 checks/gds_xor.py --threads $(NUM_CORES) $(FINAL)/$(DESIGN_NAME).gds $(GDS_XOR_REF) \
+	  > $(GDS_XOR_OUT)/xor.log 2>&1; status=$$?; cat $(GDS_XOR_OUT)/xor.log; exit $$status
+
+gds-xor-selftest: final
+	mkdir -p $(GDS_XOR_OUT)
+	$(PIN) python3 checks/gds_xor.py --move-one $(FINAL)/$(DESIGN_NAME).gds $(GDS_XOR_OUT)/moved.gds
+	@if $(PIN) python3 checks/gds_xor.py --threads $(NUM_CORES) $(FINAL)/$(DESIGN_NAME).gds \
+	  $(GDS_XOR_OUT)/moved.gds > $(GDS_XOR_OUT)/selftest.log 2>&1; then \
+	  cat $(GDS_XOR_OUT)/selftest.log; echo "gds-xor-selftest: the copy with a moved shape passed"; exit 1; fi
+	cat $(GDS_XOR_OUT)/selftest.log
+	@echo "gds-xor-selftest: the copy with a moved shape fails, as expected"
+	rm $(GDS_XOR_OUT)/moved.gds
 
 # PICTURE
 # runs/layout_routed.png is a copy of this picture of the final layout.
@@ -366,7 +461,7 @@ signoff-ci-grade:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci/$(GRADE_NAME)
 
 # Each step runs even after an earlier one failed, and the last line counts them.
-CI_STEPS = model-check cases-check signoff-ci late-link-sweep late-link-sweep-selftest late-link-program \
+CI_STEPS = gds-time-selftest model-check cases-check signoff-ci late-link-sweep late-link-sweep-selftest late-link-program \
   late-link-program-selftest mutant-proof mutant-proof-selftest synth place equivalence early check-floorplan \
   check-floorplan-selftest
 

@@ -89,4 +89,5 @@ for number, (clearance, large, large_pitch, small_pitch) in metal_fill.items():
 # OUTPUT
 options = db.SaveLayoutOptions()
 options.write_context_info = False
+options.gds2_write_timestamps = False  # one layout, one file: no write time
 layout.write(output, options)
