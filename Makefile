@@ -92,7 +92,8 @@ build/design/bluff_tst_%.json: design.json flow/design_json.py
 # Pads, clock gates and delay cells appear only where the RTL instantiates them, and those
 # instances are kept as written.
 SYNTH_DONT_USE = sg13g2_IOPad* sg13g2_slgcp_1 sg13g2_lgcp_1 sg13g2_sighold sg13g2_dlygate4sd* sg13g2_dfrbp_2
-SYNTH_KEEP_FILTER = ref_name == sg13g2_slgcp_1 || ref_name == sg13g2_dlygate4sd3_1 || ref_name == sg13g2_mux2_1
+SYNTH_KEEP_FILTER = ref_name == sg13g2_slgcp_1 || ref_name == sg13g2_dlygate4sd3_1 || ref_name == sg13g2_mux2_1 || \
+  ref_name == sg13g2_tiehi || ref_name == sg13g2_tielo
 synth:
 	$(call staged,$(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) tools/tools.mk,\
 	  LANES=$(LANES) $(FLOW_PERIOD_NS) $(SYNTH_VERSION) $(SLOW_LIBS) $(SYNTH_DONT_USE),$(SYNTH_OUT)/inputs.sha256)

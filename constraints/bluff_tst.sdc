@@ -51,7 +51,7 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 # clk_half is named on the buffer behind the trig_clk pad register, because the tree builder fails
 # on a generated clock at a register's own output. No register is clocked by it, and the buffer's
 # net to the pad is kept out of tree building. In the test modes the pad register is a scan flop.
-set half_pin [get_pins u_core.u_trig_clock.u_half_buffer/X]
+set half_pin [get_pins u_core.u_kit_cells.u_half_buffer/X]
 if {$functional} {
   create_generated_clock -name clk_half -source [get_ports clk_core] -divide_by 2 $half_pin
   set_clock_uncertainty -setup $half_uncertainty [get_clocks clk_half]

@@ -479,6 +479,12 @@ ignored. Writes to read-only registers are ignored.
      - rw
      - 0x0100
      - event timeout in units of 256 core cycles, 0 for none
+   * - 0x07
+     - ``REVISION``
+     - r
+     - 0x0030
+     - [7:4] base-layer revision, [3:0] metal revision (3 and 0 at release 3.0). The value is set
+       by metal wiring, not by reset (see below).
    * - 0x08
      - ``STATUS``
      - r
@@ -581,6 +587,12 @@ but the datapath works on a copy. Writing ``COMMIT`` makes the chip hold the nex
 until both views are idle, copy the whole set, and clear ``COMMIT``. The copy is made as soon as
 both views are idle, whether or not an event is waiting. ``LINK_ENABLE``, ``LINK_RESET`` and
 ``TIMEOUT`` act at once.
+
+``REVISION`` reads 0x0030 from release 3.0 on, at any time after power-up, in every mode. Its
+eight bits are wired in metal and do not depend on reset or on any write. A write to 0x07 is
+ignored, and a read after it still returns 0x0030. The base-layer revision in bits [7:4] rises
+when the base layers change, and the metal revision in bits [3:0] rises with each change made in
+metal alone, so a chip is identified from its ``REVISION`` and ``ID`` together.
 
 
 Resets

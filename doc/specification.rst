@@ -68,7 +68,7 @@ Trigger output clocking
   It loads the core divider's next state (``half_next``), not its own inverse, so an upset of
   either register is gone after one core edge and the two can't drift apart. An RTL assertion
   holds them equal after reset.
-* That register drives one buffer, ``u_half_buffer``, and the pad. ``clk_half`` is defined on
+* That register drives one buffer, ``u_core.u_kit_cells.u_half_buffer``, and the pad. ``clk_half`` is defined on
   the buffer's output, since the tree builder fails on a generated clock at a register's own
   output, and the net to the pad is kept out of tree building. No register is clocked by
   ``clk_half``.
@@ -743,6 +743,32 @@ and both views and read-modify-writes are idle. ``MEN`` (both the functional and
 the macro sees) is held low for at least one cycle before and after every ``BIST_EN`` edge, and an
 assertion in each RAM wrapper checks it. Afterwards the sequencer clears the half records and the
 written maps and releases the links, which rejoin at their next header.
+
+
+Metal revision
+==============
+
+We keep the base layers of a tape-out reusable for a fix or a revision change made in metal
+alone. The read-only register ``REVISION`` (0x07) holds the base-layer revision in bits [7:4]
+and the metal revision in bits [3:0], and reads 0x0030 at release 3.0.
+
+* Each of the eight bits comes from its own pair of kit cells, a tie-high
+  (``u_revision_high_N``) and a tie-low (``u_revision_low_N``), in the wrapper ``kit_cells``
+  (instance ``u_core.u_kit_cells``). The bit's net is joined to one of the two, chosen by the
+  wrapper's ``REVISION`` parameter.
+* The two cells of a pair abut in one row, and the eight pairs form one fixed block beside the
+  register file. A bit flips when its net is moved from one tie's output pin to the other's, a
+  change of Metal1 and Via1 alone.
+* The tie whose output is unused has no load. Synthesis keeps both cells of each pair, and the
+  layout sets the 16 cells and the 8 bit nets dont_touch before the floorplan step, which
+  otherwise removes unloaded cells and gives every tie load a tie of its own.
+* ``kit_cells`` also holds the trigger clock buffer ``u_half_buffer``, so that the cells which
+  the layout must keep as drawn sit in one module. The other kit cells of the core stay behind
+  their one-cell wrappers (``clock_gate``, ``clock_mux``, ``reset_mux``, ``scan_out_mux``,
+  ``delay_line``), and the four scan chain end ties (``u_scan_tie_N``) stay in the core as in
+  release 2.1.
+* Equivalence sees the register's bits as constants. A metal change of the revision therefore
+  changes the RTL parameter with it, and the two are compared again.
 
 
 RTL freeze

@@ -95,7 +95,7 @@ export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/check_macros.tcl
 # KEPT CELLS
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/preserve.tcl
 export DONT_TOUCH_MASTERS = sg13g2_slgcp_1 sg13g2_dlygate4sd3_1
-export DONT_TOUCH_INSTANCES = u_core.u_trig_clock.u_half_buffer *_mux.u_cell u_core.u_scan_out_*.u_cell
+export DONT_TOUCH_INSTANCES = u_core.u_kit_cells.u_half_buffer *_mux.u_cell u_core.u_scan_out_*.u_cell
 
 # SCAN
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl

@@ -1313,6 +1313,8 @@ module bluff_tst_core
   logic       count_trigger;
   logic       count_frame_lost;
   logic       half_next;
+  logic       half_clk;
+  logic [7:0] revision;
 
   coincidence u_coinc (
     .clk(clk),
@@ -1366,7 +1368,14 @@ module bluff_tst_core
     .clk(clk),
     .rst_n(rst_n_core),
     .half_next(half_next),
-    .trig_clk(trig_clk)
+    .half_clk(half_clk)
+  );
+
+  // KEPT KIT CELLS
+  kit_cells u_kit_cells (
+    .half_clk(half_clk),
+    .trig_clk(trig_clk),
+    .revision(revision)
   );
 
   // SCAN OUTPUT SELECT
@@ -1465,7 +1474,8 @@ module bluff_tst_core
     .mbist_start(mbist_start),
     .mbist_busy(mbist_busy),
     .mbist_done(mbist_done),
-    .mbist_fail(mbist_fail)
+    .mbist_fail(mbist_fail),
+    .revision(revision)
   );
 
 endmodule

@@ -34,7 +34,9 @@ module register_file
   output logic          mbist_start,
   input  logic          mbist_busy,
   input  logic          mbist_done,
-  input  logic [9:0]    mbist_fail
+  input  logic [9:0]    mbist_fail,
+
+  input  logic [7:0]    revision
 );
 
   localparam logic [15:0] Identification = 16'hB75E;
@@ -236,6 +238,7 @@ module register_file
       7'h04: read_value = {8'd0, shadow_threshold_x};
       7'h05: read_value = {8'd0, shadow_threshold_y};
       7'h06: read_value = timeout;
+      7'h07: read_value = {8'd0, revision};
       7'h08: read_value = {12'd0, |mbist_fail, mbist_done, mbist_busy, commit_pending};
       7'h09: read_value = {6'd0, mbist_fail};
       7'h0A: read_value = counter[0];

@@ -1,9 +1,9 @@
-// Forwarded trigger clock, a register and one buffer beside the trig_clk pad.
+// Forwarded trigger clock register, whose output buffer stands in kit_cells.
 module trigger_clock (
   input  logic clk,
   input  logic rst_n,
   input  logic half_next,  // core divider state after the next edge
-  output logic trig_clk
+  output logic half_clk
 );
 
   logic toggle_q;
@@ -16,11 +16,7 @@ module trigger_clock (
     end
   end
 
-  // The generated clock clk_half is defined on this buffer's output.
-  sg13g2_buf_8 u_half_buffer (
-    .A(toggle_q),
-    .X(trig_clk)
-  );
+  assign half_clk = toggle_q;
 
   // CHECKS
   // The register holds the core divider's present state, whose inverse is half_next.

@@ -4,6 +4,7 @@ tb/models/sg13g2_mux2_1.v
 tb/models/sg13g2_buf_8.v
 tb/models/sg13g2_dlygate4sd3_1.v
 tb/models/sg13g2_tielo.v
+tb/models/sg13g2_tiehi.v
 tb/models/sg13g2_IOPadIn.v
 tb/models/sg13g2_IOPadOut16mA.v
 tb/models/sg13g2_IOPadTriOut16mA.v
