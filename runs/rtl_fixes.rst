@@ -49,6 +49,16 @@ passed all its runs after each one (``signoff run --only design,bench``).
        passes at 7.407 ns; at 6.666 ns only the late-link sweep of run
        ``test=spi`` fails, as it does on release 1.1's RTL
        (``signoff/pending``).
+   * - fa68b12
+     - Design review finding R2 of release 2.1: no fix or revision change can
+       be made in metal after tape-out, because ``ID`` is a constant folded
+       into the read logic and the layout has no spare cells.
+     - Release 3.0 adds the read-only ``REVISION`` register at 0x07 (0x0030),
+       whose eight bits come from tie-high and tie-low pairs in the new
+       wrapper ``kit_cells``. The trigger clock buffer moves into the same
+       wrapper (``u_core.u_kit_cells.u_half_buffer``), and ``trigger_clock``
+       keeps only its register. Synthesis keeps all 16 ties, and equivalence
+       of the synthesized netlist passes. No other RTL line changes.
 
 Placement after d572093 (slow corner, func, ideal clocks, scan flops):
 
