@@ -268,6 +268,7 @@ do-final:
 # $(2) the folder of the final GDS, $(3) the command that rewrites a GDS in place.
 GDS_TIME = python3 flow/gds_time.py
 define write_gds
+	mkdir -p $(1)/logs/$(PLATFORM)/$(DESIGN_NAME)/base
 	$(call orfs_in,$(1)) do-gds
 	$(3) $(1)/results/$(PLATFORM)/$(DESIGN_NAME)/base/6_1_merged.gds
 	$(3) $(1)/results/$(PLATFORM)/$(DESIGN_NAME)/base/6_final.gds
