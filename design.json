@@ -12,6 +12,7 @@
     "rtl/coincidence.sv",
     "rtl/delay_line.sv",
     "rtl/event_builder.sv",
+    "rtl/kit_cells.sv",
     "rtl/link_receiver.sv",
     "rtl/list_ram.sv",
     "rtl/mbist_collar.sv",
