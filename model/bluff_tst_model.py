@@ -13,6 +13,7 @@ REG_LINK_RESET = 0x03
 REG_THRESHOLD_X = 0x04
 REG_THRESHOLD_Y = 0x05
 REG_TIMEOUT = 0x06
+REG_REVISION = 0x07
 REG_STATUS = 0x08
 REG_MBIST_FAIL = 0x09
 REG_EVENT_COUNT = 0x0A
@@ -23,7 +24,13 @@ REG_FRAME_LOST_COUNT = 0x0E
 REG_GROUP_BASE = 0x20
 
 CONTROL_COMMIT = 0x0001
+CONTROL_MBIST_START = 0x0002
 ID_VALUE = 0xB75E
+
+# REVISION at release 3.0
+BASE_LAYER_REVISION = 3
+METAL_REVISION = 0
+REVISION_VALUE = (BASE_LAYER_REVISION << 4) | METAL_REVISION
 
 GROUP_X1, GROUP_X2, GROUP_Y1, GROUP_Y2 = range(4)
 
@@ -172,6 +179,64 @@ class SeedConfig:
         if self.threshold_y != base.threshold_y:
             writes.append((REG_THRESHOLD_Y, self.threshold_y))
         return writes
+
+
+# REGISTER ACCESS
+
+COUNTERS = range(REG_EVENT_COUNT, REG_FRAME_LOST_COUNT + 1)
+DIRECT_FIELDS = {REG_LINK_ENABLE: 0x00FF, REG_LINK_RESET: 0x00FF, REG_THRESHOLD_X: 0x00FF,
+                 REG_THRESHOLD_Y: 0x00FF, REG_TIMEOUT: 0xFFFF}
+GROUP_FIELDS = (0x00FF, 0x00FF, 0x00FF, 0x00FF, 0x000F, 0x00FF, 0x000F, 0x00FF, 0x000F, 0x1F1F, 0x1F1F)
+
+
+def revision_fields(value):
+    """Base-layer and metal revision of a REVISION read."""
+    return value >> 4 & 0xF, value & 0xF
+
+
+def group_index(address):
+    """Index within its group set of a group register, or None for any other address."""
+    if not REG_GROUP_BASE <= address < REG_GROUP_BASE + 64:
+        return None
+    index = (address - REG_GROUP_BASE) % 16
+    return index if index < len(GROUP_FIELDS) else None
+
+
+class Registers:
+    """What SPI reads return after a series of writes, with the chip idle.
+
+    A COMMIT is taken at once, so CONTROL reads 0 again. MBIST is not modelled, and the
+    counters change only by a write or by set_counter, with which a case follows its traffic."""
+
+    def __init__(self):
+        self.values = {REG_ID: ID_VALUE, REG_CONTROL: 0, REG_LINK_ENABLE: 0x00FF, REG_LINK_RESET: 0,
+                       REG_THRESHOLD_X: 8, REG_THRESHOLD_Y: 8, REG_TIMEOUT: 0x0100,
+                       REG_REVISION: REVISION_VALUE, REG_STATUS: 0, REG_MBIST_FAIL: 0}
+        for address in COUNTERS:
+            self.values[address] = 0
+        for group in range(4):
+            for index, value in enumerate(GroupConfig().registers()):
+                self.values[group_register(group, index)] = value
+
+    def listed(self):
+        return sorted(self.values)
+
+    def write(self, address, value):
+        assert 0 <= address < 128 and 0 <= value < 1 << 16
+        assert not (address == REG_CONTROL and value & CONTROL_MBIST_START), "MBIST is not modelled"
+        if address in COUNTERS:
+            self.values[address] = 0
+        elif address in DIRECT_FIELDS:
+            self.values[address] = value & DIRECT_FIELDS[address]
+        elif group_index(address) is not None:
+            self.values[address] = value & GROUP_FIELDS[group_index(address)]
+
+    def read(self, address):
+        return self.values.get(address, 0)
+
+    def set_counter(self, address, value):
+        assert address in COUNTERS
+        self.values[address] = min(value, 0xFFFF)
 
 
 # SEEDING

@@ -2,6 +2,7 @@
 Usage: python3 model/generate_cases.py [--list CASE] (--list prints one case as readable commands)"""
 
 import argparse
+import copy
 import random
 import sys
 from dataclasses import replace
@@ -83,6 +84,7 @@ class Case:
         self.committed = SeedConfig()
         self.working = SeedConfig()
         self.builder = model.EventBuilder()
+        self.registers = model.Registers()
         self.coincidence = model.Coincidence()
         self.events = {}
         self.frames = 0
@@ -97,6 +99,7 @@ class Case:
 
     def spi_write(self, address, value):
         self.command(OP_SPI_WRITE, (address << 40) | (value & 0xFFFF))
+        self.registers.write(address, value & 0xFFFF)
 
     def spi_read(self, address, expected, mask=0xFFFF):
         self.command(OP_SPI_READ, (address << 40) | (mask << 16) | (expected & mask))
@@ -145,6 +148,29 @@ class Case:
         self.write_set(config)
         self.commit()
 
+    def read_registers(self):
+        """Reads every listed register, with the counters as the traffic so far leaves them."""
+        self.registers.set_counter(model.REG_EVENT_COUNT, self.builder.event_count)
+        self.registers.set_counter(model.REG_DROP_COUNT, self.builder.drop_count)
+        self.registers.set_counter(model.REG_ERROR_COUNT, self.builder.error_count)
+        self.registers.set_counter(model.REG_TRIGGER_COUNT, self.coincidence.triggers)
+        for address in self.registers.listed():
+            self.spi_read(address, self.registers.read(address))
+
+    def write_revision(self, values):
+        """Writes to REVISION, each followed by a read of it, then reads every register."""
+        for address in self.registers.listed():
+            if address in model.DIRECT_FIELDS or model.group_index(address) is not None:
+                stray = copy.deepcopy(self.registers)
+                stray.write(address, values[-1])
+                check(stray.read(address) != self.registers.read(address),
+                      f"{self.name}: a write to {address:#04x} would leave it unchanged")
+        check(self.builder.event_count and self.coincidence.triggers, f"{self.name}: counts at 0")
+        for value in values:
+            self.spi_write(model.REG_REVISION, value)
+            self.spi_read(model.REG_REVISION, model.REVISION_VALUE)
+        self.read_registers()
+
     def link_enable(self, mask):
         self.spi_write(model.REG_LINK_ENABLE, mask)
         self.builder.link_enable = mask
@@ -164,7 +190,9 @@ class Case:
         self.collect()
 
     def trailer(self, link, tag):
-        self.builder.trailer(link, tag)
+        event = self.events.get(tag)
+        overflow = event is not None and event.clusters(link)[1]
+        self.builder.trailer(link, tag, overflow)
         self.collect()
 
     def event(self, event, mask=FRAME_ALL):
@@ -249,6 +277,7 @@ class Case:
         self.spi_read(model.REG_EVENT_COUNT, self.builder.event_count)
         for address, value in reads:
             self.spi_read(address, value)
+        self.spi_read(model.REG_REVISION, model.REVISION_VALUE)
         self.end()
 
     # OUTPUT
@@ -381,6 +410,14 @@ def case_directed():
     saturate = make_event(0x0B, both_views({0: outer, 1: middle, 2: held}))
     result = case.event(saturate)
     check(result.x.peak_count == 255 and result.vote_counts[0] == 272, "saturation")
+
+    # A write to REVISION that reached another register would show, because the last value
+    # written changes every direct and group register and any write clears the event and trigger
+    # counts.
+    case.settle()
+    case.link_enable(0x5A)
+    case.write_revision((0x0000, 0x00CF, model.REVISION_VALUE + 1, 0xFFFF))
+    case.link_enable(0xFF)
     case.finish([(model.REG_DROP_COUNT, 0)])
     return case
 

@@ -12,6 +12,55 @@ def view_votes(event, config, view, lanes=16):
     return model.seed_view(layers, config.group(view, 0), config.group(view, 1), lanes)[0]
 
 
+class RegisterAccess(unittest.TestCase):
+    def test_revision(self):
+        registers = model.Registers()
+        self.assertEqual(model.REVISION_VALUE, 0x0030)
+        self.assertEqual(registers.read(model.REG_REVISION), 0x0030)
+        self.assertEqual(model.revision_fields(registers.read(model.REG_REVISION)), (3, 0))
+
+    def test_revision_ignores_writes(self):
+        registers = model.Registers()
+        registers.write(model.REG_THRESHOLD_X, 0xA5C3)
+        registers.write(model.REG_TIMEOUT, 0xC3A5)
+        registers.set_counter(model.REG_EVENT_COUNT, 3)
+        before = {address: registers.read(address) for address in range(128)}
+        for value in (0x0000, 0xFFFF, 0x00CF, 0x0031):
+            registers.write(model.REG_REVISION, value)
+            self.assertEqual({address: registers.read(address) for address in range(128)}, before)
+
+    def test_fields_and_unlisted(self):
+        registers = model.Registers()
+        registers.write(model.REG_THRESHOLD_Y, 0x5A3C)
+        registers.write(model.REG_LINK_ENABLE, 0xFF5A)
+        registers.write(model.group_register(model.GROUP_Y2, 9), 0xFFFF)
+        registers.write(model.REG_ID, 0x0000)
+        registers.set_counter(model.REG_DROP_COUNT, 2)
+        registers.write(model.REG_DROP_COUNT, 0x1234)
+        for address in (0x0F, 0x10, 0x1F, 0x2B, 0x4F, 0x5B, 0x60, 0x7F):
+            registers.write(address, 0xFFFF)
+            self.assertEqual(registers.read(address), 0)
+        self.assertEqual(registers.read(model.REG_THRESHOLD_Y), 0x3C)
+        self.assertEqual(registers.read(model.REG_LINK_ENABLE), 0x5A)
+        self.assertEqual(registers.read(model.group_register(model.GROUP_Y2, 9)), 0x1F1F)
+        self.assertEqual(registers.read(model.REG_ID), model.ID_VALUE)
+        self.assertEqual(registers.read(model.REG_DROP_COUNT), 0)
+
+    def test_directed_case_writes_revision(self):
+        lines = generate_cases.case_directed().lines
+        writes = [index for index, line in enumerate(lines)
+                  if line >> 56 == generate_cases.OP_SPI_WRITE and line >> 40 & 0x7F == model.REG_REVISION]
+        self.assertEqual([lines[index] & 0xFFFF for index in writes], [0x0000, 0x00CF, 0x0031, 0xFFFF])
+        for index in writes:
+            read = lines[index + 1]
+            self.assertEqual(read >> 56, generate_cases.OP_SPI_READ)
+            self.assertEqual((read >> 40 & 0x7F, read >> 16 & 0xFFFF, read & 0xFFFF),
+                             (model.REG_REVISION, 0xFFFF, 0x0030))
+        reads = {line >> 40 & 0x7F for line in lines[writes[-1] + 2:]
+                 if line >> 56 == generate_cases.OP_SPI_READ}
+        self.assertLessEqual(set(model.Registers().listed()), reads)
+
+
 class LinkWords(unittest.TestCase):
     def test_encoding(self):
         self.assertEqual(model.header_word(0x5A), 0xA05A)
