@@ -39,6 +39,7 @@ package bench_pkg;
   localparam logic [6:0] THRESHOLD_X = 7'h04;
   localparam logic [6:0] THRESHOLD_Y = 7'h05;
   localparam logic [6:0] TIMEOUT = 7'h06;
+  localparam logic [6:0] REVISION = 7'h07;
   localparam logic [6:0] STATUS = 7'h08;
   localparam logic [6:0] MBIST_FAIL = 7'h09;
   localparam logic [6:0] EVENT_COUNT = 7'h0A;
@@ -49,6 +50,7 @@ package bench_pkg;
   localparam logic [6:0] GROUP_BASE = 7'h20;
 
   localparam logic [15:0] ID_VALUE = 16'hB75E;
+  localparam logic [15:0] REVISION_VALUE = 16'h0030;   // base-layer revision 3, metal revision 0
 
   localparam logic [15:0] GROUP_RESET [11] = '{
     16'h0080, 16'h0040, 16'h0000, 16'h0008, 16'h0001, 16'h0010,

@@ -224,6 +224,7 @@ package test_program_pkg;
       note("power-on reset");
       emit_reset();
       emit_first_accesses(tag, 1, 0, "accesses after power-on reset");
+      emit_read(REVISION, 16'hFFFF, REVISION_VALUE);
       tag++;
 
       // rst_n alone in mid-traffic: events cut by the reset may or may not give a frame. Tags and
@@ -252,6 +253,7 @@ package test_program_pkg;
         emit_reset();
         emit_first_accesses(tag, 0, 1,
                             $sformatf("accesses after rst_n in mid-traffic, round %0d", round));
+        emit_read(REVISION, 16'hFFFF, REVISION_VALUE);
         tag++;
       end
 
@@ -319,6 +321,7 @@ package test_program_pkg;
       tag++;
       emit_read(LINK_RESET, 16'hFFFF, 16'h0000);
       emit_read(THRESHOLD_Y, 16'hFFFF, 16'h0008);
+      emit_read(REVISION, 16'hFFFF, REVISION_VALUE);
 
       // rst_n in each cycle of a word crossing a link FIFO
       for (int offset = 0; offset < 16; offset++) begin
@@ -353,12 +356,14 @@ package test_program_pkg;
                             $sformatf("accesses after rst_n in SPI read cycle %0d", position));
         tag++;
         emit_read(ID, 16'hFFFF, ID_VALUE);
+        emit_read(REVISION, 16'hFFFF, REVISION_VALUE);
       end
     endfunction
 
     // TEST: SPI
 
-    localparam logic [6:0] UNLISTED [8] = '{7'h07, 7'h0F, 7'h10, 7'h1F, 7'h2B, 7'h5B, 7'h60, 7'h7F};
+    localparam logic [15:0] REVISION_WRITES [4] = '{16'hFFFF, 16'h00CF, 16'h0031, 16'h0000};
+    localparam logic [6:0] UNLISTED [8] = '{7'h0F, 7'h10, 7'h1F, 7'h2B, 7'h4F, 7'h5B, 7'h60, 7'h7F};
 
     function void build_spi();
       // the first transaction after rst_n is a write (finding 7)
@@ -369,6 +374,7 @@ package test_program_pkg;
       emit_read(ID, 16'hFFFF, ID_VALUE);
 
       note("reset values");
+      emit_read(REVISION, 16'hFFFF, REVISION_VALUE);
       emit_read(CONTROL, 16'hFFFF, 16'h0000);
       emit_read(LINK_ENABLE, 16'hFFFF, 16'h00FF);
       emit_read(LINK_RESET, 16'hFFFF, 16'h0000);
@@ -415,6 +421,27 @@ package test_program_pkg;
       emit_read(LINK_ENABLE, 16'hFFFF, 16'h005A);
       emit_write(LINK_RESET, 16'hFFA5);
       emit_read(LINK_RESET, 16'hFFFF, 16'h00A5);
+
+      // Every direct and group register now holds a value other than 0, so a write to REVISION that
+      // reached one of them shows once the last write, of 0, is through.
+      note("writes to REVISION");
+      foreach (REVISION_WRITES[index]) begin
+        emit_write(REVISION, REVISION_WRITES[index]);
+        emit_read(REVISION, 16'hFFFF, REVISION_VALUE);
+      end
+      emit_read(ID, 16'hFFFF, ID_VALUE);
+      emit_read(CONTROL, 16'hFFFF, 16'h0000);
+      emit_read(LINK_ENABLE, 16'hFFFF, 16'h005A);
+      emit_read(LINK_RESET, 16'hFFFF, 16'h00A5);
+      emit_read(THRESHOLD_X, 16'hFFFF, 16'h00C3);
+      emit_read(THRESHOLD_Y, 16'hFFFF, 16'h003C);
+      emit_read(TIMEOUT, 16'hFFFF, 16'hC3A5);
+      emit_read(STATUS, 16'hFFFF, 16'h0000);
+      emit_read(MBIST_FAIL, 16'hFFFF, 16'h0000);
+      for (int set = 0; set < 4; set++)
+        for (int index = 0; index < 11; index++)
+          emit_read(GROUP_BASE + 7'(16 * set + index), 16'hFFFF,
+                    (16'hFFFF ^ 16'(16'h1357 * (16 * set + index))) & GROUP_FIELDS[index]);
 
       // cut-short transactions are discarded, and the next one works (finding 7)
       note("cut-short transactions");
@@ -474,6 +501,20 @@ package test_program_pkg;
       emit_read(ERROR_COUNT, 16'hFFFF, 16'h0002);
       emit_read(DROP_COUNT, 16'hFFFF, 16'h0001);
       emit_read(EVENT_COUNT, 16'hFFFF, 16'h0001);
+
+      // any write clears a counter, and four of the five are above 0 here
+      note("counters after writes to REVISION");
+      foreach (REVISION_WRITES[index]) begin
+        emit_write(REVISION, REVISION_WRITES[index]);
+        emit_read(REVISION, 16'hFFFF, REVISION_VALUE);
+      end
+      emit_read(EVENT_COUNT, 16'hFFFF, 16'h0001);
+      emit_read(DROP_COUNT, 16'hFFFF, 16'h0001);
+      emit_read(ERROR_COUNT, 16'hFFFF, 16'h0002);
+      emit_read(TRIGGER_COUNT, 16'hFFFF, 16'h0001);
+      emit_read(FRAME_LOST_COUNT, 16'hFFFF, 16'h0000);
+
+      note("event after the mismatched trailer");
       strong_event(350, 550);
       void'(emit_expectation(8'h27, 6'h14, 6'h00, 0));
       emit_event(8'h27);
@@ -770,9 +811,12 @@ package test_program_pkg;
       end
       emit_wait(150);
       emit_write(CONTROL, 16'h0002);
+      emit_read(REVISION, 16'hFFFF, REVISION_VALUE);
+      emit_read(STATUS, 16'h0002, 16'h0002);
       emit({8'h88, 56'h0});
       emit_read(MBIST_FAIL, 16'hFFFF, 16'h0000);
       emit_read(CONTROL, 16'hFFFF, 16'h0000);
+      emit_read(REVISION, 16'hFFFF, REVISION_VALUE);
       emit_settle();
       emit({8'h86, 56'd0});
       emit_check("no trig_req from MBIST");
@@ -803,6 +847,7 @@ package test_program_pkg;
       emit_reset();
       emit_first_accesses(8'h70, 1, 0, "accesses after power-on reset");
       emit_read(ID, 16'hFFFF, ID_VALUE);
+      emit_read(REVISION, 16'hFFFF, REVISION_VALUE);
       emit_read(LINK_ENABLE, 16'hFFFF, 16'h00FF);
       emit_read(STATUS, 16'hFFFF, 16'h0000);
       emit_read(EVENT_COUNT, 16'hFFFF, 16'h0001);
@@ -851,6 +896,7 @@ package test_program_pkg;
       emit_check("event sent in test mode");
       emit_read(ERROR_COUNT, 16'hFFFF, 16'h0000);
       emit_read(DROP_COUNT, 16'hFFFF, 16'h0000);
+      emit_read(REVISION, 16'hFFFF, REVISION_VALUE);
 
       // rst_n falls at the end of the header of the first of three events, whose rest every receiver
       // must discard. By the release each link has sent 14 words since power-on, so a FIFO write side
@@ -876,6 +922,7 @@ package test_program_pkg;
       emit_read(EVENT_COUNT, 16'hFFFF, 16'h0002);
       emit_read(ERROR_COUNT, 16'hFFFF, 16'h0000);
       emit_read(DROP_COUNT, 16'hFFFF, 16'h0000);
+      emit_read(REVISION, 16'hFFFF, REVISION_VALUE);
 
       note("configuration after rst_n in test mode");
       emit_configuration();
@@ -900,6 +947,7 @@ package test_program_pkg;
       emit_settle();
       emit_check("no frame after the scan probe");
       emit_read(ERROR_COUNT, 16'hFFFF, 16'h0000);
+      emit_read(REVISION, 16'hFFFF, REVISION_VALUE);
     endfunction
 
     // Without chains, scan_en opens the clock gate of the working set, which then takes the shadow
