@@ -66,7 +66,7 @@ define expect_failure
 	grep "$(3)" $(1) | head -5; echo "$@: the bad input failed as expected"
 endef
 
-SUMMARY = ^(PASS|FAIL|FAULT|BENCH|ERROR|collar|trigger|insertion|skew|tree|derated|clock pins|parasitics|chain|VDD|VSS|net |rail|sources|STATUS|MBIST|ID read|outputs watched|shifted)|OVER
+SUMMARY = ^(PASS|FAIL|FAULT|BENCH|ERROR|collar|trigger|insertion|skew|tree|derated|clock pins|parasitics|chain|VDD|VSS|net |rail|sources|STATUS|MBIST|ID read|REVISION read|outputs watched|shifted)|OVER
 
 .PHONY: own-checks own-checks-selftest $(OWN_CHECKS) $(addsuffix -selftest,$(OWN_CHECKS))
 

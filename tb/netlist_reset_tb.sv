@@ -8,6 +8,7 @@ module netlist_reset_tb;
   localparam realtime RESET_LENGTH = 100.0;  // shortest rst_n pulse the chip accepts
   localparam realtime RUN_AFTER = 3000.0;
   localparam logic [15:0] ID_VALUE = 16'hB75E;
+  localparam logic [15:0] REVISION_VALUE = 16'h0030;
 
   // PORTS
 
@@ -100,6 +101,7 @@ module netlist_reset_tb;
   // SEQUENCE
   initial begin
     logic [15:0] id;
+    logic [15:0] revision;
 
     // rst_n starts unknown and falls a little later, so every reset input sees an edge.
     #(RESET_START);
@@ -116,6 +118,12 @@ module netlist_reset_tb;
     if (id !== ID_VALUE) begin
       errors++;
       $error("ID read as %h, expected %h", id, ID_VALUE);
+    end
+    spi.read_register(7'h07, revision);
+    $display("REVISION read as %h", revision);
+    if (revision !== REVISION_VALUE) begin
+      errors++;
+      $error("REVISION read as %h, expected %h", revision, REVISION_VALUE);
     end
     if (spi.unknown_bits != 0) begin
       errors++;
