@@ -12,8 +12,9 @@
 #     DROP_COUNT;
 #   - on a copy of the RTL that never drops a started event, at both grades, in the bench alone;
 #   - on copies with sign-off's mutants 107 and 109, at both grades, in the bench alone.
-# late-link-program: at 7.407 ns the program of test spi equals release 2.0's, which
-# tests/programs/spi_release_2_0.hex holds (made by late-link-reference).
+# late-link-program: at 7.407 ns the sweep's part of the program of test spi equals the end of
+# release 2.0's program, which tests/programs/spi_release_2_0.hex holds (made by
+# late-link-reference). The steps before the sweep have changed since, REVISION among them.
 LATE_LINK_OUT = $(CHECK_OUT)/late_link
 LATE_LINK_PERIODS = 6.666 7.0 7.407
 LATE_LINK_CHECKER = tb/late_link_check.sv
@@ -102,27 +103,34 @@ late-link-sweep-selftest:
 	$(call late_link_bad,mutant_107,-f tb/bench.f,$(call late_link_rtl,$(M107_RTL)),7.407,^BENCH FAIL)
 	@echo "late-link-sweep-selftest: every bad input failed as expected"
 
+# The reference's end, as many commands as the sweep has: $(1) sweep, $(2) output
+define late_link_reference_end
+	@test -s $(1)
+	@grep -v '^//' $(LATE_LINK_REFERENCE) | tail -n $$(wc -l < $(1)) > $(2)
+	@test -s $(2)
+endef
+
 late-link-program:
 	@mkdir -p $(LATE_LINK_OUT)
-	$(CHECK_PIN) $(call SIM_SOURCES,tb/bench_pkg.sv tb/test_program_pkg.sv $(PROGRAM_DUMP),program_dump,+period_ns=7.407 +out=$(LATE_LINK_OUT)/spi_7.407.hex) \
+	$(CHECK_PIN) $(call SIM_SOURCES,tb/bench_pkg.sv tb/test_program_pkg.sv $(PROGRAM_DUMP),program_dump,+period_ns=7.407 +sweep +out=$(LATE_LINK_OUT)/spi_7.407.hex) \
 	  > $(LATE_LINK_OUT)/program.log 2>&1
 	@tail -1 $(LATE_LINK_OUT)/program.log | grep "^PASS"
-	@grep -v '^//' $(LATE_LINK_REFERENCE) > $(LATE_LINK_OUT)/reference.hex
-	@test -s $(LATE_LINK_OUT)/reference.hex
+	$(call late_link_reference_end,$(LATE_LINK_OUT)/spi_7.407.hex,$(LATE_LINK_OUT)/reference.hex)
 	@if cmp $(LATE_LINK_OUT)/spi_7.407.hex $(LATE_LINK_OUT)/reference.hex; then \
-	  echo "PASS test spi at 7.407 ns gives release 2.0's program ($$(wc -l < $(LATE_LINK_OUT)/reference.hex) commands)"; \
-	else echo "FAIL test spi at 7.407 ns differs from release 2.0's program"; exit 1; fi
+	  echo "PASS the sweep of test spi at 7.407 ns gives release 2.0's program ($$(wc -l < $(LATE_LINK_OUT)/reference.hex) commands)"; \
+	else echo "FAIL the sweep of test spi at 7.407 ns differs from release 2.0's program"; exit 1; fi
 
 # At 6.666 ns the program differs from release 2.0's in the late header's idle counts alone.
 late-link-program-selftest:
 	@mkdir -p $(LATE_LINK_OUT)
-	$(CHECK_PIN) $(call SIM_SOURCES,tb/bench_pkg.sv tb/test_program_pkg.sv $(PROGRAM_DUMP),program_dump,+period_ns=6.666 +out=$(LATE_LINK_OUT)/spi_6.666.hex) \
+	$(CHECK_PIN) $(call SIM_SOURCES,tb/bench_pkg.sv tb/test_program_pkg.sv $(PROGRAM_DUMP),program_dump,+period_ns=6.666 +sweep +out=$(LATE_LINK_OUT)/spi_6.666.hex) \
 	  > $(LATE_LINK_OUT)/program_6.666.log 2>&1
-	@grep -v '^//' $(LATE_LINK_REFERENCE) > $(LATE_LINK_OUT)/reference.hex
-	@if cmp -s $(LATE_LINK_OUT)/spi_6.666.hex $(LATE_LINK_OUT)/reference.hex; then \
-	  echo "late-link-program-selftest: the program at 6.666 ns equals release 2.0's"; exit 1; fi
-	@diff $(LATE_LINK_OUT)/spi_6.666.hex $(LATE_LINK_OUT)/reference.hex | grep '^[<>]' | cut -c3-6 | sort | uniq -c
-	@echo "late-link-program-selftest: the program at 6.666 ns differs, as expected"
+	@tail -1 $(LATE_LINK_OUT)/program_6.666.log | grep "^PASS"
+	$(call late_link_reference_end,$(LATE_LINK_OUT)/spi_6.666.hex,$(LATE_LINK_OUT)/reference_6.666.hex)
+	@if cmp -s $(LATE_LINK_OUT)/spi_6.666.hex $(LATE_LINK_OUT)/reference_6.666.hex; then \
+	  echo "late-link-program-selftest: the sweep at 6.666 ns equals release 2.0's"; exit 1; fi
+	@diff $(LATE_LINK_OUT)/spi_6.666.hex $(LATE_LINK_OUT)/reference_6.666.hex | grep '^[<>]' | cut -c3-6 | sort | uniq -c
+	@echo "late-link-program-selftest: the sweep at 6.666 ns differs, as expected"
 
 # Release 2.0's program, from the bench of its last commit (needs the repository's history)
 late-link-reference:
