@@ -588,11 +588,12 @@ until both views are idle, copy the whole set, and clear ``COMMIT``. The copy is
 both views are idle, whether or not an event is waiting. ``LINK_ENABLE``, ``LINK_RESET`` and
 ``TIMEOUT`` act at once.
 
-``REVISION`` reads 0x0030 from release 3.0 on, at any time after power-up, in every mode. Its
-eight bits are wired in metal and do not depend on reset or on any write. A write to 0x07 is
-ignored, and a read after it still returns 0x0030. The base-layer revision in bits [7:4] rises
-when the base layers change, and the metal revision in bits [3:0] rises with each change made in
-metal alone, so a chip is identified from its ``REVISION`` and ``ID`` together.
+``REVISION`` reads 0x0030 at release 3.0 whenever the registers can be read over SPI, that is
+after the first reset, in the functional mode and during MBIST. Its eight bits are wired in metal
+and do not depend on reset or on any write. A write to 0x07 is ignored and changes no register,
+and a read after it still returns 0x0030. The base-layer revision in bits [7:4] rises when the
+base layers change, and the metal revision in bits [3:0] rises with each change made in metal
+alone, so a chip is identified from its ``REVISION`` and ``ID`` together.
 
 
 Resets
