@@ -62,11 +62,12 @@ $(foreach period,$(TIMING_PERIODS),$(foreach mode,$(TIMING_MODES),$(foreach corn
 $(TIMING_REPORTS): CPU_SET = $(TIMING_CPU_SET)
 $(TIMING_REPORTS): NUM_CORES = $(TIMING_THREADS)
 
-# Four copies of the reports must fail the summary: one with a number spoiled, one with a report
-# taken away, one whose functional slow-corner session read a SPEF that lacks its first net, and one
-# whose 150 MHz folder holds a session run at the 135 MHz period.
+# Five copies of the reports must fail the summary: one with a number spoiled, one with a report
+# taken away, one whose functional slow-corner session read a SPEF that lacks its first net, one
+# whose 150 MHz folder holds a session run at the 135 MHz period, and one whose register file cone
+# keeps only 0.4 ns at 150 MHz.
 TIMING_SELFTEST = $(TIMING_OUT)/selftest
-TIMING_BAD_COPIES = spoiled missing unfit mislabelled
+TIMING_BAD_COPIES = spoiled missing unfit mislabelled cramped
 TIMING_FAST = $(firstword $(TIMING_PERIODS))
 TIMING_SLOW = $(lastword $(TIMING_PERIODS))
 TIMING_UNFIT = $(TIMING_SELFTEST)/unfit/$(TIMING_FAST)/func/slow_1p08V_125C.rpt
@@ -82,6 +83,8 @@ timing-reports-selftest:
 	done
 	sed -i 's/^tns max .*/tns max -/' $(TIMING_SELFTEST)/spoiled/$(TIMING_FAST)/shift/typ_1p20V_25C.rpt
 	rm $(TIMING_SELFTEST)/missing/$(TIMING_SLOW)/capture/fast_1p32V_m40C.rpt
+	sed -i 's/^cone register_file setup slack [-0-9.]*/cone register_file setup slack 0.4000/' \
+	  $(TIMING_SELFTEST)/cramped/$(TIMING_FAST)/func/typ_1p20V_25C.rpt
 	cp $(TIMING_OUT)/$(TIMING_SLOW)/mbist/slow_1p08V_125C.rpt $(TIMING_SELFTEST)/mislabelled/$(TIMING_FAST)/mbist/
 	awk '!done && /^\*D_NET / { skip = 1; done = 1 } !skip { print } skip && /^\*END/ { skip = 0 }' \
 	  $(TIMING_SPEF_DIR)/slow_1p08V_125C.spef > $(TIMING_SELFTEST)/unfit.spef
@@ -98,7 +101,8 @@ timing-reports-selftest:
 	grep -q "$(TIMING_SLOW)/capture/fast_1p32V_m40C.rpt.*missing" $(TIMING_SELFTEST)/missing.log
 	grep -q "$(TIMING_FAST)/func/slow_1p08V_125C.rpt.*parasitics do not fit" $(TIMING_SELFTEST)/unfit.log
 	grep -q "$(TIMING_FAST)/mbist/slow_1p08V_125C.rpt.*expected $(TIMING_FAST) ns and $(TIMING_FAST) ns" $(TIMING_SELFTEST)/mislabelled.log
-	@echo "timing-reports-selftest: the four bad copies failed as expected"
+	grep -q "func typ_1p20V_25C at $(TIMING_FAST) ns: cone register_file setup slack 0.4000 ns below" $(TIMING_SELFTEST)/cramped.log
+	@echo "timing-reports-selftest: the five bad copies failed as expected"
 
 # The run record of the reports, which names the commit of the layout they were taken on.
 timing-record:

@@ -17,6 +17,11 @@ FIGURES = [
     ("hold_tns", "tns min"),
 ]
 GROUPS = ["hit_inputs", "trigger_outputs", "spi_inputs", "spi_output"]
+CONES = ["register_file", "counters", "spi", "coincidence", "trigger_outputs"]
+# Cones that keep this much setup slack at the fastest grade in the functional modes, for a change
+# made later in metal.
+HEADROOM_CONES = ["register_file", "counters", "spi"]
+HEADROOM = 0.5
 # Drivers that may lack parasitics: ports and pad pins, which are joined without wires, and macro pins.
 BARE = re.compile(r"^([a-z_0-9]+(\[\d+\])?|u_pad_\w+/pad|\S+\.u_macro/\S+)$")
 NUMBER = r"(-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?)"
@@ -103,6 +108,18 @@ def read_report(path, mode, corner, period):
         if check not in core:
             raise Unreadable(f"{path}: no {check} line for clk_core")
     result["core"] = core
+    cones = {}
+    pattern = re.compile(r"^cone (\S+) setup slack " + NUMBER + r" from (\S+) to (\S+)$")
+    for line in lines:
+        if line.startswith("cone "):
+            match = pattern.match(line)
+            if not match:
+                raise Unreadable(f"{path}: cannot read '{line}'")
+            cones[match.group(1)] = (float(match.group(2)), match.group(3), match.group(4))
+    for cone in CONES:
+        if cone not in cones:
+            raise Unreadable(f"{path}: no setup line for cone {cone}")
+    result["cones"] = cones
     forwarded = re.search(r"^forwarded trig_clk arrival rise max " + NUMBER + " min " + NUMBER + "$", text, re.M)
     if not forwarded:
         raise Unreadable(f"{path}: no arrival of the forwarded trig_clk")
@@ -226,6 +243,18 @@ def grade_record(results):
     out.append("")
     out += paragraph(f"In the functional mode the forwarded ``trig_clk`` rises at its port at {arrivals}, early and "
                      "late with the derates, and the trigger outputs' budget is measured from that edge.")
+    out += ["Cones", "-----", ""]
+    out += paragraph(f"The worst setup slack into each cone in the functional modes over the three corners. The "
+                     f"{', '.join(HEADROOM_CONES)} cones keep at least {HEADROOM} ns at the fastest grade, for a "
+                     "change made later in metal.")
+    rows = []
+    for mode in FUNCTIONAL_MODES:
+        for cone in CONES:
+            corner = min(CORNERS, key=lambda name: results[mode, name]["cones"][cone][0])
+            slack, start, end = results[mode, corner]["cones"][cone]
+            rows.append([mode, cone, f"{slack:.3f} ({corner.split('_')[0]})", f"``{start}``", f"``{end}``"])
+    out += table(["Mode", "Cone", "Setup", "From", "To"], rows)
+    out.append("")
     out += ["Worst paths", "-----------", ""]
     out += paragraph("The worst setup and hold path of each mode over the three corners.")
     for mode in MODES:
@@ -261,6 +290,16 @@ def main():
                                                                mode, corner, period)
                 except Unreadable as fault:
                     faults.append(str(fault))
+    # HEADROOM
+    fastest = min(args.periods, key=float)
+    if fastest in grades and not faults:
+        for mode in FUNCTIONAL_MODES:
+            for corner in CORNERS:
+                for cone in HEADROOM_CONES:
+                    slack = grades[fastest][mode, corner]["cones"][cone][0]
+                    if slack < HEADROOM:
+                        faults.append(f"{mode} {corner} at {fastest} ns: cone {cone} setup slack {slack:.4f} ns "
+                                      f"below {HEADROOM} ns")
     if faults:
         for fault in faults:
             print(f"FAIL {fault}")

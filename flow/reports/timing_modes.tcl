@@ -58,6 +58,32 @@ foreach {delay check} {max setup min hold} {
 }
 close $out
 
+# CONES
+# The worst setup path into each unit where a later change made in metal is likeliest. A spare gate
+# joined there costs about 0.36 ns at slow, so the register file, SPI and counter cones keep 0.5 ns.
+set out [open $report a]
+puts $out "\nCONES"
+foreach {cone pattern} {
+  register_file u_core.u_regs.*
+  counters u_core.u_regs.counter*
+  spi u_core.u_spi.*
+  coincidence u_core.u_coinc.*
+  trigger_outputs u_core.u_coinc.trig_*_q*
+} {
+  set cells [get_cells -quiet $pattern]
+  if {![llength $cells]} {
+    error "cone $cone: no cell matches $pattern"
+  }
+  set path [lindex [find_timing_paths -path_delay max -to $cells -group_path_count 1 -sort_by_slack] 0]
+  if {$path eq ""} {
+    puts $out "cone $cone no path"
+    continue
+  }
+  puts $out [format "cone %s setup slack %.4f from %s to %s" $cone [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+close $out
+
 # PARASITICS
 # Only the port nets, which have no wires, and unused macro outputs may go without parasitics. A
 # SPEF of another layout leaves nets partly annotated.
