@@ -5,7 +5,7 @@ CHECK_THREADS ?= 4
 CHECK_CPU_SET ?= 8-11
 CHECK_PIN = taskset -c $(CHECK_CPU_SET)
 OWN_CHECKS = clock-insertion trigger-latency scan-shift reset-x mbist-netlist current-density ir-rails pinout-check \
-  mutant-proof
+  mutant-proof spare-check
 
 # INPUTS
 # Every check reads what the flow and the sign-off run left in build/ and rebuilds nothing.
@@ -351,3 +351,37 @@ mutant-proof-selftest:
 	  $(MUTANT_CHECK) --variant fail_ignores_active --out $(MUTANT_OUT)/selftest_clear,^FAIL not equivalent)
 	$(call expect_failure,$(MUTANT_OUT)/selftest_ready.log,\
 	  $(MUTANT_CHECK) --variant active_and_ready_never_reset --out $(MUTANT_OUT)/selftest_ready,^FAIL not equivalent)
+
+# SPARE CELLS
+# Read from the final database in the router, since placement status and dont_touch are kept there
+# and not in the DEF. Groups by cell type, tied inputs and open outputs, fixed and dont_touch, off
+# the scan chains and clock trees, a group within SPARE_REACH um of every cell, and every clock
+# leaf at CLOCK_LEAF_LOADS pins or fewer, one below the kit's fanout limit.
+SPARE_OUT = $(CHECK_OUT)/spare_cells
+SPARE_DB ?= $(RESULTS)/6_final.odb
+SPARE_REACH ?= 150
+CLOCK_LEAF_LOADS ?= 7
+SPARE_SCAN_REPORT = $(ORFS_HOME)/reports/$(PLATFORM)/$(DESIGN_NAME)/base/scan_chains.txt
+SPARE_ROUTER = $(CHECK_PIN) $(PNR_EXE) -exit -no_init -threads $(CHECK_THREADS)
+SPARE_CHECK = SPARE_LIBS="$(SLOW_TIMING_LIBS)" SPARE_SDC=constraints/func.sdc SPARE_SCAN_REPORT=$(SPARE_SCAN_REPORT) \
+  SPARE_REACH=$(SPARE_REACH) CLOCK_LEAF_LOADS=$(CLOCK_LEAF_LOADS) CORE_PERIOD_NS=$(CORE_PERIOD_NS) \
+  $(SPARE_ROUTER) checks/spare_cells.tcl
+
+.PHONY: spare-check spare-check-selftest
+
+spare-check: SUMMARY := ^(expected|spare cells|  sg13g2|scan chains|reach|clock lea|cells without|utilization|leakage)|$(SUMMARY)
+spare-check:
+	$(call need_files,$(SPARE_DB) $(SPARE_SCAN_REPORT))
+	@mkdir -p $(SPARE_OUT)/run
+	$(call run_check,$(SPARE_OUT)/run.log,SPARE_DB=$(SPARE_DB) SPARE_OUT=$(SPARE_OUT)/run $(SPARE_CHECK))
+
+# A copy of the final database without one group must fail.
+SPARE_REMOVED_GROUP ?= 37
+spare-check-selftest:
+	$(call need_files,$(SPARE_DB) $(SPARE_SCAN_REPORT))
+	@mkdir -p $(SPARE_OUT)/selftest
+	SPARE_DB=$(SPARE_DB) SPARE_REMOVED_GROUP=$(SPARE_REMOVED_GROUP) SPARE_COPY=$(SPARE_OUT)/selftest/removed.odb \
+	  $(SPARE_ROUTER) checks/spare_remove.tcl > $(SPARE_OUT)/selftest/remove.log 2>&1 || { tail -20 $(SPARE_OUT)/selftest/remove.log; exit 1; }
+	$(call expect_failure,$(SPARE_OUT)/selftest.log,\
+	  SPARE_DB=$(SPARE_OUT)/selftest/removed.odb SPARE_OUT=$(SPARE_OUT)/selftest $(SPARE_CHECK),^FAULT group $(SPARE_REMOVED_GROUP) is missing)
+	@rm -f $(SPARE_OUT)/selftest/removed.odb

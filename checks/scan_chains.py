@@ -8,6 +8,7 @@ CHAIN_INPUTS = ["u_pad_hit_x0_data_0", "u_pad_hit_x2_data_0", "u_pad_hit_y0_data
 CHAIN_OUTPUTS = ["u_core.u_scan_out_0.u_cell", "u_core.u_scan_out_1.u_cell",
                  "u_core.u_scan_out_2.u_cell", "u_core.u_scan_out_3.u_cell"]
 CLOCK_PAD = "u_pad_clk_core"
+SPARE = re.compile(r"spare_\d+_")
 BUFFERS = re.compile(r"sg13g2_(buf|dlygate\w+)_\d+$")
 INVERTERS = re.compile(r"sg13g2_inv_\d+$")
 
@@ -139,8 +140,10 @@ def main():
         for pin, net in pins.items():
             if pin in outputs[cell] and net:
                 drivers[net] = (name, cell, pin)
-    flops = {name for name, (cell, pins, _) in instances.items() if "SCD" in pins}
-    print(f"{arguments.netlist}: {len(instances)} instances, {len(flops)} scan flops")
+    # Spare flops have their inputs tied and belong to no chain.
+    spares = {name for name, (cell, pins, _) in instances.items() if "SCD" in pins and SPARE.match(name)}
+    flops = {name for name, (cell, pins, _) in instances.items() if "SCD" in pins} - spares
+    print(f"{arguments.netlist}: {len(instances)} instances, {len(flops)} scan flops and {len(spares)} spare flops")
 
     chains = []
     for chain, (start, finish) in enumerate(zip(CHAIN_INPUTS, CHAIN_OUTPUTS)):
@@ -158,6 +161,8 @@ def main():
             pins = instances[name][1]
             if name == start:
                 break
+            if name in spares:
+                fail(f"chain {chain}: spare flop {name} is on the chain after {len(members)} flops")
             if name in flops and pin in ("Q", "Q_N"):
                 members.append(name)
                 inverted ^= pin == "Q_N"

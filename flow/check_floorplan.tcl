@@ -21,7 +21,7 @@ proc fault {text} {
 
 # UTILIZATION
 # Only cells that the synthesized netlist names are counted, so that cells added by the flow
-# stay out.
+# stay out. Spare cells are listed apart.
 set netlist [open $::env(CHECK_NETLIST)]
 set synthesized [dict create]
 while {[gets $netlist line] >= 0} {
@@ -32,6 +32,8 @@ while {[gets $netlist line] >= 0} {
 close $netlist
 set cell_area 0
 set macro_area 0
+set spare_area 0
+set spares 0
 set added 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -39,7 +41,11 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
   } elseif {[$master isCore]} {
-    if {![dict exists $synthesized [string map {\\ {}} [$inst getName]]]} {
+    if {[string match spare_* [$inst getName]]} {
+      set spare_area [expr {$spare_area + $area}]
+      incr spares
+      continue
+    } elseif {![dict exists $synthesized [string map {\\ {}} [$inst getName]]]} {
       incr added
       continue
     }
@@ -50,6 +56,8 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
 puts [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2, %d added cells left out)" \
   [expr {100 * $utilization}] $cell_area $macro_area $core_area $added]
+puts [format "spare cells: %d, %.0f um2, utilization with them %.1f%%" $spares $spare_area \
+  [expr {100 * ($cell_area + $macro_area + $spare_area) / $core_area}]]
 if {$utilization < $::env(UTILIZATION_MIN) || $utilization > $::env(UTILIZATION_MAX)} {
   fault [format "utilization %.1f%% lies outside %.1f%% to %.1f%%" [expr {100 * $utilization}] \
     [expr {100 * $::env(UTILIZATION_MIN)}] [expr {100 * $::env(UTILIZATION_MAX)}]]

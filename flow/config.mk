@@ -120,17 +120,31 @@ export PLACE_DENSITY ?= 0.60
 # Timing-driven placement is off, because it removes every buffer, fan-out trees included.
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
-# The trigger output cells move beside their pads before the scan chains are stitched.
+# The trigger output cells move beside their pads before the scan chains are stitched, and the
+# spare gates are placed after that.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
+
+# SPARE CELLS
+# A grid of 15 columns (192 um) over one row in the link strip and four in the logic band (151 um),
+# a group in each channel and at each end of both macro rows, and one beside each anchor's cells.
+export SPARE_COLUMNS = 15
+export SPARE_BAND_ROWS = 4
+export SPARE_ANCHORS = u_core.u_regs.* u_core.u_coinc.* u_core.u_coinc.trig_*_q*
+export SPARE_GATES = sg13g2_nand2_1 sg13g2_nand2_2 sg13g2_nor2_1 sg13g2_nor2_2 sg13g2_inv_1 sg13g2_inv_1 \
+  sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_buf_4 sg13g2_dlygate4sd3_1
+# The scan flop that synthesis and scan replacement give most registers
+export SPARE_FLOPS = sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_1
+export SPARE_TIE = sg13g2_tielo
+export SPARE_TIE_LOADS = 8
 
 # CLOCK TREE
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
 export CLOCK_TRUNK_CELL = sg13g2_buf_16
 # Trunk repeater step in um
 export CLOCK_TRUNK_STEP = 500
-# The kit's fanout limit of 8 binds the clock buffers too, and leaf clusters of 100 um gave the
-# least routed skew.
-export CTS_CLUSTER_SIZE = 8
+# The kit's fanout limit of 8 binds the clock buffers too. Leaf clusters hold one sink less, so
+# that a spare flop can join any leaf in metal. Clusters of 100 um gave the least routed skew.
+export CTS_CLUSTER_SIZE = 7
 export CTS_CLUSTER_DIAMETER = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl

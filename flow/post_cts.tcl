@@ -1,3 +1,5 @@
+source $::env(FLOW_DIR)/spare_flops.tcl
+
 # The constraints are read again, because port budgets follow the built tree.
 source $::env(FLOW_DIR)/modes.tcl
 estimate_parasitics -placement
