@@ -105,3 +105,16 @@ timing-record:
 	@if [ -z "$(LAYOUT_COMMIT)" ]; then echo "give the layout's commit as LAYOUT_COMMIT=<hash>"; exit 1; fi
 	$(TIMING_SUMMARY) --reports $(TIMING_OUT) $(TIMING_SUMMARY_ARGS) --summary $(TIMING_OUT)/summary.txt \
 	  --record runs/timing_by_mode.rst --commit "$(LAYOUT_COMMIT)"
+
+# CONE SLACK
+# Worst setup slack of the register file, SPI, counter, coincidence and trigger output cones at the
+# slow corner, on the final database and its extraction, at each grade's period.
+.PHONY: cone-slack
+cone-slack:
+	@mkdir -p $(TIMING_OUT)
+	@for period in $(TIMING_PERIODS); do \
+	  CORE_PERIOD_NS=$$period CONE_LIBS="$(TIMING_LIBS_slow_1p08V_125C)" CONE_ODB=$(TIMING_ODB) CONE_SDC=constraints/func.sdc \
+	    CONE_SPEF=$(TIMING_SPEF_DIR)/slow_1p08V_125C.spef $(PIN) $(PNR_CMD) flow/reports/cone_slack.tcl \
+	    > $(TIMING_OUT)/cones_$$period.log 2>&1 || { tail -20 $(TIMING_OUT)/cones_$$period.log; exit 1; }; \
+	  grep "^core period\|^cone" $(TIMING_OUT)/cones_$$period.log; \
+	done
