@@ -92,7 +92,8 @@ build/design/bluff_tst_%.json: design.json flow/design_json.py
 # Pads, clock gates and delay cells appear only where the RTL instantiates them, and those
 # instances are kept as written.
 SYNTH_DONT_USE = sg13g2_IOPad* sg13g2_slgcp_1 sg13g2_lgcp_1 sg13g2_sighold sg13g2_dlygate4sd* sg13g2_dfrbp_2
-SYNTH_KEEP_FILTER = ref_name == sg13g2_slgcp_1 || ref_name == sg13g2_dlygate4sd3_1 || ref_name == sg13g2_mux2_1
+SYNTH_KEEP_FILTER = ref_name == sg13g2_slgcp_1 || ref_name == sg13g2_dlygate4sd3_1 || ref_name == sg13g2_mux2_1 || \
+  ref_name == sg13g2_tiehi || ref_name == sg13g2_tielo
 synth:
 	$(call staged,$(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) tools/tools.mk,\
 	  LANES=$(LANES) $(FLOW_PERIOD_NS) $(SYNTH_VERSION) $(SLOW_LIBS) $(SYNTH_DONT_USE),$(SYNTH_OUT)/inputs.sha256)
@@ -268,6 +269,7 @@ do-final:
 # $(2) the folder of the final GDS, $(3) the command that rewrites a GDS in place.
 GDS_TIME = python3 flow/gds_time.py
 define write_gds
+	mkdir -p $(1)/logs/$(PLATFORM)/$(DESIGN_NAME)/base
 	$(call orfs_in,$(1)) do-gds
 	$(3) $(1)/results/$(PLATFORM)/$(DESIGN_NAME)/base/6_1_merged.gds
 	$(3) $(1)/results/$(PLATFORM)/$(DESIGN_NAME)/base/6_final.gds
