@@ -464,8 +464,8 @@ signoff-ci-grade:
 
 # Each step runs even after an earlier one failed, and the last line counts them.
 CI_STEPS = gds-time-selftest model-check cases-check signoff-ci late-link-sweep late-link-sweep-selftest late-link-program \
-  late-link-program-selftest mutant-proof mutant-proof-selftest synth place equivalence early check-floorplan \
-  check-floorplan-selftest
+  late-link-program-selftest mutant-proof mutant-proof-selftest synth place revision-check-placed \
+  revision-check-selftest equivalence early check-floorplan check-floorplan-selftest
 
 ci:
 	@passed=0; failed=0; \

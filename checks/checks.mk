@@ -5,7 +5,7 @@ CHECK_THREADS ?= 4
 CHECK_CPU_SET ?= 8-11
 CHECK_PIN = taskset -c $(CHECK_CPU_SET)
 OWN_CHECKS = clock-insertion trigger-latency scan-shift reset-x mbist-netlist current-density ir-rails pinout-check \
-  mutant-proof spare-check
+  mutant-proof spare-check revision-check
 
 # INPUTS
 # Every check reads what the flow and the sign-off run left in build/ and rebuilds nothing.
@@ -367,7 +367,7 @@ SPARE_CHECK = SPARE_LIBS="$(SLOW_TIMING_LIBS)" SPARE_SDC=constraints/func.sdc SP
   SPARE_REACH=$(SPARE_REACH) CLOCK_LEAF_LOADS=$(CLOCK_LEAF_LOADS) CORE_PERIOD_NS=$(CORE_PERIOD_NS) \
   $(SPARE_ROUTER) checks/spare_cells.tcl
 
-.PHONY: spare-check spare-check-selftest
+.PHONY: spare-check spare-check-selftest revision-check revision-check-placed revision-check-selftest
 
 spare-check: SUMMARY := ^(expected|spare cells|  sg13g2|scan chains|reach|clock lea|cells without|utilization|leakage)|$(SUMMARY)
 spare-check:
@@ -385,3 +385,41 @@ spare-check-selftest:
 	$(call expect_failure,$(SPARE_OUT)/selftest.log,\
 	  SPARE_DB=$(SPARE_OUT)/selftest/removed.odb SPARE_OUT=$(SPARE_OUT)/selftest $(SPARE_CHECK),^FAULT group $(SPARE_REMOVED_GROUP) is missing)
 	@rm -f $(SPARE_OUT)/selftest/removed.odb
+
+# REVISION BLOCK
+# Each bit's tie pair must be kept, fixed and abutted in one row, and the tie that drives the bit's
+# net into the register file's read data must give the value that the RTL states. On a floorplan
+# database only what the keeping hook decides is judged.
+REVISION_OUT = $(CHECK_OUT)/revision_block
+REVISION_DB ?= $(RESULTS)/6_final.odb
+REVISION_VALUE ?= $(shell sed -n "s/^ *parameter logic \[7:0\] REVISION = 8'h\([0-9A-Fa-f]*\).*/0x\1/p" rtl/kit_cells.sv)
+REVISION_CHECK = REVISION_PREFIX=$(REVISION_PREFIX) REVISION_BITS=$(REVISION_BITS) REVISION_VALUE=$(REVISION_VALUE) \
+  REVISION_READ='u_core.u_regs.read_data*' REVISION_DEPTH=12 $(SPARE_ROUTER) checks/revision_block.tcl
+
+revision-check: SUMMARY := ^(bit|abutted)|$(SUMMARY)
+revision-check:
+	$(call need_files,$(REVISION_DB))
+	$(call run_check,$(REVISION_OUT)/run.log,REVISION_DB=$(REVISION_DB) REVISION_STAGE=placed $(REVISION_CHECK))
+
+# CI runs it on the placed database.
+revision-check-placed: SUMMARY := ^(bit|abutted)|$(SUMMARY)
+revision-check-placed:
+	$(call need_files,$(RESULTS)/3_place.odb)
+	$(call run_check,$(REVISION_OUT)/placed.log,REVISION_DB=$(RESULTS)/3_place.odb REVISION_STAGE=placed $(REVISION_CHECK))
+
+# A floorplan run whose keeping hook leaves the revision cells out must fail, and the build's own
+# floorplan must pass the same judgement.
+REVISION_SELFTEST = $(REVISION_OUT)/selftest
+REVISION_SELFTEST_RESULTS = $(REVISION_SELFTEST)/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base
+revision-check-selftest:
+	$(call need_files,$(NETLIST) $(RESULTS)/2_floorplan.odb)
+	rm -rf $(REVISION_SELFTEST) && mkdir -p $(REVISION_SELFTEST_RESULTS)
+	cp $(NETLIST) $(REVISION_SELFTEST_RESULTS)/1_2_yosys.v
+	echo "source $(CONSTRAINTS_SDC)" > $(REVISION_SELFTEST_RESULTS)/1_2_yosys.sdc
+	$(call orfs_in,$(REVISION_SELFTEST)/orfs) do-1_synth do-floorplan \
+	  DONT_TOUCH_INSTANCES="$(filter-out $(REVISION_PREFIX)_%,$(DONT_TOUCH_INSTANCES))" > $(REVISION_SELFTEST)/floorplan.log 2>&1 \
+	  || { tail -20 $(REVISION_SELFTEST)/floorplan.log; exit 1; }
+	$(call run_check,$(REVISION_SELFTEST)/kept.log,\
+	  REVISION_DB=$(RESULTS)/2_floorplan.odb REVISION_STAGE=floorplan $(REVISION_CHECK))
+	$(call expect_failure,$(REVISION_SELFTEST)/dropped.log,\
+	  REVISION_DB=$(REVISION_SELFTEST_RESULTS)/2_floorplan.odb REVISION_STAGE=floorplan $(REVISION_CHECK),^FAULT bit)

@@ -95,7 +95,8 @@ export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/check_macros.tcl
 # KEPT CELLS
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/preserve.tcl
 export DONT_TOUCH_MASTERS = sg13g2_slgcp_1 sg13g2_dlygate4sd3_1
-export DONT_TOUCH_INSTANCES = u_core.u_kit_cells.u_half_buffer *_mux.u_cell u_core.u_scan_out_*.u_cell
+export DONT_TOUCH_INSTANCES = u_core.u_kit_cells.u_half_buffer *_mux.u_cell u_core.u_scan_out_*.u_cell \
+  u_core.u_kit_cells.u_revision_*
 
 # SCAN
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
@@ -120,9 +121,15 @@ export PLACE_DENSITY ?= 0.60
 # Timing-driven placement is off, because it removes every buffer, fan-out trees included.
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
-# The trigger output cells move beside their pads before the scan chains are stitched, and the
-# spare gates are placed after that.
+# The trigger output cells move beside their pads before the scan chains are stitched. The
+# revision block and the spare gates are placed after that.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
+
+# REVISION BLOCK
+# Tie pairs <prefix>_high_N and <prefix>_low_N, placed as one block beside the register file
+export REVISION_PREFIX = u_core.u_kit_cells.u_revision
+export REVISION_BITS = 8
+export REVISION_ANCHOR = u_core.u_regs.*
 
 # SPARE CELLS
 # A grid of 15 columns (192 um) over one row in the link strip and four in the logic band (151 um),

@@ -11,3 +11,15 @@ foreach pattern $::env(DONT_TOUCH_INSTANCES) {
 }
 set_dont_touch $kept
 puts "dont_touch cells: [llength $kept]"
+
+# Kept tie cells keep their output nets too, so that tie repair gives no load a copy of its own.
+set tie_nets {}
+foreach cell $kept {
+  if {[string match sg13g2_tie* [get_property $cell ref_name]]} {
+    lappend tie_nets {*}[get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+  }
+}
+if {[llength $tie_nets]} {
+  set_dont_touch $tie_nets
+}
+puts "dont_touch tie nets: [llength $tie_nets]"
