@@ -3,6 +3,7 @@ import argparse
 import csv
 import json
 import os
+import re
 import sys
 import textwrap
 from collections import defaultdict
@@ -350,9 +351,13 @@ def main():
         f"testbench's sustained workload run, back-to-back power-virus events (16 clusters in every layer, one "
         f"accept per pair), which printed ``FIGURE seed_cycles {workload['seed_cycles']}``. The power is "
         f"averaged over {figures_power['workload_ns'] / 1e3:.1f} us of it ({clock_period:g} ns ``clk_core`` period).")
+    spare_watts = [power for name, (_, power) in watts.items() if re.match(r"spare_\d+_", name)]
     bullets = [
         f"Total {figures_power['power_mw']:.2f} mW, of which clock {figures_power['clock_power_mw']:.2f} mW, SRAM macros "
         f"{figures_power['macro_power_mw']:.2f} mW and pads {figures_power['pad_power_mw']:.2f} mW.",
+        (f"The {len(spare_watts):,} spare cells draw {1e3 * sum(spare_watts):.4f} mW of the total, so the design "
+         f"without them draws {figures_power['power_mw'] - 1e3 * sum(spare_watts):.2f} mW."
+         if spare_watts else "The layout has no spare cells."),
         f"Every current and drop below is the run's figure times {scale:g}.",
         ("The power is that of the steady seeding phase, between the third and the last trigger pulse, as "
          "the window note below gives."

@@ -70,7 +70,11 @@ def read_report(path, mode, corner, period):
     bare = annotation.group(2).split()
     if len(bare) != int(annotation.group(1)):
         raise Unreadable(f"{path}: {annotation.group(1)} unannotated drivers counted, {len(bare)} listed")
-    stray = [name for name in bare if not BARE.match(name)]
+    listed = re.search(r"^open outputs (\d+):(.*)$", text, re.M)
+    if not listed or len(listed.group(2).split()) != int(listed.group(1)):
+        raise Unreadable(f"{path}: no list of open outputs, or a count that differs from it")
+    open_outputs = {name.replace("\\", "") for name in listed.group(2).split()}
+    stray = [name for name in bare if not BARE.match(name) and name.replace("\\", "") not in open_outputs]
     if stray or int(annotation.group(3)):
         raise Unreadable(f"{path}: parasitics do not fit the layout: {annotation.group(3)} drivers partly annotated, "
                          f"{len(stray)} unannotated besides ports, pads and macros ({' '.join(stray[:3])})")

@@ -59,10 +59,24 @@ foreach {delay check} {max setup min hold} {
 close $out
 
 # PARASITICS
-# Only the port nets, which have no wires, and unused macro outputs may go without parasitics. A
-# SPEF of another layout leaves nets partly annotated.
+# Only the port nets, which have no wires, unused macro outputs and outputs that drive nothing
+# (the spare cells' and the unused tie of each revision pair) may go without parasitics. A SPEF of
+# another layout leaves nets partly annotated.
+set open_outputs {}
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] == 1} {
+      lappend open_outputs [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+}
 set out [open $report a]
 puts $out "\nPARASITICS"
+puts $out "open outputs [llength $open_outputs]: [join $open_outputs { }]"
 close $out
 report_parasitic_annotation -report_unannotated >> $report
 
