@@ -161,12 +161,18 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# A spare flop's clock pin, which a tie cell holds, belongs to no tree and is only counted.
 set expected {}
 set elsewhere {}
+set tied 0
 foreach pin $pins {
   set name [get_full_name $pin]
+  set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
   if {"clk_core" in [lmap found [get_property $pin clocks] {get_name $found}]} {
     dict set expected $name 1
+  } elseif {[string match spare_* $name] && [llength $drivers] == 1 &&
+            [string match sg13g2_tie* [get_property [get_cells -of_objects $drivers] ref_name]]} {
+    incr tied
   } else {
     dict set elsewhere $name 1
   }
@@ -533,7 +539,7 @@ set counts [lmap {kind label} {pad pads buffer buffers inverter inverters gate {
   format "%s %d" $label [expr {[info exists kinds($kind)] ? $kinds($kind) : 0}]
 }]
 puts "clock pins of clk_core: [llength $sinks] (with $macros on SRAMs), all reached from $root;\
-  on other clocks or none: $others"
+  on other clocks or none: $others; spare flops held by tie cells: $tied"
 puts "tree cells: [join $counts {, }] passing clk_core; [llength $deselected] branches end at clock muxes\
   that select their other input"
 if {[llength $leaving]} {

@@ -130,8 +130,9 @@ set spef [need_file [need TRIGGER_SPEF]]
 read_spef $spef
 puts "parasitics: $spef"
 
-# Only ports, SRAM outputs and the pad nets that end at a port (the pad pin abuts its bond pad) may
-# lack parasitics, so a SPEF of another layout fails here.
+# Only ports, SRAM outputs, the pad nets that end at a port (the pad pin abuts its bond pad) and
+# outputs that drive nothing (spare cells, the unused revision ties) may lack parasitics, so a SPEF
+# of another layout fails here.
 set annotation [capture { report_parasitic_annotation -report_unannotated }]
 if {![regexp {Found ([0-9]+) unannotated drivers} $annotation -> unannotated_count]} {
   puts "FAIL the parasitic annotation report was not understood: [string range $annotation 0 200]"
@@ -154,6 +155,10 @@ foreach line [split $annotation \n] {
     }
     set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
     if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]]} {
+      continue
+    }
+    if {$iterm ne "NULL" && ([$iterm getNet] eq "NULL" || [llength [[$iterm getNet] getITerms]] == 1 &&
+        ![llength [[$iterm getNet] getBTerms]])} {
       continue
     }
   }
