@@ -537,6 +537,81 @@ Placement
   signals of the y view cross the x row in its channels.
 * Soft blockages cover the macro channels.
 
+Spare cells
+-----------
+
+We keep groups of spare cells on the die, so that a late functional change or a hold fix can be
+made in metal alone. Each group holds 19 cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 15 30
+
+   * - Cell
+     - Count
+     - Inputs
+   * - ``sg13g2_nand2_1``, ``sg13g2_nand2_2``, ``sg13g2_nor2_1``, ``sg13g2_nor2_2``
+     - 1 each
+     - 2 each
+   * - ``sg13g2_inv_1``
+     - 2
+     - 1 each
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``
+     - 1 each
+     - 3 each
+   * - ``sg13g2_xor2_1``
+     - 1
+     - 2
+   * - ``sg13g2_buf_4``
+     - 1
+     - 1
+   * - ``sg13g2_dlygate4sd3_1``, to mend a hold miss
+     - 1
+     - 1
+   * - ``sg13g2_sdfrbpq_1``, the scan flop of 8,430 of the design's 8,508 registers
+     - 2
+     - 5 each
+   * - ``sg13g2_tielo``
+     - 5
+     -
+
+Every input is tied low and every output is left open, so a spare flop sits in reset with its
+clock low. The kit's fanout limit of 8 holds on tie nets too, so the 23 gate inputs of a group
+take three tie cells and the 10 flop inputs two.
+
+Every standard cell must have a group within 150 um in a straight line. On a rectangular grid the
+farthest point lies half a diagonal from the grid points, so a pitch of at most
+150 x sqrt(2) = 212 um in both directions is enough. We use:
+
+* 15 columns across the 2,884 um core, 192.3 um apart, each point at the middle of its share.
+* One row along the middle of the link strip, and four rows over the 605.7 um logic band, 151.4
+  um apart. Every point of the band is then within 122 um of a group.
+* A group halfway up each channel and each end of both macro rows. The rows with their keep-outs
+  are 157 um high, and the grid alone leaves cells there up to 160 um (x row) and 230 um (y
+  row) from a group.
+* One group at the centroid of each of the register file (``u_core.u_regs``), the coincidence
+  unit (``u_core.u_coinc``) and the trigger output registers, where late changes are likeliest.
+
+That makes 15 x 5 + 2 x 6 + 3 = 90 groups, 1,710 cells and 26,291 um2, 0.95% of the core.
+
+* The gates and their tie cells are made after global placement, on the free sites nearest each
+  point, where only macros, keep-outs and fixed cells count as taken. They are fixed and
+  dont_touch at once, so detailed placement moves the logic off them, and repair and buffer
+  removal leave them alone.
+* The flops and their tie cells are made after the clock tree, since a dont_touch flop stops the
+  tree builder. They take the free sites nearest their group's gates, so the built tree stays.
+* No spare joins a scan chain or a clock tree. Spares count in no logic figure: the floorplan
+  check and the scan trace leave them out, and the spare check gives area, utilization and
+  leakage with and without them.
+* Every clock leaf drives at most 7 pins, one below the kit's fanout limit, so a spare flop can
+  join any leaf in metal. The tree builder fills each leaf cluster up to its sink clustering
+  size, so the flow sets that size to 7.
+
+``make spare-check`` judges all of this on the final database. On the layout of commit f8696d3 it
+found every cell within 121.8 um of a group and all 1,490 clock leaves at 7 pins or fewer. The
+final utilization with macros, which the outline's 52% does not count, is 56.0% without spares
+and 57.0% with them.
+
 
 Clock tree
 ==========
@@ -566,7 +641,8 @@ That leaves 0.2 ns, with skew held to 0.6 ns.
 
 The built tree comes in well under the budget. The trunk of ``sg13g2_buf_16`` repeats every
 500 um (about 0.14 ns a step at the slow corner) and reaches the H-tree taps at about 1.24 ns.
-Below the taps one tree per clock is built and balanced across the clock gates. The layout of
+Below the taps one tree per clock is built and balanced across the clock gates, and each leaf
+keeps a free slot for a spare flop (see `Spare cells`_). The layout of
 commit 65edf66 measures 1.53 to 2.21 ns from the pad with 0.68 ns of skew (run record "Whole
 sign-off, merged"), so skew, not insertion, is the binding figure.
 
@@ -759,9 +835,14 @@ and the metal revision in bits [3:0], and reads 0x0030 at release 3.0.
 * The two cells of a pair abut in one row, and the eight pairs form one fixed block beside the
   register file. A bit flips when its net is moved from one tie's output pin to the other's, a
   change of Metal1 and Via1 alone.
+* The block is placed after global placement, in one row of 64 free sites nearest the centroid of
+  the register file's cells. ``make revision-check`` counts the abutted pairs and reads each
+  bit from the tie that reaches the register file's read data, on the final layout and, in CI,
+  on the placed one.
 * The tie whose output is unused has no load. Synthesis keeps both cells of each pair, and the
-  layout sets the 16 cells and the 8 bit nets dont_touch before the floorplan step, which
-  otherwise removes unloaded cells and gives every tie load a tie of its own.
+  layout sets the 16 cells and their output nets (the 8 bit nets and the 8 unloaded ones)
+  dont_touch before the floorplan step, which otherwise removes unloaded cells and gives every
+  tie load a tie of its own.
 * ``kit_cells`` also holds the trigger clock buffer ``u_half_buffer``, so that the cells which
   the layout must keep as drawn sit in one module. The other kit cells of the core stay behind
   their one-cell wrappers (``clock_gate``, ``clock_mux``, ``reset_mux``, ``scan_out_mux``,

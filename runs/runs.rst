@@ -294,6 +294,28 @@ after, are in ``tapeout_review_fixes.rst``.
      - not yet judged
      - GDS md5 ``c659bd634278``
 
+   * - `spare_cells`_ spares alone, ``make final``
+     - 5a8d5f0
+     - GDS with seal ring and fill; spare check passed
+     - +0.193 (flow, clk_core)
+     - 0
+     - +0.033 (shift, fast, flow)
+     - 0
+     - 0 (router)
+     - 926,703 (26,291 of them spares)
+
+   * - `spare_cells`_ spares and revision block, ``make final``, ``signoff run --only`` 14 checks
+       of ``bluff_tst_150``
+     - f8696d3
+     - GDS with seal ring and fill; SIGNOFF PARTIAL, 14 passed (LVS, electrical, equiv, rtl,
+       clocks, slack among them); own checks passed but the clock check (skew 0.694 ns)
+     - +0.266 (sign-off, clk_core)
+     - 0
+     - +0.051 (shift and capture, fast, sign-off)
+     - 0
+     - 0 (router)
+     - 925,030 (26,291 of them spares)
+
 .. _speed_grade_150: speed_grade_150.rst
 .. _first_synthesis: first_synthesis.rst
 .. _placement: placement.rst
@@ -309,3 +331,4 @@ after, are in ``tapeout_review_fixes.rst``.
 .. _tapeout_review_fixes: tapeout_review_fixes.rst
 .. _late_link_sweep: late_link_sweep.rst
 .. _mutants: mutants.rst
+.. _spare_cells: spare_cells.rst
