@@ -5,7 +5,7 @@ CHECK_THREADS ?= 4
 CHECK_CPU_SET ?= 8-11
 CHECK_PIN = taskset -c $(CHECK_CPU_SET)
 OWN_CHECKS = clock-insertion trigger-latency scan-shift reset-x mbist-netlist current-density ir-rails pinout-check \
-  mutant-proof
+  mutant-proof spare-check revision-check
 
 # INPUTS
 # Every check reads what the flow and the sign-off run left in build/ and rebuilds nothing.
@@ -351,3 +351,75 @@ mutant-proof-selftest:
 	  $(MUTANT_CHECK) --variant fail_ignores_active --out $(MUTANT_OUT)/selftest_clear,^FAIL not equivalent)
 	$(call expect_failure,$(MUTANT_OUT)/selftest_ready.log,\
 	  $(MUTANT_CHECK) --variant active_and_ready_never_reset --out $(MUTANT_OUT)/selftest_ready,^FAIL not equivalent)
+
+# SPARE CELLS
+# Read from the final database in the router, since placement status and dont_touch are kept there
+# and not in the DEF. Groups by cell type, tied inputs and open outputs, fixed and dont_touch, off
+# the scan chains and clock trees, a group within SPARE_REACH um of every cell, and every clock
+# leaf at CLOCK_LEAF_LOADS pins or fewer, one below the kit's fanout limit.
+SPARE_OUT = $(CHECK_OUT)/spare_cells
+SPARE_DB ?= $(RESULTS)/6_final.odb
+SPARE_REACH ?= 150
+CLOCK_LEAF_LOADS ?= 7
+SPARE_SCAN_REPORT = $(ORFS_HOME)/reports/$(PLATFORM)/$(DESIGN_NAME)/base/scan_chains.txt
+SPARE_ROUTER = $(CHECK_PIN) $(PNR_EXE) -exit -no_init -threads $(CHECK_THREADS)
+SPARE_CHECK = SPARE_LIBS="$(SLOW_TIMING_LIBS)" SPARE_SDC=constraints/func.sdc SPARE_SCAN_REPORT=$(SPARE_SCAN_REPORT) \
+  SPARE_REACH=$(SPARE_REACH) CLOCK_LEAF_LOADS=$(CLOCK_LEAF_LOADS) CORE_PERIOD_NS=$(CORE_PERIOD_NS) \
+  $(SPARE_ROUTER) checks/spare_cells.tcl
+
+.PHONY: spare-check spare-check-selftest revision-check revision-check-placed revision-check-selftest
+
+spare-check: SUMMARY := ^(expected|spare cells|  sg13g2|scan chains|reach|clock lea|cells without|utilization|leakage)|$(SUMMARY)
+spare-check:
+	$(call need_files,$(SPARE_DB) $(SPARE_SCAN_REPORT))
+	@mkdir -p $(SPARE_OUT)/run
+	$(call run_check,$(SPARE_OUT)/run.log,SPARE_DB=$(SPARE_DB) SPARE_OUT=$(SPARE_OUT)/run $(SPARE_CHECK))
+
+# A copy of the final database without one group must fail.
+SPARE_REMOVED_GROUP ?= 37
+spare-check-selftest:
+	$(call need_files,$(SPARE_DB) $(SPARE_SCAN_REPORT))
+	@mkdir -p $(SPARE_OUT)/selftest
+	SPARE_DB=$(SPARE_DB) SPARE_REMOVED_GROUP=$(SPARE_REMOVED_GROUP) SPARE_COPY=$(SPARE_OUT)/selftest/removed.odb \
+	  $(SPARE_ROUTER) checks/spare_remove.tcl > $(SPARE_OUT)/selftest/remove.log 2>&1 || { tail -20 $(SPARE_OUT)/selftest/remove.log; exit 1; }
+	$(call expect_failure,$(SPARE_OUT)/selftest.log,\
+	  SPARE_DB=$(SPARE_OUT)/selftest/removed.odb SPARE_OUT=$(SPARE_OUT)/selftest $(SPARE_CHECK),^FAULT group $(SPARE_REMOVED_GROUP) is missing)
+	@rm -f $(SPARE_OUT)/selftest/removed.odb
+
+# REVISION BLOCK
+# Each bit's tie pair must be kept, fixed and abutted in one row, and the tie that drives the bit's
+# net into the register file's read data must give the value that the RTL states. On a floorplan
+# database only what the keeping hook decides is judged.
+REVISION_OUT = $(CHECK_OUT)/revision_block
+REVISION_DB ?= $(RESULTS)/6_final.odb
+REVISION_VALUE ?= $(shell sed -n "s/^ *parameter logic \[7:0\] REVISION = 8'h\([0-9A-Fa-f]*\).*/0x\1/p" rtl/kit_cells.sv)
+REVISION_CHECK = REVISION_PREFIX=$(REVISION_PREFIX) REVISION_BITS=$(REVISION_BITS) REVISION_VALUE=$(REVISION_VALUE) \
+  REVISION_READ='u_core.u_regs.read_data*' REVISION_DEPTH=12 $(SPARE_ROUTER) checks/revision_block.tcl
+
+revision-check: SUMMARY := ^(bit|abutted)|$(SUMMARY)
+revision-check:
+	$(call need_files,$(REVISION_DB))
+	$(call run_check,$(REVISION_OUT)/run.log,REVISION_DB=$(REVISION_DB) REVISION_STAGE=placed $(REVISION_CHECK))
+
+# CI runs it on the placed database.
+revision-check-placed: SUMMARY := ^(bit|abutted)|$(SUMMARY)
+revision-check-placed:
+	$(call need_files,$(RESULTS)/3_place.odb)
+	$(call run_check,$(REVISION_OUT)/placed.log,REVISION_DB=$(RESULTS)/3_place.odb REVISION_STAGE=placed $(REVISION_CHECK))
+
+# A floorplan run whose keeping hook leaves the revision cells out must fail, and the build's own
+# floorplan must pass the same judgement.
+REVISION_SELFTEST = $(REVISION_OUT)/selftest
+REVISION_SELFTEST_RESULTS = $(REVISION_SELFTEST)/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base
+revision-check-selftest:
+	$(call need_files,$(NETLIST) $(RESULTS)/2_floorplan.odb)
+	rm -rf $(REVISION_SELFTEST) && mkdir -p $(REVISION_SELFTEST_RESULTS)
+	cp $(NETLIST) $(REVISION_SELFTEST_RESULTS)/1_2_yosys.v
+	echo "source $(CONSTRAINTS_SDC)" > $(REVISION_SELFTEST_RESULTS)/1_2_yosys.sdc
+	$(call orfs_in,$(REVISION_SELFTEST)/orfs) do-1_synth do-floorplan \
+	  DONT_TOUCH_INSTANCES="$(filter-out $(REVISION_PREFIX)_%,$(DONT_TOUCH_INSTANCES))" > $(REVISION_SELFTEST)/floorplan.log 2>&1 \
+	  || { tail -20 $(REVISION_SELFTEST)/floorplan.log; exit 1; }
+	$(call run_check,$(REVISION_SELFTEST)/kept.log,\
+	  REVISION_DB=$(RESULTS)/2_floorplan.odb REVISION_STAGE=floorplan $(REVISION_CHECK))
+	$(call expect_failure,$(REVISION_SELFTEST)/dropped.log,\
+	  REVISION_DB=$(REVISION_SELFTEST_RESULTS)/2_floorplan.odb REVISION_STAGE=floorplan $(REVISION_CHECK),^FAULT bit)
