@@ -313,7 +313,7 @@ after, are in ``tapeout_review_fixes.rst``.
      - 0
      - +0.051 (shift and capture, fast, sign-off)
      - 0
-     - 0 (router)
+     - 0 (router), 0 (decks, main rules)
      - 925,030 (26,291 of them spares)
 
 .. _speed_grade_150: speed_grade_150.rst

@@ -182,6 +182,11 @@ equiv, rtl, clocks and constrained with no entry in the configuration. Its figur
 
     figures: die_area_um2=6.0072e+06 core_area_um2=2.7688e+06 cell_area_um2=9.2503e+05 wire_length_um=2.3522e+06 power_mw=57.499 period_ns=6.666 setup_slack_ns=0.26577 hold_slack_ns=0.050579 timed_endpoints=83080
 
+``signoff run signoff/bluff_tst.toml --only drc -j 2 --out build/signoff-drc`` judged the same
+GDS with the kit's main rules, since that configuration leaves the extra ones out: ``PASS drc 3
+of 3 items passed`` (the 672 bond-pad markers inside the kit's pad cells not counted, as
+before).
+
 Release 2.1's run of the same grade read 892,942 um2 of cells, 2.2807e+06 um of wire and
 57.41 mW. Of the 57.50 mW, the spare cells draw 0.0012 mW, all leakage (``power/instances.tsv``).
 The record check was not run: ``runs/signoff.csv`` still holds release 2.1's figures, and the cell
@@ -229,7 +234,8 @@ Not checked
 * The spare cells have not been used in an ECO; no metal change was tried.
 * The sign-off checks not named above (bench, coverage, mutants, gatesim, crossings, the kit's
   extra DRC rules and the rest) were not run on the after build, nor was the 135 MHz grade's
-  sign-off.
+  sign-off but for DRC. The early sign-off of the placed layout passed (``signoff run --early``,
+  4 passed).
 * ``make power-integrity`` was only tried with this grade's run standing in for both grades, so
   ``runs/power_integrity.rst`` was not rewritten.
 * The scan trace's new fault for a spare flop on a chain has no bad input of its own.
