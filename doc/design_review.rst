@@ -20,6 +20,9 @@ Later changes to the architecture get the same review and add rows here. Row 17 
 the layout flow rather than the design. Rows T1 to T5 come from a reading of the release 1.0
 records (commit 5a2833f), made without a new run. Rows S1 to S4 are the findings on the plan
 for the 150 MHz speed grade of release 2.0, read before its RTL and constraints were changed.
+Rows R1 and R2 come from a reading of the release 2.1 records (commit d0b9105 and its records up
+to 2b642ec), and rows E1 to E5 from a reading of the plan for spare cells and the metal revision
+of release 3.0, both made without a new run.
 
 .. list-table::
    :header-rows: 1
@@ -275,3 +278,77 @@ for the 150 MHz speed grade of release 2.0, read before its RTL and constraints 
      - fixed: at 1.25 times the 57.41 mW of the release run of ``bluff_tst_150`` on ae8bc39, the
        VDD pads carry 57.4 mA together, the least pad share is 14.3%, the grid reads at most
        15.4% and the worst pad path 21.6% of the DC limit, and IR 6.38 mV against 21.6 mV
+   * - R1
+     - The README of release 2.1 said that its GDS (md5 ``c659bd634278``) was judged by every check
+       of both grades with the kit's extra DRC rules, while that run had no verdict (part 0 of six
+       still running). The GDS also held its write time, so a rebuild of the same final DEF gave
+       another md5, and no verdict on one file held for a rebuild.
+     - medium
+     - Write every GDS with zero time fields, show that two builds give one md5 and that the
+       geometry equals release 2.1's, run the extra rules on that file to a verdict, and state only
+       what ran.
+     - ``make gds-repeat`` and two clean builds; ``make gds-xor`` against the 2.1 GDS with its
+       self-test on a moved shape; ``signoff run --only drc`` with the extra rules on the GDS
+       ``2de64724fcfe`` (``runs/release_2_2.rst``)
+     - R1_STATUS
+   * - R2
+     - No fix can be made in metal after tape-out. The layout has no spare cells, and ``ID`` is a
+       constant folded into the read logic, so even a revision change needs new base layers.
+     - medium
+     - Spare groups over the core, and a ``REVISION`` register built from metal-programmable tie
+       pairs.
+     - ``make spare-check`` and ``make revision-check`` on the final database; the bench reads
+       ``REVISION`` on the RTL and both netlists; sign-off of both grades on the new layout
+     - open: the RTL, bench, spare groups and revision block are built and both own checks pass
+       on the layout of 3688409; the clock check fails on skew (0.694 ns against 0.6 ns) and
+       neither grade has been signed off on that layout (``runs/spare_cells.rst``)
+   * - E1
+     - The revision's tie pairs do not survive a normal build. The unused tie of each pair has no
+       load, and the floorplan step removes dead logic and gives every tie load a tie of its own,
+       so the build ends with loose ties while ``REVISION`` still reads 0x0030.
+     - high
+     - keep on the 16 instances in the RTL and in synthesis, dont_touch on them and their nets in
+       the hook before the floorplan step, and a fixed block placed by script.
+     - ``make revision-check`` (8 abutted pairs, each bit read from its tie), ``revision-check-placed``
+       in CI, and its self-test on a floorplan without the keeping step
+     - fixed on the layout of 3688409: 8 of 8 pairs read 0x30; the self-test lost all 16 ties and
+       failed
+   * - E2
+     - Spare flip-flops left without dont_touch are sized, removed or rebuilt by the flow, and one
+       that survives can't be clocked in metal, because the tree builder fills leaf clusters to
+       the kit's fanout limit of 8.
+     - high
+     - Spare flops made after the clock tree, tied, fixed and dont_touch; leaf clusters of at most
+       7 sinks.
+     - ``make spare-check`` by cell type, status, ties and leaf loads after the final stage;
+       sign-off fanout and skew on the 3.0 tree
+     - partly fixed: every leaf drives at most 7 pins and the spare check passes on 3688409; the
+       own clock check reads 0.694 ns of skew against 0.6 ns on that tree, and sign-off has not
+       judged it
+   * - E3
+     - A metal-only change can't be held to the touched nets: the router moves neighbours and
+       clock trunks, antenna repair adds diodes, and the frozen check reads the database, not the
+       GDS.
+     - high
+     - In release 3.1, hold every other net as special wiring while routing, mend antennas by
+       jumpers, keep ``clock_tree`` frozen, and XOR the 3.1 GDS against 3.0's below Metal1.
+     - release 3.1's ECO stage and its base-layer XOR
+     - open: belongs to release 3.1, not started
+   * - E4
+     - No timing headroom is left for a change. A spare gate 150 um away costs about 0.36 ns at
+       slow, against +0.24 ns of setup at 150 MHz, and a hold miss could not be mended without a
+       delay cell.
+     - medium
+     - The register file, SPI and counter cones keep at least 0.5 ns of setup at 150 MHz; each
+       group has a delay cell and drive-2 NAND2 and NOR2 gates.
+     - cone slacks in ``make timing-reports``, whose summary fails below 0.5 ns
+     - met on the layout of 3688409 at slow: register file +1.207 ns, counters +2.135 ns, SPI
+       +2.837 ns at 150 MHz; coincidence and trigger outputs +1.037 ns; 3.0 not yet signed off
+   * - E5
+     - The count does not give the reach: the core is 3,025 x 1,101 um, and a reach of 150 um in a
+       straight line needs a pitch of at most 212 um, about 78 groups.
+     - medium
+     - About 80 groups on a pitch of at most 212 um.
+     - the spare check's reach from every standard cell
+     - fixed on 3688409: 90 groups (the macro rows' channels and ends need their own), the
+       farthest cell 121.8 um from a group

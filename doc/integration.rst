@@ -10,10 +10,29 @@ ports toward the front-end cable. These notes are for the board designers and fo
 integration. What the ports and registers do is given in the Bluff-TST interface, and the bond
 pad of every pad is given in the Bluff-TST pinout.
 
-Figures below come from the layout of commit ae8bc39, which releases 2.0 and 2.1 share, and from
-the release runs of the sign-off on it at both speed grades, unless another run is named. Release
-2.1 (commit d0b9105) judges both grades on that one GDS. Release 1.1 (commit 10d7ff5)
-had the 135 MHz grade alone; its figures are in the run record "Release 1.1".
+Figures below come from the layout of commit ae8bc39, which releases 2.0, 2.1 and 2.2 share, and
+from the release runs of the sign-off on it at both speed grades, unless another run is named.
+Release 2.2 (commit 35472fc) is the one to integrate. Release 1.1 (commit 10d7ff5) had the 135
+MHz grade alone; its figures are in the run record "Release 1.1".
+
+
+Hand-off GDS
+============
+
+The hand-off GDS of release 2.2 is ``build/flow/final/bluff_tst.gds``, with seal ring and fill,
+md5 ``2de64724fcfe30bb8b1bba59cf1942fd``. It carries no write time, so a clean build gives the
+same file:
+
+::
+
+    git checkout 35472fc
+    make final          # from an empty build/; md5sum build/flow/final/bluff_tst.gds
+
+Two clean builds and a second GDS build from the same final DEF (``make gds-repeat``) gave this
+md5, and an XOR against release 2.1's GDS found no difference on any layer. Its geometry is
+therefore release 2.1's, and every figure below holds for it. The GDS of release 2.1 (md5
+``c659bd634278``) holds the same geometry with its write times. The views (LEF, Liberty, netlist,
+SPEF, SDC) come from ``make views`` on the same build.
 
 
 Speed grades
@@ -43,7 +62,7 @@ One die and one GDS serve two speed grades, which differ only in the core clock:
 
 The hit links, SPI, scan clock, port budgets, pads and pinout are the same at both grades. A part
 is run at its grade's ``clk_core`` or slower. A part of either grade is the same die, and the
-release runs of release 2.1 judge the same GDS under each grade's sign-off configuration (named in
+release runs of release 2.2 judge the same GDS under each grade's sign-off configuration (named in
 the README). At both grades every check passed but one, the mutants score over all modules (25 of
 30 against 26), which rests on a prover that can't decide one equivalent MBIST collar mutant
 within its fixed CPU limit on the build host (see `Known weaknesses and open items`_). Nothing

@@ -228,6 +228,24 @@ Checks
   tie repair) and the check failed on every bit, while the build's own floorplan passed.
 * The floorplan check stayed clean on the spares and after builds.
 
+Skew attempt
+============
+
+A clean clone of 3688409 rebuilt this layout to the same final DEF (md5 ``2518de9a8e04``) and GDS
+(md5 ``9e4cb9844e8f``), and ``make clock-insertion`` on the flow's extraction, which equals
+sign-off's, read 0.694 ns of skew in every mode. The working-set gate's branch clocks 301
+registers over 1,110 x 325 um from one gate placed at their centroid. With leaves of 7 it has 58
+leaves where release 2.1 had 48, and 15 cells between the gate and the leaves where 2.1 had 8. Its
+latest register is reached through the trunk to ``clock_trunk_11`` (7.987 ns at slow, underated),
+two buffers of that tap's tree, the gate and six inverters, 0.90 ns after the tap. The earliest
+register, ``u_core.u_rmw_y.v3_cell[9]``, is 0.39 ns after its tap (``clock_trunk_20``).
+
+One attempt was made: the tree builder was allowed to copy that gate, with the gate's dont_touch
+lifted for the tree alone and set on every clock gate again after it. The tree builder made no
+copy, and its tree and estimate (492 ps of skew inside the tree, against 491 ps before) were
+unchanged, so the change was dropped and the run stopped before routing. Splitting the gate by
+script into one copy for each tap, or hanging it one trunk level earlier, are the next attempts.
+
 Not checked
 ===========
 
