@@ -243,8 +243,39 @@ register, ``u_core.u_rmw_y.v3_cell[9]``, is 0.39 ns after its tap (``clock_trunk
 One attempt was made: the tree builder was allowed to copy that gate, with the gate's dont_touch
 lifted for the tree alone and set on every clock gate again after it. The tree builder made no
 copy, and its tree and estimate (492 ps of skew inside the tree, against 491 ps before) were
-unchanged, so the change was dropped and the run stopped before routing. Splitting the gate by
-script into one copy for each tap, or hanging it one trunk level earlier, are the next attempts.
+unchanged, so the change was dropped and the run stopped before routing.
+
+A second attempt split the gate by script in the clock trunk hook: the registers behind it were
+grouped by their nearest trunk tap, and each group beyond the first got a copy of the gate on the
+root, which the hook then moved to the middle of its group and joined to its tap like the gate.
+The registers were nearest 4 taps, so 3 copies were made. The layout was built to the GDS and
+timed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (6.666 ns)
+     - one gate (3688409)
+     - four gates
+   * - Skew judged (underated)
+     - 0.694 ns (0.568)
+     - 0.690 ns (0.570)
+   * - Latest sink, insertion
+     - ``threshold_x[5]``, 2.455 ns
+     - ``config_x_g1[24]``, 2.392 ns
+   * - Earliest sink
+     - ``u_rmw_y.v3_cell[9]``, 1.681 ns
+     - ``u_rmw_x.written_map[344]``, 1.623 ns
+   * - Setup, worst (slow); hold, worst (fast)
+     - +0.261 ns; +0.050 ns
+     - +0.280 ns; +0.050 ns
+
+The latest sinks stayed behind the working-set gates, now 2.39 ns, and the earliest branch came
+0.06 ns earlier, so the skew fell by 4 ps only. The tree builder's own estimate reads the gap
+(CTS-0927, a gate reached 0.90 ns before its last register) and does not delay the ungated
+branches to meet it. The split was not kept. Neither attempt closes the target, and the skew
+stays open: the next step is to delay the early branches at their taps, or to make the branches
+behind gates shallower, and to judge it at the clock tree stage before routing.
 
 Not checked
 ===========
