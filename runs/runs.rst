@@ -285,14 +285,58 @@ after, are in ``tapeout_review_fixes.rst``.
    * - `late_link_sweep`_ release 2.1, ``signoff run --only drc`` of ``bluff_tst_150`` with the
        kit's extra DRC rules on the same GDS
      - 5bd4337 (same GDS)
-     - running at 03:07 on 2026-12-25: five of six extra-rule parts ended with no marker, part 0
-       still running, no verdict
+     - no verdict: ended by the stop at 03:07 on 2026-12-25 with part 0 still running; five of six
+       extra-rule parts had ended with no marker
      - n/a
      - n/a
      - n/a
      - n/a
-     - not yet judged
+     - not judged
      - GDS md5 ``c659bd634278``
+
+   * - `release_2_2`_ reproducible GDS, ``make final`` in two clean clones, ``make gds-repeat`` and
+       ``make gds-xor`` against release 2.1's GDS
+     - 879a479, fef4e97, 35472fc
+     - GDS with seal ring and fill, md5 ``2de64724fcfe`` in every build; XOR empty on 57 layers
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - final DEF md5 ``f89fcdbbb4e8``
+
+   * - `release_2_2`_ release run of ``bluff_tst_150`` on a clean clone
+     - fef4e97
+     - GDS with seal ring and fill, SIGNOFF FAIL (release): mutants 25 of 30 (the prover's limit,
+       ``tool:`` row); 29 passed
+     - +0.242 (sign-off, a hit port; clk_core +0.247)
+     - 0
+     - +0.033 (shift and capture, fast, sign-off)
+     - 0
+     - 0 (router), 0 (decks, main rules)
+     - GDS md5 ``2de64724fcfe``; every own check passed
+
+   * - `release_2_2`_ release run of ``bluff_tst`` on the same build
+     - fef4e97
+     - GDS with seal ring and fill, SIGNOFF FAIL (release): mutants 25 of 30 (the prover's limit,
+       ``tool:`` row); 29 passed
+     - +0.242 (sign-off, a hit port; clk_core +0.966)
+     - 0
+     - +0.033 (shift and capture, fast, sign-off)
+     - 0
+     - 0 (router), 0 (decks, main rules)
+     - trigger latency 39.04 ns; every own check passed
+
+   * - `release_2_2`_ ``signoff run --only drc`` of ``bluff_tst_150`` with the kit's extra DRC
+       rules on the same GDS
+     - 879a479 (same GDS)
+     - no verdict: nine of ten parts clean, extra part 0 still running at 09:12
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not judged
+     - GDS md5 ``2de64724fcfe``
 
    * - `spare_cells`_ spares alone, ``make final``
      - 5a8d5f0
@@ -332,3 +376,4 @@ after, are in ``tapeout_review_fixes.rst``.
 .. _late_link_sweep: late_link_sweep.rst
 .. _mutants: mutants.rst
 .. _spare_cells: spare_cells.rst
+.. _release_2_2: release_2_2.rst
