@@ -194,7 +194,7 @@ module event_builder (
     end
   end
 
-  assign header_join = (join_rule && !started[join_half]) || claim_rule;
+  assign header_join = join_rule || claim_rule;
 
   // TRAILER CHECK
   logic trailer_half;
@@ -346,8 +346,10 @@ module event_builder (
         started[first_half] <= 1'b1;
       end
 
+      // A link that joined a started half can still be writing when the half is freed. It lets go
+      // there, or its trailer would be checked against the next event in that half.
       for (int l = 0; l < 8; l++) begin
-        if (!link_active[l]) begin
+        if (!link_active[l] || free_half[attached_half[l]]) begin
           attached[l] <= 1'b0;
         end
       end
@@ -427,6 +429,10 @@ module event_builder (
 
     if (do_done) begin
       done[trailer_half][report_link] <= 1'b1;
+    end
+
+    // The views may still be taking a started half's counts, so a layer that joined late keeps its 0.
+    if (do_done && !started[trailer_half]) begin
       count[trailer_half][report_link] <= report_count;
       overflow[trailer_half][report_link] <= report_overflow;
     end
