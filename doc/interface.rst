@@ -230,9 +230,10 @@ A header of tag T on an enabled link that is not in reset is handled as follows:
 A trailer on a link that has joined the event sets that layer's done flag. A trailer whose tag
 differs from its header's is a link error, and the event is dropped.
 
-A link passes a drop record when its header of that tag arrives, or a header of a newer event.
-Links that had joined an event before it was dropped have passed it already. A drop record is
-cleared once every enabled link has passed it.
+A link passes a drop record with its header of that tag, or with a header that claims a half or
+joins an event whose half was claimed after the record was made. Links that had joined an event
+before it was dropped have passed it already. A drop record is cleared once every enabled link has
+passed it.
 
 A half whose event is not complete within ``TIMEOUT`` x 256 core cycles of its claim is dropped.
 ``TIMEOUT`` = 0 disables the timeout.

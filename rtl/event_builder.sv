@@ -66,6 +66,7 @@ module event_builder (
   logic [1:0]             drop_valid;
   logic [1:0][7:0]        drop_tag;
   logic [1:0][7:0]        passed;
+  logic [1:0][1:0]        claimed_after;  // [record][half] half claimed after the record was made
 
   // CLAIM ORDER
   // Slots 0 and 1 are the halves, 2 and 3 the drop records, and older[i][j] is set when slot i holds the
@@ -421,7 +422,16 @@ module event_builder (
       passed[pass_slot][report_link] <= 1'b1;
     end
 
+    // A claim, or a join of a half claimed after a record was made, shows that the link is past it.
+    for (int d = 0; d < 2; d++) begin
+      if (do_claim || (do_join && claimed_after[d][join_half])) begin
+        passed[d][report_link] <= 1'b1;
+      end
+    end
+
     if (do_claim) begin
+      claimed_after[0][claim_half] <= 1'b1;
+      claimed_after[1][claim_half] <= 1'b1;
       tag[claim_half] <= report_tag;
       joined[claim_half] <= 8'(1) << report_link;
       done[claim_half] <= '0;
@@ -449,11 +459,13 @@ module event_builder (
     if (do_refuse) begin
       drop_tag[new_drop_slot] <= report_tag;
       passed[new_drop_slot] <= 8'(1) << report_link;
+      claimed_after[new_drop_slot] <= '0;
     end
 
     if (convert && store_drop) begin
       drop_tag[keep_slot] <= tag[drop_half];
       passed[keep_slot] <= joined[drop_half];
+      claimed_after[keep_slot] <= '0;
     end
 
     for (int h = 0; h < 2; h++) begin
