@@ -93,10 +93,19 @@ module register_file
   // PLAIN REGISTERS
   logic [7:0]  shadow_threshold_x;
   logic [7:0]  shadow_threshold_y;
+  logic        commit_write;
+  logic        commit_again;     // COMMIT written in the cycle of commit_done
+  logic        commit_status;
 
+  assign commit_write = write_strobe && write_address == 7'h01 && write_data[0];
+  assign commit_status = commit_pending | commit_again;
+
+  // The builder sees a new request only after commit_pending has been low for a cycle, so a COMMIT
+  // written as a copy is made waits in commit_again and raises commit_pending one cycle later.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       commit_pending <= 1'b0;
+      commit_again <= 1'b0;
       mbist_start <= 1'b0;
       link_enable <= 8'hFF;
       link_reset <= 8'h00;
@@ -105,12 +114,14 @@ module register_file
       timeout <= 16'h0100;
     end else begin
       mbist_start <= write_strobe && write_address == 7'h01 && write_data[1];
+      commit_again <= commit_write && commit_done;
       if (commit_done) begin
         commit_pending <= 1'b0;
+      end else if (commit_write || commit_again) begin
+        commit_pending <= 1'b1;
       end
       if (write_strobe) begin
         case (write_address)
-          7'h01: commit_pending <= write_data[0];
           7'h02: link_enable <= write_data[7:0];
           7'h03: link_reset <= write_data[7:0];
           7'h04: shadow_threshold_x <= write_data[7:0];
@@ -232,14 +243,14 @@ module register_file
   always_comb begin
     case (read_address)
       7'h00: read_value = Identification;
-      7'h01: read_value = {14'd0, mbist_start, commit_pending};
+      7'h01: read_value = {14'd0, mbist_start, commit_status};
       7'h02: read_value = {8'd0, link_enable};
       7'h03: read_value = {8'd0, link_reset};
       7'h04: read_value = {8'd0, shadow_threshold_x};
       7'h05: read_value = {8'd0, shadow_threshold_y};
       7'h06: read_value = timeout;
       7'h07: read_value = {8'd0, revision};
-      7'h08: read_value = {12'd0, |mbist_fail, mbist_done, mbist_busy, commit_pending};
+      7'h08: read_value = {12'd0, |mbist_fail, mbist_done, mbist_busy, commit_status};
       7'h09: read_value = {6'd0, mbist_fail};
       7'h0A: read_value = counter[0];
       7'h0B: read_value = counter[1];
