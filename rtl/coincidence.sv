@@ -244,6 +244,8 @@ module coincidence (
   logic             queue_push;
   logic             queue_pop;
   logic             frame_lost;
+  logic             dropped_carry;  // flag 2 of events retired without a queued frame
+  logic             error_carry;    // flag 4 of the same events
 
   assign queue_push = push & (~queue_level[2] | queue_pop);
   assign frame_lost = push & queue_level[2] & ~queue_pop;
@@ -254,8 +256,17 @@ module coincidence (
       queue_read       <= '0;
       queue_level      <= '0;
       count_frame_lost <= 1'b0;
+      dropped_carry    <= 1'b0;
+      error_carry      <= 1'b0;
     end else begin
       count_frame_lost <= frame_lost;
+      if (queue_push) begin
+        dropped_carry <= 1'b0;
+        error_carry   <= 1'b0;
+      end else if (retire) begin
+        dropped_carry <= dropped_carry | event_flags[head][2];
+        error_carry   <= error_carry | event_flags[head][4];
+      end
       if (queue_push) begin
         queue_write <= queue_write + 2'd1;
       end
@@ -269,7 +280,8 @@ module coincidence (
   always_ff @(posedge clk) begin
     if (queue_push) begin
       queue_frame[queue_write] <= {event_tag[head], x_cell[head], x_count[head],
-                                   y_cell[head], y_count[head], event_flags[head]};
+                                   y_cell[head], y_count[head],
+                                   event_flags[head] | {1'b0, error_carry, 1'b0, dropped_carry, 2'b00}};
     end
   end
 
