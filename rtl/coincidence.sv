@@ -246,9 +246,12 @@ module coincidence (
   logic             frame_lost;
   logic             dropped_carry;  // flag 2 of events retired without a queued frame
   logic             error_carry;    // flag 4 of the same events
+  logic             lost_since;
+  logic [5:0]       push_flags;
 
   assign queue_push = push & (~queue_level[2] | queue_pop);
   assign frame_lost = push & queue_level[2] & ~queue_pop;
+  assign push_flags = event_flags[head] | {1'b0, error_carry, lost_since, dropped_carry, 2'b00};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -258,8 +261,14 @@ module coincidence (
       count_frame_lost <= 1'b0;
       dropped_carry    <= 1'b0;
       error_carry      <= 1'b0;
+      lost_since       <= 1'b0;
     end else begin
       count_frame_lost <= frame_lost;
+      if (frame_lost) begin
+        lost_since <= 1'b1;
+      end else if (queue_push) begin
+        lost_since <= 1'b0;
+      end
       if (queue_push) begin
         dropped_carry <= 1'b0;
         error_carry   <= 1'b0;
@@ -280,8 +289,7 @@ module coincidence (
   always_ff @(posedge clk) begin
     if (queue_push) begin
       queue_frame[queue_write] <= {event_tag[head], x_cell[head], x_count[head],
-                                   y_cell[head], y_count[head],
-                                   event_flags[head] | {1'b0, error_carry, 1'b0, dropped_carry, 2'b00}};
+                                   y_cell[head], y_count[head], push_flags};
     end
   end
 
@@ -294,25 +302,18 @@ module coincidence (
   logic        frame_busy;
   logic        frame_last;
   logic [3:0]  frame_number;
-  logic        lost_since;
   logic [49:0] next_frame;
 
   assign frame_last = frame_busy & (frame_beat == 5'd27);
   assign queue_pop  = ~half_phase & (~frame_busy | frame_last) & (queue_level != 3'd0);
-  assign next_frame = queue_frame[queue_read] | {46'd0, lost_since, 3'b000};
+  assign next_frame = queue_frame[queue_read];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_busy   <= 1'b0;
       frame_beat   <= '0;
       frame_number <= '0;
-      lost_since   <= 1'b0;
     end else begin
-      if (frame_lost) begin
-        lost_since <= 1'b1;
-      end else if (queue_pop) begin
-        lost_since <= 1'b0;
-      end
       if (queue_pop) begin
         frame_busy   <= 1'b1;
         frame_beat   <= '0;
