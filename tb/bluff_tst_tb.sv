@@ -617,12 +617,31 @@ module bluff_tst_tb;
     $finish;
   end
 
+  // BUILT-IN TESTS
+
+  function automatic test_program build_test(input string name);
+    test_program plan;
+    plan = new();
+    plan.period_ns = period_ns;
+    case (name)
+      "resets":         plan.build_resets();
+      "spi":            plan.build_spi();
+      "mbist":          plan.build_mbist();
+      "start":          plan.build_start();
+      "test_mode":      plan.build_test_mode();
+      "scan_enable":    plan.build_scan_enable();
+      "drop_records":   plan.build_drop_records();
+      default:          report_mismatch($sformatf("unknown test %s", name));
+    endcase
+    plan.emit({8'hFF, 56'h0});
+    return plan;
+  endfunction
+
   // MAIN
 
   initial begin : main
-    string       name;
-    int          start;
-    test_program plan;
+    string name;
+    int    start;
 
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("seed=%d", seed));
@@ -645,38 +664,19 @@ module bluff_tst_tb;
     // every clock runs for the whole minimum length of the first reset
     #(9.0);
 
-    plan = null;
-    if (test_name != "") begin
-      plan = new();
-      plan.period_ns = period_ns;
-      if (test_name == "resets")
-        plan.build_resets();
-      else if (test_name == "spi")
-        plan.build_spi();
-      else if (test_name == "mbist")
-        plan.build_mbist();
-      else if (test_name == "start")
-        plan.build_start();
-      else if (test_name == "test_mode")
-        plan.build_test_mode();
-      else if (test_name == "scan_enable")
-        plan.build_scan_enable();
-      else
-        report_mismatch($sformatf("unknown test %s", test_name));
-      plan.emit({8'hFF, 56'h0});
+    if (test_name != "")
       case_list = test_name;
-    end else if (case_list == "") begin
+    else if (case_list == "")
       report_mismatch("no +case or +test given");
-    end else begin
+    else
       set_extra_idle(2);
-    end
 
     start = 0;
     for (int position = 0; position <= case_list.len(); position++) begin
       if (position == case_list.len() || case_list[position] == ",") begin
         name = case_list.substr(start, position - 1);
         if (name != "")
-          run_case(name, plan);
+          run_case(name, (test_name != "") ? build_test(name) : null);
         start = position + 1;
       end
     end

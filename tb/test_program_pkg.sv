@@ -1010,6 +1010,141 @@ package test_program_pkg;
       emit_read(TRIGGER_COUNT, 16'hFFFF, 16'h0001);
     endfunction
 
+    // SHARED STEPS
+
+    function void emit_link_word(input int link, input logic [15:0] word);
+      emit({8'h03, 20'h00000, 4'(link), 16'h0000, word});
+    endfunction
+
+    function void emit_link_idle(input int link, input int unsigned cycles);
+      emit({8'h04, 20'h00000, 4'(link), 32'(cycles)});
+    endfunction
+
+    function void emit_thresholds(input int threshold);
+      emit_write(THRESHOLD_X, 16'(threshold));
+      emit_write(THRESHOLD_Y, 16'(threshold));
+      emit_commit();
+      shadow_threshold[0] = threshold;
+      shadow_threshold[1] = threshold;
+    endfunction
+
+    // Clusters that no cone of the reset sets accepts, slanted by 37 strips a layer as in
+    // busy_event, added to event_strips in ascending order.
+    function void add_slanted(input int clusters, input int spacing);
+      for (int link = 0; link < 8; link++) begin
+        for (int index = 0; index < clusters; index++)
+          event_strips[link].push_back(100 + spacing * index + 37 * (link % 4));
+        event_strips[link].sort();
+      end
+    endfunction
+
+    // TEST: DROP RECORDS
+
+    localparam int LOST_LINK = 5;
+    localparam int LEADING_LINK = 2;
+    localparam int EVENT_SPACING = 200;       // hit clock cycles between the events of a link
+    localparam int LEAD_CYCLES = 16;          // two words
+
+    function void build_drop_records();
+      // one link loses a whole event, and its tag comes again once the chip is idle
+      note("whole event lost on one link");
+      emit_reset();
+      strong_event(300, 500);
+      for (int link = 0; link < 8; link++)
+        if (link != LOST_LINK)
+          emit_link(link, 8'h11, 8'h11);
+      emit({8'h06, 56'h0});
+      emit_wait(400);
+      strong_event(310, 510);
+      void'(emit_expectation(8'h12, 6'h04, 6'h00, 0));
+      emit_event(8'h12);
+      emit({8'h06, 56'h0});
+      emit_wait(400);
+      emit_strong(8'h13, 320, 520);
+      emit_settle();
+      emit_check("events after the lost event");
+      emit_read(DROP_COUNT, 16'hFFFF, 16'h0001);
+      note("tag of the lost event used again");
+      emit_strong(8'h11, 330, 530);
+      emit_settle();
+      emit_check("tag of the lost event used again");
+      emit_read(EVENT_COUNT, 16'hFFFF, 16'h0003);
+      emit_read(DROP_COUNT, 16'hFFFF, 16'h0001);
+
+      // the same with tags in sequence, where the tag comes round 256 events later
+      note("whole event lost on one link, tags in sequence");
+      emit_reset();
+      strong_event(300, 500);
+      for (int link = 0; link < 8; link++)
+        if (link != LOST_LINK)
+          emit_link(link, 8'h40, 8'h40);
+      emit({8'h06, 56'h0});
+      emit_wait(400);
+      clear_event();
+      for (int count = 1; count < 256; count++)
+        emit_event(8'h40 + 8'(count));
+      emit({8'h06, 56'h0});
+      emit_wait(400);
+      strong_event(340, 540);
+      void'(emit_expectation(8'h40, 6'h04, 6'h00, 0));
+      emit_event(8'h40);
+      emit_settle();
+      emit_check("tag of the lost event after 255 others");
+      emit_read(EVENT_COUNT, 16'hFFFF, 16'd256);
+      emit_read(DROP_COUNT, 16'hFFFF, 16'h0001);
+
+      emit_leading_link(1, 8'h21);
+      emit_leading_link(0, 8'h31);
+    endfunction
+
+    // LEADING_LINK is held in LINK_RESET while the first event passes on its wires, and then sends
+    // each event while the others send the one before. The first event is dropped, and so is the
+    // second when LEADING_LINK is served first. Every later event is built, and both tags can be
+    // used again.
+    function void emit_leading_link(input bit leading_first, input logic [7:0] first_tag);
+      localparam int EVENTS = 5;
+      string text;
+
+      text = leading_first ? "served first" : "served after the others";
+      note($sformatf("leading link %s", text));
+      emit_reset();
+      emit_write(LINK_RESET, 16'd1 << LEADING_LINK);
+      strong_event(300, 500);
+      emit_link(LEADING_LINK, first_tag, first_tag);
+      emit({8'h06, 56'h0});
+      emit_write(LINK_RESET, 16'h0000);
+      emit({8'h85, 56'h0});
+
+      for (int link = 0; link < 8; link++)
+        if ((link == LEADING_LINK) != leading_first)
+          emit_link_idle(link, LEAD_CYCLES);
+      strong_event(300, 500);
+      for (int index = 0; index < EVENTS; index++) begin
+        if (index >= (leading_first ? 2 : 1))
+          void'(emit_expectation(first_tag + 8'(index),
+                                 (index == (leading_first ? 2 : 1)) ? 6'h04 : 6'h00, 6'h00, 0));
+        for (int link = 0; link < 8; link++) begin
+          if (link == LEADING_LINK && index == EVENTS - 1)
+            continue;
+          emit_link(link, first_tag + 8'(index + (link == LEADING_LINK)),
+                    first_tag + 8'(index + (link == LEADING_LINK)));
+          emit_link_idle(link, EVENT_SPACING);
+        end
+      end
+      emit_settle();
+      emit_check($sformatf("events behind the leading link %s", text));
+      emit_read(DROP_COUNT, 16'hFFFF, leading_first ? 16'h0002 : 16'h0001);
+
+      note($sformatf("dropped tags used again, leading link %s", text));
+      emit_strong(first_tag, 400, 600);
+      emit_settle();
+      emit_strong(first_tag + 8'd1, 410, 610);
+      emit_settle();
+      emit_check($sformatf("dropped tags used again, leading link %s", text));
+      emit_read(EVENT_COUNT, 16'hFFFF, leading_first ? 16'h0005 : 16'h0006);
+      emit_read(DROP_COUNT, 16'hFFFF, leading_first ? 16'h0002 : 16'h0001);
+    endfunction
+
   endclass
 
 endpackage
