@@ -631,6 +631,7 @@ module bluff_tst_tb;
       "test_mode":      plan.build_test_mode();
       "scan_enable":    plan.build_scan_enable();
       "drop_records":   plan.build_drop_records();
+      "commit_pending": plan.build_commit_pending();
       default:          report_mismatch($sformatf("unknown test %s", name));
     endcase
     plan.emit({8'hFF, 56'h0});

@@ -1145,6 +1145,45 @@ package test_program_pkg;
       emit_read(DROP_COUNT, 16'hFFFF, leading_first ? 16'h0002 : 16'h0001);
     endfunction
 
+    // TEST: COMMIT PENDING
+
+    // A CONTROL write with bit 0 clear, of 0 and of MBIST_START, while COMMIT waits for a long
+    // event. COMMIT stays pending until the copy, and the next event uses the new set.
+    function void build_commit_pending();
+      localparam logic [15:0] WRITES [2] = '{16'h0000, 16'h0002};
+      localparam int SEED_CYCLES = 8192;       // 32 clusters in every layer, 8 lanes
+      localparam int MBIST_CYCLES = 2600;
+
+      foreach (WRITES[index]) begin
+        note($sformatf("CONTROL %h while COMMIT is pending", WRITES[index]));
+        emit_reset();
+        clear_event();
+        add_slanted(32, 56);
+        if (emit_expectation(8'h61 + 8'(2 * index), 6'h00, 6'h00, 0))
+          report_mismatch("bench event for COMMIT triggers");
+        emit_event(8'h61 + 8'(2 * index));
+        emit({8'h06, 56'h0});
+        emit_wait(20);
+
+        emit_write(GROUP_BASE + 7'd5, 16'h0013);
+        emit_write(GROUP_BASE + 7'd37, 16'h0013);
+        emit_write(CONTROL, 16'h0001);
+        emit_read(STATUS, 16'h0001, 16'h0001);
+        emit_write(CONTROL, WRITES[index]);
+        emit_read(STATUS, 16'h0003, 16'h0001 | WRITES[index]);
+        emit_read(STATUS, 16'h0001, 16'h0001);
+        emit_wait(SEED_CYCLES + ((WRITES[index] != 0) ? MBIST_CYCLES : 0) + 400);
+        emit_read(STATUS, 16'hFFFF, (WRITES[index] != 0) ? 16'h0004 : 16'h0000);
+        emit_read(CONTROL, 16'hFFFF, 16'h0000);
+
+        shadow_set[0][5] = 16'h0013;
+        shadow_set[2][5] = 16'h0013;
+        emit_strong(8'h62 + 8'(2 * index), 300, 500);
+        emit_settle();
+        emit_check($sformatf("event after CONTROL %h with COMMIT pending", WRITES[index]));
+      end
+    endfunction
+
   endclass
 
 endpackage
