@@ -632,6 +632,7 @@ module bluff_tst_tb;
       "scan_enable":    plan.build_scan_enable();
       "drop_records":   plan.build_drop_records();
       "commit_pending": plan.build_commit_pending();
+      "carried_flags":  plan.build_carried_flags();
       default:          report_mismatch($sformatf("unknown test %s", name));
     endcase
     plan.emit({8'hFF, 56'h0});

@@ -1184,6 +1184,49 @@ package test_program_pkg;
       end
     endfunction
 
+    // TEST: CARRIED FLAGS
+
+    // A drop and a link error before an event without a frame are reported in the next frame.
+    function void build_carried_flags();
+      localparam int LATE_TRAILER_LINK = 6;
+      localparam int ERROR_LINK = 1;
+
+      note("drop and link error before an event without a frame");
+      emit_reset();
+      emit_strong(8'h71, 300, 500);
+      emit_settle();
+      emit_check("event before the drop");
+
+      strong_event(310, 510);
+      for (int link = 0; link < 8; link++)
+        if (link == LATE_TRAILER_LINK) begin
+          emit_link_word(link, HEADER | 16'h0072);
+          for (int index = 0; index < event_strips[link].size(); index++)
+            emit_link_word(link, STRIP | 16'(event_strips[link][index]));
+        end else begin
+          emit_link(link, 8'h72, 8'h72);
+        end
+      emit({8'h06, 56'h0});
+      emit_wait(100);
+
+      for (int link = 0; link < 8; link++) begin
+        emit_link_word(link, HEADER | 16'h0073);
+        if (link == ERROR_LINK)
+          emit_link_word(link, RESERVED | 16'h0155);
+        emit_link_word(link, TRAILER | 16'h0073);
+      end
+      emit_settle();
+
+      strong_event(320, 520);
+      void'(emit_expectation(8'h74, 6'h14, 6'h00, 0));
+      emit_event(8'h74);
+      emit_settle();
+      emit_check("frame after the event without a frame");
+      emit_read(EVENT_COUNT, 16'hFFFF, 16'h0003);
+      emit_read(DROP_COUNT, 16'hFFFF, 16'h0001);
+      emit_read(ERROR_COUNT, 16'hFFFF, 16'h0001);
+    endfunction
+
   endclass
 
 endpackage
