@@ -93,6 +93,7 @@ module bluff_tst_tb;
   // SETTINGS
 
   real     period_ns = 7.407;
+  real     run_period_ns = 7.407;
   int      seed = 1;
   string   case_list = "";
   string   test_name = "";
@@ -330,6 +331,8 @@ module bluff_tst_tb;
   //   8C skip the next [31:0] commands if the probe found scan chains
   //   8D clock alignment: [0] takes the phase of the next clk_core edge to the hit clocks as the
   //      reference, else waits for a clk_core edge at that phase
+  //   8E clk_core period: [31:0] ps, or 0 for the run's own period
+  //   8F lost-frame flags: [7:0] tag of the first of [15:8] triggering events with consecutive tags
   logic [63:0] commands [0:65535];
   string       notes [int];
   longint      reference_phase = -1;     // ps into the 10 ns hit clock period
@@ -536,6 +539,9 @@ module bluff_tst_tb;
           end
         end
 
+        8'h8E: period_ns = (command[31:0] == 0) ? run_period_ns : real'(command[31:0]) / 1000.0;
+        8'h8F: check_lost_flags(command[7:0], int'(command[15:8]));
+
         8'hFF: finished = 1;
 
         default: begin
@@ -555,6 +561,42 @@ module bluff_tst_tb;
       report_mismatch($sformatf("%0d expected frames not received", u_monitor.outstanding()));
     if (u_monitor.unexpected() != 0)
       report_mismatch($sformatf("frame %h was not expected", u_monitor.early_frames[0]));
+  endtask
+
+  // The frame queued after a lost one carries flag 3, and no other frame does. The frames are
+  // those received since the last reset, and a frame is lost when its tag never arrived.
+  task automatic check_lost_flags(input logic [7:0] first_tag, input int count);
+    bit          seen [256];
+    int          lost;
+    logic [15:0] lost_count;
+
+    foreach (u_monitor.received[index])
+      seen[u_monitor.received[index][53:46]] = 1;
+    lost = 0;
+    for (int offset = 0; offset < count; offset++)
+      if (!seen[8'(first_tag + offset)])
+        lost++;
+    if (lost == 0)
+      report_mismatch($sformatf("no frame of the %0d events from tag %h was lost", count, first_tag));
+
+    foreach (u_monitor.received[index]) begin
+      logic [7:0] tag;
+      logic [7:0] offset;
+      bit         expected;
+      tag = u_monitor.received[index][53:46];
+      offset = tag - first_tag;
+      if (int'(offset) < count) begin
+        expected = offset != 0 && !seen[tag - 8'd1];
+        if (u_monitor.received[index][7] !== expected)
+          report_mismatch($sformatf("frame %h has flag 3 %0d, expected %0d (frame of tag %h %s)",
+                                    u_monitor.received[index], u_monitor.received[index][7],
+                                    expected, tag - 8'd1, seen[tag - 8'd1] ? "received" : "lost"));
+      end
+    end
+
+    u_spi.transfer({1'b0, FRAME_LOST_COUNT, 8'h00}, 16'h0000, 32, lost_count);
+    if (lost_count !== 16'(lost))
+      report_mismatch($sformatf("FRAME_LOST_COUNT %h, expected %0d", lost_count, lost));
   endtask
 
   // Finding 6: the steady-state spacing of trigger pulses under back-to-back power-virus events.
@@ -633,6 +675,7 @@ module bluff_tst_tb;
       "drop_records":   plan.build_drop_records();
       "commit_pending": plan.build_commit_pending();
       "carried_flags":  plan.build_carried_flags();
+      "lost_frame":     plan.build_lost_frame();
       default:          report_mismatch($sformatf("unknown test %s", name));
     endcase
     plan.emit({8'hFF, 56'h0});
@@ -646,6 +689,7 @@ module bluff_tst_tb;
     int    start;
 
     void'($value$plusargs("period_ns=%f", period_ns));
+    run_period_ns = period_ns;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("case=%s", case_list));
     void'($value$plusargs("test=%s", test_name));

@@ -19,6 +19,7 @@ module frame_monitor
   logic [55:0] expected_mask [$];
   bit          expected_optional [$];
   logic [55:0] early_frames [$];    // received ahead of their expectation
+  logic [55:0] received [$];        // every frame since the last reset or clear
 
   logic [55:0] shift = '0;
   int          frame_cycles = 0;
@@ -32,6 +33,7 @@ module frame_monitor
     expected_mask.delete();
     expected_optional.delete();
     early_frames.delete();
+    received.delete();
     frames = 0;
     triggers = 0;
   endfunction
@@ -139,6 +141,7 @@ module frame_monitor
             report_mismatch($sformatf("frame %h has sequence number %0d, expected %0d", shift,
                                       shift[3:0], number));
           number = shift[3:0] + 4'd1;
+          received.push_back(shift);
           if (frames > triggers)
             report_mismatch($sformatf("frame %h without a trig_req pulse", shift));
           match(shift);

@@ -1227,6 +1227,42 @@ package test_program_pkg;
       emit_read(ERROR_COUNT, 16'hFFFF, 16'h0001);
     endfunction
 
+    // TEST: LOST FRAME
+
+    // At clk_core 100 MHz a frame takes 560 ns and an event of one vote per view 320 ns on the
+    // links, so sixteen such events overflow the frame queue. Flag 3 may appear only in the frame
+    // of the event after a lost one.
+    function void build_lost_frame();
+      localparam int EVENTS = 16;
+
+      note("frames lost at clk_core 100 MHz");
+      emit({8'h8E, 24'h000000, 32'd10000});
+      emit_reset();
+      emit_thresholds(1);
+      clear_event();
+      for (int view = 0; view < 2; view++)
+        for (int layer = 0; layer < 3; layer++)
+          event_strips[4 * view + layer].push_back(600 + 400 * view);
+      for (int index = 0; index < EVENTS; index++) begin
+        if (!emit_expectation(8'h81 + 8'(index), 6'h00, 6'h08, 1))
+          report_mismatch("bench event for lost frames does not trigger");
+        for (int link = 0; link < 8; link++) begin
+          emit_link_word(link, HEADER | 16'(8'h81 + 8'(index)));
+          if (event_strips[link].size() == 0)
+            emit_link_idle(link, 8);
+          else
+            emit_link_word(link, STRIP | 16'(event_strips[link][0]));
+          emit_link_word(link, TRAILER | 16'(8'h81 + 8'(index)));
+        end
+      end
+      expected_triggers += EVENTS;
+      emit_settle();
+      emit_check("frames lost at clk_core 100 MHz");
+      emit({8'h8F, 40'h0, 8'(EVENTS), 8'h81});
+      emit_read(TRIGGER_COUNT, 16'hFFFF, 16'(EVENTS));
+      emit({8'h8E, 56'h0});
+    endfunction
+
   endclass
 
 endpackage
