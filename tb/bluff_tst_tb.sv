@@ -676,6 +676,7 @@ module bluff_tst_tb;
       "commit_pending": plan.build_commit_pending();
       "carried_flags":  plan.build_carried_flags();
       "lost_frame":     plan.build_lost_frame();
+      "late_join":      plan.build_late_join();
       default:          report_mismatch($sformatf("unknown test %s", name));
     endcase
     plan.emit({8'hFF, 56'h0});

@@ -1263,6 +1263,40 @@ package test_program_pkg;
       emit({8'h8E, 56'h0});
     endfunction
 
+    // TEST: LATE JOIN
+
+    // A link enabled while an event seeds sends that event's words, then every link sends the
+    // next event. The late link joins the started event, which keeps its count of 0 for the layer,
+    // and nothing is dropped.
+    function void build_late_join();
+      localparam int JOINING_LINK = 3;
+
+      note("link enabled while an event seeds");
+      emit_reset();
+      emit_thresholds(1);
+      emit_write(LINK_ENABLE, 16'h00FF & ~(16'd1 << JOINING_LINK));
+      enabled_layers = 8'hFF & ~(8'd1 << JOINING_LINK);
+      strong_event(300, 500);
+      add_slanted(16, 120);
+      void'(emit_expectation(8'h91, 6'h00, 6'h00, 0));
+      for (int link = 0; link < 8; link++)
+        if (link != JOINING_LINK)
+          emit_link(link, 8'h91, 8'h91);
+      emit({8'h06, 56'h0});
+      emit_wait(20);
+
+      emit_write(LINK_ENABLE, 16'h00FF);
+      enabled_layers = 8'hFF;
+      emit_link(JOINING_LINK, 8'h91, 8'h91);
+      emit({8'h06, 56'h0});
+      emit_strong(8'h92, 310, 510);
+      emit({8'h07, 24'h000000, 32'd2});
+      emit_settle();
+      emit_check("events around the late join");
+      emit_read(EVENT_COUNT, 16'hFFFF, 16'h0002);
+      emit_read(DROP_COUNT, 16'hFFFF, 16'h0000);
+    endfunction
+
   endclass
 
 endpackage
