@@ -110,13 +110,13 @@
       "+case=random_1 +seed=1",
       "+case=random_2 +seed=2",
       "+test=resets +seed=3",
-      "+test=spi",
+      "+test=spi,commit_pending,carried_flags",
       "+test=mbist +seed=4",
       "+case=workload",
       "+test=start +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
       "+case=sweep,link_errors +seed=6",
       "+test=test_mode +seed=7",
-      "+test=scan_enable"
+      "+test=scan_enable,drop_records,late_join,lost_frame"
     ]
   },
   "spec": "doc/specification.rst",
