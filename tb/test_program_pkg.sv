@@ -1217,6 +1217,7 @@ package test_program_pkg;
       end
       emit_settle();
 
+      note("frame after the event without a frame");
       strong_event(320, 520);
       void'(emit_expectation(8'h74, 6'h14, 6'h00, 0));
       emit_event(8'h74);
