@@ -1010,6 +1010,294 @@ package test_program_pkg;
       emit_read(TRIGGER_COUNT, 16'hFFFF, 16'h0001);
     endfunction
 
+    // SHARED STEPS
+
+    function void emit_link_word(input int link, input logic [15:0] word);
+      emit({8'h03, 20'h00000, 4'(link), 16'h0000, word});
+    endfunction
+
+    function void emit_link_idle(input int link, input int unsigned cycles);
+      emit({8'h04, 20'h00000, 4'(link), 32'(cycles)});
+    endfunction
+
+    function void emit_thresholds(input int threshold);
+      emit_write(THRESHOLD_X, 16'(threshold));
+      emit_write(THRESHOLD_Y, 16'(threshold));
+      emit_commit();
+      shadow_threshold[0] = threshold;
+      shadow_threshold[1] = threshold;
+    endfunction
+
+    // Clusters that no cone of the reset sets accepts, slanted by 37 strips a layer as in
+    // busy_event, added to event_strips in ascending order.
+    function void add_slanted(input int clusters, input int spacing);
+      for (int link = 0; link < 8; link++) begin
+        for (int index = 0; index < clusters; index++)
+          event_strips[link].push_back(100 + spacing * index + 37 * (link % 4));
+        event_strips[link].sort();
+      end
+    endfunction
+
+    // TEST: DROP RECORDS
+
+    localparam int LOST_LINK = 5;
+    localparam int LEADING_LINK = 2;
+    localparam int EVENT_SPACING = 200;       // hit clock cycles between the events of a link
+    localparam int LEAD_CYCLES = 16;          // two words
+
+    function void build_drop_records();
+      // one link loses a whole event, and its tag comes again once the chip is idle
+      note("whole event lost on one link");
+      emit_reset();
+      strong_event(300, 500);
+      for (int link = 0; link < 8; link++)
+        if (link != LOST_LINK)
+          emit_link(link, 8'h11, 8'h11);
+      emit({8'h06, 56'h0});
+      emit_wait(400);
+      strong_event(310, 510);
+      void'(emit_expectation(8'h12, 6'h04, 6'h00, 0));
+      emit_event(8'h12);
+      emit({8'h06, 56'h0});
+      emit_wait(400);
+      emit_strong(8'h13, 320, 520);
+      emit_settle();
+      emit_check("events after the lost event");
+      emit_read(DROP_COUNT, 16'hFFFF, 16'h0001);
+      note("tag of the lost event used again");
+      emit_strong(8'h11, 330, 530);
+      emit_settle();
+      emit_check("tag of the lost event used again");
+      emit_read(EVENT_COUNT, 16'hFFFF, 16'h0003);
+      emit_read(DROP_COUNT, 16'hFFFF, 16'h0001);
+
+      // the same with tags in sequence, where the tag comes round 256 events later
+      note("whole event lost on one link, tags in sequence");
+      emit_reset();
+      strong_event(300, 500);
+      for (int link = 0; link < 8; link++)
+        if (link != LOST_LINK)
+          emit_link(link, 8'h40, 8'h40);
+      emit({8'h06, 56'h0});
+      emit_wait(400);
+      clear_event();
+      for (int count = 1; count < 256; count++)
+        emit_event(8'h40 + 8'(count));
+      emit({8'h06, 56'h0});
+      emit_wait(400);
+      strong_event(340, 540);
+      void'(emit_expectation(8'h40, 6'h04, 6'h00, 0));
+      emit_event(8'h40);
+      emit_settle();
+      emit_check("tag of the lost event after 255 others");
+      emit_read(EVENT_COUNT, 16'hFFFF, 16'd256);
+      emit_read(DROP_COUNT, 16'hFFFF, 16'h0001);
+
+      emit_leading_link(1, 8'h21);
+      emit_leading_link(0, 8'h31);
+    endfunction
+
+    // LEADING_LINK is held in LINK_RESET while the first event passes on its wires, and then sends
+    // each event while the others send the one before. The first event is dropped, and so is the
+    // second when LEADING_LINK is served first. Every later event is built, and both tags can be
+    // used again.
+    function void emit_leading_link(input bit leading_first, input logic [7:0] first_tag);
+      localparam int EVENTS = 5;
+      string text;
+
+      text = leading_first ? "served first" : "served after the others";
+      note($sformatf("leading link %s", text));
+      emit_reset();
+      emit_write(LINK_RESET, 16'd1 << LEADING_LINK);
+      strong_event(300, 500);
+      emit_link(LEADING_LINK, first_tag, first_tag);
+      emit({8'h06, 56'h0});
+      emit_write(LINK_RESET, 16'h0000);
+      emit({8'h85, 56'h0});
+
+      for (int link = 0; link < 8; link++)
+        if ((link == LEADING_LINK) != leading_first)
+          emit_link_idle(link, LEAD_CYCLES);
+      strong_event(300, 500);
+      for (int index = 0; index < EVENTS; index++) begin
+        if (index >= (leading_first ? 2 : 1))
+          void'(emit_expectation(first_tag + 8'(index),
+                                 (index == (leading_first ? 2 : 1)) ? 6'h04 : 6'h00, 6'h00, 0));
+        for (int link = 0; link < 8; link++) begin
+          if (link == LEADING_LINK && index == EVENTS - 1)
+            continue;
+          emit_link(link, first_tag + 8'(index + (link == LEADING_LINK)),
+                    first_tag + 8'(index + (link == LEADING_LINK)));
+          emit_link_idle(link, EVENT_SPACING);
+        end
+      end
+      emit_settle();
+      emit_check($sformatf("events behind the leading link %s", text));
+      emit_read(DROP_COUNT, 16'hFFFF, leading_first ? 16'h0002 : 16'h0001);
+
+      note($sformatf("dropped tags used again, leading link %s", text));
+      emit_strong(first_tag, 400, 600);
+      emit_settle();
+      emit_strong(first_tag + 8'd1, 410, 610);
+      emit_settle();
+      emit_check($sformatf("dropped tags used again, leading link %s", text));
+      emit_read(EVENT_COUNT, 16'hFFFF, leading_first ? 16'h0005 : 16'h0006);
+      emit_read(DROP_COUNT, 16'hFFFF, leading_first ? 16'h0002 : 16'h0001);
+    endfunction
+
+    // TEST: COMMIT PENDING
+
+    // A CONTROL write with bit 0 clear, of 0 and of MBIST_START, while COMMIT waits for a long
+    // event. COMMIT stays pending until the copy, and the next event uses the new set.
+    function void build_commit_pending();
+      localparam logic [15:0] WRITES [2] = '{16'h0000, 16'h0002};
+      localparam int SEED_CYCLES = 8192;       // 32 clusters in every layer, 8 lanes
+      localparam int MBIST_CYCLES = 2600;
+
+      foreach (WRITES[index]) begin
+        note($sformatf("CONTROL %h while COMMIT is pending", WRITES[index]));
+        emit_reset();
+        clear_event();
+        add_slanted(32, 56);
+        if (emit_expectation(8'h61 + 8'(2 * index), 6'h00, 6'h00, 0))
+          report_mismatch("bench event for COMMIT triggers");
+        emit_event(8'h61 + 8'(2 * index));
+        emit({8'h06, 56'h0});
+        emit_wait(20);
+
+        emit_write(GROUP_BASE + 7'd5, 16'h0013);
+        emit_write(GROUP_BASE + 7'd37, 16'h0013);
+        emit_write(CONTROL, 16'h0001);
+        emit_read(STATUS, 16'h0001, 16'h0001);
+        emit_write(CONTROL, WRITES[index]);
+        emit_read(STATUS, 16'h0003, 16'h0001 | WRITES[index]);
+        emit_read(STATUS, 16'h0001, 16'h0001);
+        emit_wait(SEED_CYCLES + ((WRITES[index] != 0) ? MBIST_CYCLES : 0) + 400);
+        emit_read(STATUS, 16'hFFFF, (WRITES[index] != 0) ? 16'h0004 : 16'h0000);
+        emit_read(CONTROL, 16'hFFFF, 16'h0000);
+
+        shadow_set[0][5] = 16'h0013;
+        shadow_set[2][5] = 16'h0013;
+        emit_strong(8'h62 + 8'(2 * index), 300, 500);
+        emit_settle();
+        emit_check($sformatf("event after CONTROL %h with COMMIT pending", WRITES[index]));
+      end
+    endfunction
+
+    // TEST: CARRIED FLAGS
+
+    // A drop and a link error before an event without a frame are reported in the next frame.
+    function void build_carried_flags();
+      localparam int LATE_TRAILER_LINK = 6;
+      localparam int ERROR_LINK = 1;
+
+      note("drop and link error before an event without a frame");
+      emit_reset();
+      emit_strong(8'h71, 300, 500);
+      emit_settle();
+      emit_check("event before the drop");
+
+      strong_event(310, 510);
+      for (int link = 0; link < 8; link++)
+        if (link == LATE_TRAILER_LINK) begin
+          emit_link_word(link, HEADER | 16'h0072);
+          for (int index = 0; index < event_strips[link].size(); index++)
+            emit_link_word(link, STRIP | 16'(event_strips[link][index]));
+        end else begin
+          emit_link(link, 8'h72, 8'h72);
+        end
+      emit({8'h06, 56'h0});
+      emit_wait(100);
+
+      for (int link = 0; link < 8; link++) begin
+        emit_link_word(link, HEADER | 16'h0073);
+        if (link == ERROR_LINK)
+          emit_link_word(link, RESERVED | 16'h0155);
+        emit_link_word(link, TRAILER | 16'h0073);
+      end
+      emit_settle();
+
+      note("frame after the event without a frame");
+      strong_event(320, 520);
+      void'(emit_expectation(8'h74, 6'h14, 6'h00, 0));
+      emit_event(8'h74);
+      emit_settle();
+      emit_check("frame after the event without a frame");
+      emit_read(EVENT_COUNT, 16'hFFFF, 16'h0003);
+      emit_read(DROP_COUNT, 16'hFFFF, 16'h0001);
+      emit_read(ERROR_COUNT, 16'hFFFF, 16'h0001);
+    endfunction
+
+    // TEST: LOST FRAME
+
+    // At clk_core 100 MHz a frame takes 560 ns and an event of one vote per view 320 ns on the
+    // links, so sixteen such events overflow the frame queue. Flag 3 may appear only in the frame
+    // of the event after a lost one.
+    function void build_lost_frame();
+      localparam int EVENTS = 16;
+
+      note("frames lost at clk_core 100 MHz");
+      emit({8'h8E, 24'h000000, 32'd10000});
+      emit_reset();
+      emit_thresholds(1);
+      clear_event();
+      for (int view = 0; view < 2; view++)
+        for (int layer = 0; layer < 3; layer++)
+          event_strips[4 * view + layer].push_back(600 + 400 * view);
+      for (int index = 0; index < EVENTS; index++) begin
+        if (!emit_expectation(8'h81 + 8'(index), 6'h00, 6'h08, 1))
+          report_mismatch("bench event for lost frames does not trigger");
+        for (int link = 0; link < 8; link++) begin
+          emit_link_word(link, HEADER | 16'(8'h81 + 8'(index)));
+          if (event_strips[link].size() == 0)
+            emit_link_idle(link, 8);
+          else
+            emit_link_word(link, STRIP | 16'(event_strips[link][0]));
+          emit_link_word(link, TRAILER | 16'(8'h81 + 8'(index)));
+        end
+      end
+      expected_triggers += EVENTS;
+      emit_settle();
+      emit_check("frames lost at clk_core 100 MHz");
+      emit({8'h8F, 40'h0, 8'(EVENTS), 8'h81});
+      emit_read(TRIGGER_COUNT, 16'hFFFF, 16'(EVENTS));
+      emit({8'h8E, 56'h0});
+    endfunction
+
+    // TEST: LATE JOIN
+
+    // A link enabled while an event seeds sends that event's words, then every link sends the
+    // next event. The late link joins the started event, which keeps its count of 0 for the layer,
+    // and nothing is dropped.
+    function void build_late_join();
+      localparam int JOINING_LINK = 3;
+
+      note("link enabled while an event seeds");
+      emit_reset();
+      emit_thresholds(1);
+      emit_write(LINK_ENABLE, 16'h00FF & ~(16'd1 << JOINING_LINK));
+      enabled_layers = 8'hFF & ~(8'd1 << JOINING_LINK);
+      strong_event(300, 500);
+      add_slanted(16, 120);
+      void'(emit_expectation(8'h91, 6'h00, 6'h00, 0));
+      for (int link = 0; link < 8; link++)
+        if (link != JOINING_LINK)
+          emit_link(link, 8'h91, 8'h91);
+      emit({8'h06, 56'h0});
+      emit_wait(20);
+
+      emit_write(LINK_ENABLE, 16'h00FF);
+      enabled_layers = 8'hFF;
+      emit_link(JOINING_LINK, 8'h91, 8'h91);
+      emit({8'h06, 56'h0});
+      emit_strong(8'h92, 310, 510);
+      emit({8'h07, 24'h000000, 32'd2});
+      emit_settle();
+      emit_check("events around the late join");
+      emit_read(EVENT_COUNT, 16'hFFFF, 16'h0002);
+      emit_read(DROP_COUNT, 16'hFFFF, 16'h0000);
+    endfunction
+
   endclass
 
 endpackage
