@@ -234,8 +234,8 @@ A link passes a drop record when its header of that tag arrives, or a header of 
 Links that had joined an event before it was dropped have passed it already. A drop record is
 cleared once every enabled link has passed it.
 
-A half whose event is not complete within ``TIMEOUT`` x 256 core cycles of its claim is dropped.
-``TIMEOUT`` = 0 disables the timeout.
+A half whose event is not complete is dropped between ``TIMEOUT`` x 256 and (``TIMEOUT`` + 1) x
+256 core cycles after its claim. ``TIMEOUT`` = 0 disables the timeout.
 
 Every drop increments ``DROP_COUNT``. An event dropped before its start gives no trigger and no
 frame, and its half is free at once. An event can be dropped after its start only when a link is
