@@ -163,7 +163,8 @@ back. The line is idle when both wires are 0.
      - event tag
      - event tag
 
-Type 11 is reserved. A reserved word is discarded and counted as a link error. Bits shown as 0
+Type 11 is reserved. A reserved word is discarded and counted as a link error. This holds on every
+link that is not in reset, enabled or not. Bits shown as 0
 must be sent as 0, and the result of other values is not specified.
 
 The sender must keep these rules:
@@ -190,7 +191,8 @@ until that header, so a link always rejoins at the start of an event.
 Clusters
 --------
 
-The strips between a header and its trailer form clusters. A strip whose address is exactly one
+The strips between a header and its trailer form clusters. Strips and trailers outside an event
+(after a lost header) are discarded and are not link errors. A strip whose address is exactly one
 more than the previous strip's extends the open cluster. Any other address closes it and opens a
 new one. An address that is equal to or lower than the previous one is not an error.
 
@@ -247,9 +249,10 @@ Start
 
 An event is complete when every enabled layer has joined it and received its trailer. A layer is
 enabled when its ``LINK_ENABLE`` bit is set and its ``LINK_RESET`` bit is clear. Complete events
-start in the order their halves were claimed. At the start, each layer's cluster count is taken
-(0 to 128, and 0 for a layer that is not enabled), and ``EVENT_COUNT`` increments. Both views
-seed the event. A half is free again when both views have finished counting its votes.
+start in the order their halves were claimed. An event starts as soon as it is complete and every
+older event has started, unless a ``COMMIT`` or MBIST holds it. At the start, each layer's cluster
+count is taken (0 to 128, and 0 for a layer that is not enabled), and ``EVENT_COUNT`` increments.
+Both views seed the event. A half is free again when both views have finished counting its votes.
 
 Error flags
 -----------
@@ -263,7 +266,7 @@ Every event carries six error flags, which appear in its frame.
    * - Bit
      - Set when
    * - 0
-     - a layer of this event had more than 128 clusters
+     - a layer enabled at this event's start had more than 128 clusters
    * - 1
      - a layer of this event was disabled or in reset at its start
    * - 2
@@ -402,7 +405,8 @@ bit after the next rising edge, so the master samples every bit on the rising ed
 its launch, a whole period later. ``spi_miso`` holds the previous bit for at least the pad's
 clock-to-output delay after each rising edge. The value is taken in the core
 clock domain once the address is complete, between the 8th and the 16th rising edge. For a write,
-``spi_miso`` in the data phase is not specified.
+``spi_miso`` in the data phase is not specified. For a read, ``spi_mosi`` in the data phase is
+ignored.
 
 A write takes effect after its 32nd rising edge, within 4 core cycles. A read in the next
 transaction therefore returns the written value. A transaction that ends before its 32nd rising
@@ -452,8 +456,8 @@ ignored. Writes to read-only registers are ignored.
      - ``CONTROL``
      - rw
      - 0x0000
-     - bit 0 ``COMMIT``, bit 1 ``MBIST_START``. Writing 1 starts the action, and the bit clears
-       itself when the action is taken. Writing 0 has no effect.
+     - bit 0 ``COMMIT``, bit 1 ``MBIST_START``. Writing 1 starts the action. ``COMMIT`` reads 1
+       until the copy is made, and ``MBIST_START`` always reads 0. Writing 0 has no effect.
    * - 0x02
      - ``LINK_ENABLE``
      - rw
@@ -612,7 +616,8 @@ Resets
      - 100 ns, with ``clk_core`` and every hit clock running
    * - ``LINK_RESET`` bit l
      - receiver l, both sides of its FIFO and the partial event of its clusterer. The layer counts
-       as not enabled.
+       as not enabled. The receiver leaves reset on the second rising edge of its hit clock after
+       the core cycle that follows the clearing write.
      - 1 us
    * - ``spi_cs_n`` high
      - SPI bit counter and shift register
