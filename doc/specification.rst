@@ -185,11 +185,32 @@ Seeding
 =======
 
 The pair generator walks the vote order given in the Bluff-TST interface (section Seeding and
-votes). For a group with outer layers A and C and middle layer M, the lanes first load up to
-``LANES`` clusters of M. Every pair (a, c) then takes one cycle, so a batch costs nA x nC cycles.
-No bubble is left between rows, batches, groups or events when the next event is ready in time.
+votes). For a group with outer layers A and C and middle layer M, a batch loads up to ``LANES``
+clusters of M into the lanes, and then issues its P = nA x nC pairs one a cycle, in every cycle
+in which the vote FIFO has room. A row is nA pairs in group 1 and nC pairs in group 2.
 
-The list SRAMs have one read port each for seeding, and the schedule hides every preload:
+Batches follow each other by this rule. Let the running batch issue its first pair in cycle T,
+and let the next batch, of the same event or the next one, have m middle clusters.
+
+* The next batch is set up in cycle T + 1 and reads its middle clusters one a cycle from T + 2 on.
+  Its first pair issues in the cycle after its last read, but not before the running batch's
+  last pair has issued (T + P when the vote FIFO has room throughout). With no read held back, it
+  starts at T + max(P, m + 2).
+* A read is held back in every cycle in which the running batch starts a row in the same list.
+  This happens when the next batch is in the other group, that is at a group change and at an
+  event change from one group to the other. The running batch then reads L2 (group 1) or L1
+  (group 2) at each row start. With rows of one pair every cycle is a row start, and the next
+  batch starts at max(T + 2, T + P) + m.
+* An event is offered to the view from the cycle after its start. The generator takes it in the
+  cycle after the last batch of the event before was set up, or later if it is offered later. Its
+  first batch is set up in the later of T + 1 and the cycle after it was taken. An event without
+  pairs takes one issue cycle for its end flag.
+
+At 8 lanes, for example, a batch of fewer than 10 pairs before a full batch costs 10 cycles, and
+rows of one pair before a change of group delay a full next batch by up to 8 cycles.
+
+The list SRAMs have one read port each for seeding, and the loads use the slots the pairs leave
+free:
 
 * In group 1, L2 (C) is held and read once per row, and L0 (A) streams. The free L2 slots preload
   the middle clusters of group 2 into the lanes' shadow registers.
@@ -351,8 +372,11 @@ at slow, the same at both grades since hold doesn't depend on the period
 table range instead.
 
 Seeding throughput for the power-virus event (16 clusters in every layer, one accept per pair)
-follows from the vote order. Each group runs ceil(16 / ``LANES``) batches of 16 x 16 = 256 pairs,
-and two groups give
+follows from the vote order and the batch rule in `Seeding`_. Each group runs ceil(16 / ``LANES``)
+batches of 16 x 16 = 256 pairs. A batch loads at most 16 middle clusters, and rows of 16 pairs hold
+back at most one read in 16 at a change of group, so each load ends well before the 256 pairs of the
+running batch. Every batch then starts in the cycle after the last pair of the one before, and two
+groups give
 
     cycles per event = 2 x 256 x ceil(16 / ``LANES``) = 512 x ceil(16 / ``LANES``)
 
