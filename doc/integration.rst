@@ -61,7 +61,9 @@ One die and one GDS serve two speed grades, which differ only in the core clock:
      - 57.41 mW
 
 The hit links, SPI, scan clock, port budgets, pads and pinout are the same at both grades. A part
-is run at its grade's ``clk_core`` or slower. A part of either grade is the same die, and the
+is run at its grade's ``clk_core`` or slower, down to 66.7 MHz (15.0 ns). Below that the links can
+lose words when events come without strips (Bluff-TST specification, section Lowest core clock). A
+part of either grade is the same die, and the
 release runs of release 2.2 judge the same GDS under each grade's sign-off configuration (named in
 the README). At both grades every check passed but one, the mutants score over all modules (25 of
 30 against 26), which rests on a prover that can't decide one equivalent MBIST collar mutant

@@ -386,6 +386,29 @@ no slot of its own. The links are not the limit. A 16-strip event is 18 words pl
 gap, (18 x 8 + 8) x 10 ns = 1.52 us. A frame takes 28 ``trig_clk`` cycles (56 core cycles), well
 below the event interval, so the queue of 4 fills only under bursts of short events.
 
+Lowest core clock
+-----------------
+
+The links and SPI cannot be held off, so they set a floor under ``clk_core``. The rest of the
+design only runs slower.
+
+* A clusterer pops one strip a cycle. A header or trailer holds its link for 4 core cycles (pop,
+  request, report, answer) plus its wait for the builder, which serves one report a cycle, links in
+  round-robin order.
+* Events without strips give the most reports. Each link then sends a header, a trailer and the
+  8-cycle gap in 3 word times (240 ns), and the eight links give 16 reports in 240 ns. The builder
+  keeps up with them at a period of 15 ns. Round robin then serves each link every 8 cycles
+  (120 ns), its own rate of reports, and the turn-around of 4 cycles fits in those 8.
+* A report waits behind at most the seven other links, so it holds its link for at most 11 cycles
+  (165 ns at 15 ns), about two words, which the 8-word FIFO takes up.
+* Strips alone need 12.5 MHz, one cycle for each word of 80 ns.
+* For an SPI read the address toggle changes at the 8th rising ``spi_sclk`` edge, passes the
+  two-flop synchronizer and loads the read holding register within 3 core cycles. Bit 15 leaves at
+  the 16th rising edge, 8 periods (800 ns) later, which allows a core period of up to about 260 ns.
+
+The links therefore set the floor at 66.7 MHz (15.0 ns). The count leaves out drop conversions,
+which go ahead of reports and occur only when events are dropped.
+
 
 Memories
 ========
