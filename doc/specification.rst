@@ -193,9 +193,9 @@ Batches follow each other by this rule. Let the running batch issue its first pa
 and let the next batch, of the same event or the next one, have m middle clusters.
 
 * The next batch is set up in cycle T + 1 and reads its middle clusters one a cycle from T + 2 on.
-  Its first pair issues in the cycle after its last read, but not before the running batch's
-  last pair has issued (T + P when the vote FIFO has room throughout). With no read held back, it
-  starts at T + max(P, m + 2).
+  Its first pair issues in the cycle after its last read, but not before the cycle after the
+  running batch's last pair (T + P when the vote FIFO has room throughout). With no read held
+  back, it starts at T + max(P, m + 2).
 * A read is held back in every cycle in which the running batch starts a row in the same list.
   This happens when the next batch is in the other group, that is at a group change and at an
   event change from one group to the other. The running batch then reads L2 (group 1) or L1
