@@ -705,5 +705,6 @@ Requests that meet
        sets error flag 1. Started events are not affected.
    * - ``LINK_ENABLE`` bit set during an event
      - Acts at once. The link joins at its next header. An event in progress that it has not
-       joined waits for it and is dropped when a later header arrives, or by the timeout. A
-       started event still reports its result and is counted as dropped.
+       joined waits for it and is dropped when a later header arrives, or by the timeout. The
+       link can also join a started event, whose counts stay as taken at its start. A started
+       event that it does not join still reports its result and is counted as dropped.
