@@ -123,6 +123,16 @@ foreach iterm $root_loads {
     }
   }
   set inst [$iterm getInst]
+
+  # Clock muxes, and gates with more registers than two tree levels reach, take the clock one
+  # trunk stage earlier. The tree builder would otherwise delay the whole tap to match the deeper
+  # branch behind them.
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_mux2_* $master] || ([string match sg13g2_*lgcp_* $master] &&
+      [llength [[[$inst findITerm GCLK] getNet] getITerms]] > $::env(CTS_CLUSTER_SIZE) * 8 + 1)} {
+    set best [[[[$best getFirstOutput] getInst] findITerm A] getNet]
+    puts "clock load [$inst getName] hangs on [$best getName], one stage above its tap"
+  }
   set kept [$inst isDoNotTouch]
   $inst setDoNotTouch 0
   $iterm disconnect
