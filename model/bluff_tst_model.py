@@ -475,6 +475,7 @@ class DropRecord:
     tag: int
     seq: int
     passed: set = field(default_factory=set)
+    made: int = 0  # last claim number when the record was made
 
 
 class EventBuilder:
@@ -519,7 +520,7 @@ class EventBuilder:
         self.sticky |= FLAG_DROPPED
         if len(self.drop_records) == 2:
             self.drop_records.remove(min(self.drop_records, key=lambda drop: drop.seq))
-        self.drop_records.append(DropRecord(record.tag, record.seq, set(record.joined)))
+        self.drop_records.append(DropRecord(record.tag, record.seq, set(record.joined), self.next_seq))
         for link in range(8):
             if self.target[link] is record:
                 self.target[link] = None
@@ -533,6 +534,7 @@ class EventBuilder:
         drop_record = next((drop for drop in self.drop_records if drop.tag == tag), None)
         is_new = False
         if record is not None and link not in record.joined:
+            self.pass_drop_records(link, record.seq)
             record.joined.add(link)
             self.target[link] = record
             reference = record.seq
@@ -548,6 +550,7 @@ class EventBuilder:
             is_new = True
             seq = self.claim_seq()
             if None in self.halves:
+                self.pass_drop_records(link, seq)
                 record = HalfRecord(tag, seq, {link})
                 self.halves[self.halves.index(None)] = record
                 self.target[link] = record
@@ -556,7 +559,7 @@ class EventBuilder:
                 self.sticky |= FLAG_DROPPED
                 if len(self.drop_records) == 2:
                     self.drop_records.remove(min(self.drop_records, key=lambda drop: drop.seq))
-                self.drop_records.append(DropRecord(tag, seq, {link}))
+                self.drop_records.append(DropRecord(tag, seq, {link}, seq))
                 self.target[link] = None
             reference = seq
         for other in self.live_records():
@@ -565,6 +568,14 @@ class EventBuilder:
             if (is_new or other.seq < reference) and link not in other.done:
                 self.drop(other)
         self.try_start()
+
+    def pass_drop_records(self, link, seq):
+        """A header that claims or joins the half of claim number seq passes every drop record
+        made before that claim. The records that this header's own drops make come later."""
+        for drop in self.drop_records:
+            if seq > drop.made:
+                drop.passed.add(link)
+        self.clear_drop_records()
 
     def clear_drop_records(self):
         active = {link for link in range(8) if self.active(link)}

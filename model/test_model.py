@@ -264,6 +264,39 @@ class Builder(unittest.TestCase):
         self.assertEqual(builder.started, [(1, 0, model.FLAG_LINK_ERROR)])
         self.assertEqual((builder.error_count, builder.drop_count), (1, 0))
 
+    def send(self, builder, links, tag):
+        for action in ("header", "trailer"):
+            for link in links:
+                getattr(builder, action)(link, tag)
+        for half, record in enumerate(builder.halves):
+            if record is not None and record.started:
+                builder.free(half)
+
+    def test_lost_event_record_is_passed_by_later_headers(self):
+        builder = model.EventBuilder()
+        self.send(builder, [link for link in range(8) if link != 3], 1)
+        for tag in (2, 3, 1):
+            self.send(builder, range(8), tag)
+        self.assertEqual(builder.drop_count, 1)
+        self.assertEqual([tag for tag, _, _ in builder.started], [2, 3, 1])
+        self.assertEqual(builder.drop_records, [])
+
+    def test_leading_link_keeps_its_sent_event_dropped(self):
+        for leader_first in (True, False):
+            builder = model.EventBuilder()
+            for tag in range(1, 7):
+                sends = [([0], tag + 1), (range(1, 8), tag)]
+                for links, sent in sends if leader_first else reversed(sends):
+                    if sent < 7:
+                        self.send(builder, links, sent)
+            lost = 2 if leader_first else 1
+            self.assertEqual(builder.drop_count, lost)
+            self.assertEqual([tag for tag, _, _ in builder.started], list(range(lost + 1, 7)))
+            for tag in (1, 2):
+                self.send(builder, range(8), tag)
+            self.assertEqual([tag for tag, _, _ in builder.started[-2:]], [1, 2])
+            self.assertEqual(builder.drop_count, lost)
+
 
 if __name__ == "__main__":
     unittest.main()
