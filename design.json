@@ -111,7 +111,7 @@
       "+case=random_2 +seed=2",
       "+test=resets +seed=3",
       "+test=spi,commit_pending,carried_flags",
-      "+test=mbist +seed=4",
+      "+test=mbist,commit_at_copy +seed=4",
       "+case=workload",
       "+test=start +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
       "+case=sweep,link_errors +seed=6",

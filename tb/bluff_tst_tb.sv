@@ -675,6 +675,7 @@ module bluff_tst_tb;
       "drop_records":   plan.build_drop_records();
       "commit_pending": plan.build_commit_pending();
       "carried_flags":  plan.build_carried_flags();
+      "commit_at_copy": plan.build_commit_at_copy();
       "lost_frame":     plan.build_lost_frame();
       "late_join":      plan.build_late_join();
       default:          report_mismatch($sformatf("unknown test %s", name));

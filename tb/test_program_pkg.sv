@@ -1184,6 +1184,65 @@ package test_program_pkg;
       end
     endfunction
 
+    // TEST: COMMIT AT COPY
+
+    // A COMMIT waits for a seeding event, and a second COMMIT is written one core cycle later in each
+    // step, across the cycle of the copy. STATUS bit 0 must read 0 in the next transaction. The next
+    // event must run on the set written before the sweep's write, and the one after it on a set
+    // committed later.
+    function void build_commit_at_copy();
+      localparam int CLUSTERS = 16;
+      localparam int STEPS = 16;
+      localparam int COPY_CYCLES = 1080;        // links idle to the copy
+      localparam real TRANSFER_NS = 3250.0;     // one SPI transaction of the bench
+      localparam logic [15:0] AOFF_SWEPT = 16'h0013;
+      localparam logic [15:0] AOFF_LATER = 16'h000D;
+      int gap_cycles;
+      string text;
+
+      gap_cycles = COPY_CYCLES - int'(2.0 * TRANSFER_NS / period_ns) - STEPS / 2;
+      for (int step = 0; step < STEPS; step++) begin
+        text = $sformatf("second COMMIT %0d core cycles behind the first", gap_cycles + step);
+        note(text);
+        emit_reset();
+        emit_write(GROUP_BASE + 7'd5, AOFF_SWEPT);
+        emit_write(GROUP_BASE + 7'd37, AOFF_SWEPT);
+
+        // Every step sends its event at one phase of clk_core to the hit clocks, so the copy falls
+        // in the same core cycle each time. Without that, the link crossings move it by a cycle
+        // from step to step, and the sweep can pass over it.
+        emit({8'h8D, 55'h0, step == 0});
+        clear_event();
+        add_slanted(CLUSTERS, 120);
+        if (emit_expectation(8'hC1, 6'h00, 6'h00, 0))
+          report_mismatch("bench event for the COMMIT sweep triggers");
+        emit_event(8'hC1);
+        emit({8'h06, 56'h0});
+
+        // pending COMMIT and the swept one
+        emit_write(CONTROL, 16'h0001);
+        emit_wait(gap_cycles + step);
+        emit_write(CONTROL, 16'h0001);
+        emit_read(STATUS, 16'h0001, 16'h0000);
+        shadow_set[0][5] = AOFF_SWEPT;
+        shadow_set[2][5] = AOFF_SWEPT;
+        emit_strong(8'hC2, 300, 500);
+        emit_settle();
+        emit_check({"event after the ", text});
+
+        // a later COMMIT
+        note({"set committed after the ", text});
+        emit_write(GROUP_BASE + 7'd5, AOFF_LATER);
+        emit_write(GROUP_BASE + 7'd37, AOFF_LATER);
+        emit_commit();
+        shadow_set[0][5] = AOFF_LATER;
+        shadow_set[2][5] = AOFF_LATER;
+        emit_strong(8'hC3, 300, 500);
+        emit_settle();
+        emit_check({"set committed after the ", text});
+      end
+    endfunction
+
     // TEST: CARRIED FLAGS
 
     // A drop and a link error before an event without a frame are reported in the next frame.
