@@ -689,9 +689,13 @@ That leaves 0.2 ns, with skew held to 0.6 ns.
 The built tree comes in well under the budget. The trunk of ``sg13g2_buf_16`` repeats every
 500 um (about 0.14 ns a step at the slow corner) and reaches the H-tree taps at about 1.24 ns.
 Below the taps one tree per clock is built and balanced across the clock gates, and each leaf
-keeps a free slot for a spare flop (see `Spare cells`_). The layout of
-commit 65edf66 measures 1.53 to 2.21 ns from the pad with 0.68 ns of skew (run record "Whole
-sign-off, merged"), so skew, not insertion, is the binding figure.
+keeps a free slot for a spare flop (see `Spare cells`_). The clock muxes of the hit links and SPI,
+and any clock gate with more registers than two levels of leaves reach (the register file's
+working-set gate), take ``clk_core`` from the trunk one stage above their nearest tap. Hung on the
+tap, their deeper branches made the tree builder delay every register of that tap to match. Skew,
+not insertion, is the binding figure. The layout of commit bcf59df measures 0.463 ns of skew
+against 0.6 ns and 2.207 ns of insertion, with the derates, in every mode (run record "Interface
+defects").
 
 
 Power grid
