@@ -496,3 +496,12 @@ ns, the 135 MHz trigger-latency check) to edge 5 gives about 42.7 ns against the
 assertions on the edge count are conditioned on ``path_free`` and hold trivially under the
 mutant, and the mutants check runs without assertions. It stays listed as a known weakness in
 ``doc/integration.rst``.
+
+Release 3.0
+===========
+
+The RTL of release 3.0 draws the same mutants but for numbering: read_real without a reset is
+survivor 29. Both release runs of 9be2ac6 read 26 of 30 over all modules, with survivors 1, 2, 9
+and 29 and mutant 10 proved equivalent by sign-off's prover within its fixed limit, and 16 of 20
+in control, with survivors 91, 98, 102 and 107 (``runs/signoff_release_9be2ac6_150.txt``). The CI
+run of ecb0349, whose RTL is the same, left mutant 10 undecided and read 25 of 30 at both grades.
