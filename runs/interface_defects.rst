@@ -95,7 +95,41 @@ most, utilization with macros 56.83%, and ``REVISION`` 0x30 from 8 abutted tie p
 Sign-off
 ========
 
-Not yet run.
+A clean clone built the layout at ecb0349 to the same final DEF and GDS. Two recorded runs
+(``--record --only`` size, bench, placement, routing, parasitics, slack, power, exceptions,
+constrained and goals) wrote the new layout's figures to ``runs/signoff.csv``, and the release
+runs of 9be2ac6 followed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Excerpt
+   * - ``make signoff CORE_PERIOD_NS=6.666 SIGNOFF_FLAGS=--release`` (17:46 to 18:15)
+     - ``SIGNOFF PASS bluff_tst_150: 30 passed``; own checks passed
+     - ``signoff_release_9be2ac6_150.txt``
+   * - ``make signoff CORE_PERIOD_NS=7.407 SIGNOFF_FLAGS=--release`` (18:15 to 18:44)
+     - ``SIGNOFF PASS bluff_tst: 30 passed``; own checks passed
+     - ``signoff_release_9be2ac6_135.txt``
+
+Some lines of the first::
+
+    PASS  slack        84 of 84 items passed, 229 s
+    PASS  gatesim      24 of 24 items passed, 1511 s
+    PASS  mutants      2 of 2 items passed, 1632 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS bluff_tst_150: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    mode func: insertion 2.207 ns (underated 2.102), skew 0.463 ns (underated 0.378), 7365 sinks; pass
+    PASS trigger latency 36.550 ns, 3.450 ns of spare against 40.000 ns
+
+The mutants check passed because the prover decided mutant 10 (the collar's ``active`` without
+a reset) within its fixed CPU limit, as it had not in earlier runs; CI at ecb0349 still left it
+undecided. The coincidence cone lost setup slack with the flag mends, +0.415 ns at 150 MHz where
+release 3.0's first layout had +1.037 ns (``runs/timing_by_mode.rst``).
+
+The kit's extra DRC rules ran on the same GDS in a run of their own, from 17:37, and had no
+verdict when these records were written (see the README).
 
 Not checked
 ===========

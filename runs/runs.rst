@@ -359,6 +359,17 @@ after, are in ``tapeout_review_fixes.rst``.
      - 0
      - 0 (router), 0 (decks, main rules)
      - 925,030 (26,291 of them spares)
+   * - `interface_defects`_ mends and clock trunk, ``make final`` on a clean clone, release runs
+       of both grades
+     - bcf59df (layout), 9be2ac6 (release runs)
+     - GDS with seal ring and fill; ``SIGNOFF PASS`` at both grades (30 passed each); own checks
+       passed, skew 0.463 ns
+     - +0.271 (sign-off, hit port; ``clk_core`` +0.289)
+     - 0
+     - +0.035 (shift and capture, fast, sign-off)
+     - 0
+     - 0 (router), 0 (decks, main rules)
+     - 920,696
 
 .. _speed_grade_150: speed_grade_150.rst
 .. _first_synthesis: first_synthesis.rst
@@ -377,3 +388,4 @@ after, are in ``tapeout_review_fixes.rst``.
 .. _mutants: mutants.rst
 .. _spare_cells: spare_cells.rst
 .. _release_2_2: release_2_2.rst
+.. _interface_defects: interface_defects.rst
