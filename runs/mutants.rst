@@ -505,3 +505,122 @@ survivor 29. Both release runs of 9be2ac6 read 26 of 30 over all modules, with s
 and 29 and mutant 10 proved equivalent by sign-off's prover within its fixed limit, and 16 of 20
 in control, with survivors 91, 98, 102 and 107 (``runs/signoff_release_9be2ac6_150.txt``). The CI
 run of ecb0349, whose RTL is the same, left mutant 10 undecided and read 25 of 30 at both grades.
+
+Port comparison on the release 3.0 RTL
+--------------------------------------
+
+The arguments in Survivors left were made on the RTL of release 2.2. Since then the coincidence
+unit carries flags 2, 3 and 4 into the next queued frame, the event builder lets later claims and
+joins pass drop records, and the register file keeps a pending COMMIT across a CONTROL write. The
+trigger request path and the peak half registers of the coincidence unit are as they were, and so
+are the clusterer, the MBIST sequencer and collars and the pair generator.
+
+We repeated the comparison on the RTL of 9be2ac6, which is still the RTL at the head of the
+branch. Each survivor was written into its own copy of the RTL outside the repository, in the
+instance that the draw names:
+
+- 1, the width of u_clus_y0's clusters written as ``span[3:0] + 4'd0``;
+- 2, ``new_trigger & ~fire_direct`` in the half_phase update of ``pending`` replaced by 0;
+- 9, ``element`` held in the quiet states and cleared in IDLE, DRAIN and FINISH;
+- 29, ``read_real`` of u_seed_y's generator in a flop without reset, so it follows
+  ``issue_pair`` during reset;
+- 91, ``~trig_level`` in ``path_free`` replaced by 0;
+- 98, port A's BIST MEN and WEN of u_collar_list_x1 tied high;
+- 102, u_clus_x0's ``ram_data`` loaded when ``close`` is low, with ``ram_address`` unchanged;
+- 107, the output of ``peak_half_y`` inverted for every reader, including its own hold path, so
+  it toggles in every cycle without a y result.
+
+The RTL and every copy ran the twelve runs of the design's bench in the simulator at 6.666 and
+7.407 ns, 24 runs each. A probe bound into the testbench, outside the committed bench, wrote every
+change of ``trig_req`` and ``trig_data`` with its time, the ``spi_miso`` bit at each rising
+``spi_sclk`` of every transaction, and the count of ``trig_clk`` edges. It also wrote the mutated
+signal itself, so each copy shows whether the mutant changed anything inside the chip. Two runs of
+the RTL gave the same records. A copy with mutant 101, which sign-off caught (``dropped_carry``
+held on retire), gave different port records in the spi, mbist and scan_enable runs at both
+periods and failed the spi and scan_enable runs, so the comparison does see a change at the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Mutated signal differs from the RTL's (runs of 24)
+     - Port records differ (runs of 24)
+     - Bench
+   * - 1
+     - 24, every word written to the y0 list RAM
+     - none
+     - passed 24
+   * - 2
+     - none
+     - none
+     - passed 24
+   * - 9
+     - 4, the spi and mbist runs
+     - none
+     - passed 24
+   * - 29
+     - 24, at time zero, and once more where ``rst_n`` falls in the resets run
+     - none
+     - passed 24
+   * - 91
+     - 24
+     - 23, all but the workload run at 6.666 ns
+     - passed 24
+   * - 98
+     - 24
+     - none
+     - passed 24, with assertion failures in 4
+   * - 102
+     - none
+     - none
+     - passed 24
+   * - 107
+     - none
+     - none
+     - passed 24
+
+Only survivor 91 moves a port. In the RTL and in the copy alike, every pulse sent while the core
+clock runs at the grade's period is one ``trig_clk`` cycle wide with at least one low cycle before
+the next. The 295 frames at 6.666 ns and the 294 at 7.407 ns have the same contents and start
+times. What moves is the pulse:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Period
+     - Pulses
+     - One ``trig_clk`` cycle later in the copy
+     - Pulses in the first cycle of a frame (RTL, copy)
+   * - 6.666 ns
+     - 297
+     - 162
+     - 2, 3
+   * - 7.407 ns
+     - 297
+     - 161
+     - 1, 2
+
+In the directed run at both periods a delayed pulse falls into the first cycle of the frame of
+the trigger before it. The RTL does the same elsewhere, and the interface sets no spacing between
+a pulse and a frame. In the resets run at 7.407 ns the copy's pulse starts at the instant
+``rst_n`` falls and has no width, where the RTL's pulse had one cycle before the reset. The
+Bluff-TST interface (section Trigger output) counts latency from the last vote's entry into the
+vote pipeline, which no port shows, and the pulse width, the gap between pulses and the frames all
+hold. No rule at the ports is broken, so no test was added, and 91 stays a survivor with the
+latency weakness already noted above.
+
+For 1, 9 and 29 the chip differs inside and the ports do not, as their arguments say. The y0
+widths reach no register, the element in the quiet states selects no data, and ``read_real``
+differs only before the first edge and in the cycle after a reset begins. For 98 the simulator
+reported the list RAM wrapper's MEN rule in the spi and mbist runs at both periods, as on release
+2.2. The mutants check runs without assertions.
+
+For 2, 102 and 107 the mutated signal never left the RTL's value, so the bench did not reach the
+condition in which these mutants act, and the comparison adds nothing to their arguments. Those
+of 2 and 107 rest on the spacing of each view's results, which this release did not change. That
+of 102 rests on how fast the event builder answers a header, and it was not worked out again for
+the new drop record rules. Test mode is still unexamined for 102.
+
+Not run: the start run's random register start in Verilator (the simulator starts the registers
+at x), any stimulus beyond the design's bench, and the sign-off bench check, since neither the
+bench nor the design description changed.
