@@ -616,10 +616,21 @@ reported the list RAM wrapper's MEN rule in the spi and mbist runs at both perio
 2.2. The mutants check runs without assertions.
 
 For 2, 102 and 107 the mutated signal never left the RTL's value, so the bench did not reach the
-condition in which these mutants act, and the comparison adds nothing to their arguments. Those
-of 2 and 107 rest on the spacing of each view's results, which this release did not change. That
-of 102 rests on how fast the event builder answers a header, and it was not worked out again for
-the new drop record rules. Test mode is still unexamined for 102.
+condition in which these mutants act, and the comparison adds nothing to their arguments. A
+second probe on the RTL measured how close the 24 runs come to those conditions:
+
+- 2 needs a trigger in a half_phase cycle while the path is busy. Triggers came at least 4 core
+  cycles apart (directed run), which is the spacing the argument gives, and none met a busy path.
+- 107 needs a y peak an odd number of cycles after the last y result. Every y peak came exactly 2
+  cycles after its result, and y results were at least 4 cycles apart.
+- 102 needs x0's clusterer to pop in two consecutive cycles with a close in the second. No
+  clusterer did so. The longest wait of a clusterer for the builder's answer to a header was 11
+  core cycles, about one word time, so at most one word can have queued behind the header.
+
+The arguments for 2 and 107 rest on the spacing of each view's results, which this release did not
+change. That of 102 rests on how fast the event builder answers a header, and it was not worked out
+again for the new drop record rules, so the 11 cycles above are a measurement and not a bound. Test
+mode, where words come every 8 core cycles, is still unexamined for 102.
 
 Not run: the start run's random register start in Verilator (the simulator starts the registers
 at x), any stimulus beyond the design's bench, and the sign-off bench check, since neither the
