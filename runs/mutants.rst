@@ -509,7 +509,7 @@ run of ecb0349, whose RTL is the same, left mutant 10 undecided and read 25 of 3
 Port comparison on the release 3.0 RTL
 --------------------------------------
 
-The arguments in Survivors left were made on the RTL of release 2.2. Since then the coincidence
+The arguments of the section Survivors left were made on the RTL of release 2.2. Since then the coincidence
 unit carries flags 2, 3 and 4 into the next queued frame, the event builder lets later claims and
 joins pass drop records, and the register file keeps a pending COMMIT across a CONTROL write. The
 trigger request path and the peak half registers of the coincidence unit are as they were, and so
