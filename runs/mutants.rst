@@ -509,11 +509,11 @@ run of ecb0349, whose RTL is the same, left mutant 10 undecided and read 25 of 3
 Port comparison on the release 3.0 RTL
 --------------------------------------
 
-The arguments of the section Survivors left were made on the RTL of release 2.2. Since then the coincidence
-unit carries flags 2, 3 and 4 into the next queued frame, the event builder lets later claims and
-joins pass drop records, and the register file keeps a pending COMMIT across a CONTROL write. The
-trigger request path and the peak half registers of the coincidence unit are as they were, and so
-are the clusterer, the MBIST sequencer and collars and the pair generator.
+The arguments of the section Survivors left were made on the RTL of release 2.2. Since then the
+coincidence unit carries flags 2, 3 and 4 into the next queued frame, the event builder lets later
+claims and joins pass drop records, and the register file keeps a pending COMMIT across a CONTROL
+write. The trigger request path and the peak half registers of the coincidence unit are as they
+were, and so are the clusterer, the MBIST sequencer and collars and the pair generator.
 
 We repeated the comparison on the RTL of 9be2ac6, which is still the RTL at the head of the
 branch. Each survivor was written into its own copy of the RTL outside the repository, in the
