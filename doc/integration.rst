@@ -401,8 +401,8 @@ Known weaknesses and open items
   over all modules and 91, 98, 102 and 107 in control. They are the changes that survived in
   release 2.2, where 29, 102 and 107 were numbered 28, 101 and 106. Every one but 91 was argued
   to leave the ports unchanged on a fault-free part (102 in the functional mode only), which is an
-  argument, not a proof. The arguments were made on the RTL of release 2.x and have not been
-  repeated on that of 3.0. Survivor 91, a trigger that waits an extra core edge, is not caught by
+  argument, not a proof. On the RTL of 3.0 the bench runs' port traces of each of them equal the
+  design's (run record "Mutants", section Release 3.0). Survivor 91, a trigger that waits an extra core edge, is not caught by
   the testbench. It delays the pulse of a trigger formed in one phase of ``half_phase`` by one
   ``trig_clk`` cycle and would put it beyond the latency limit on the layout, but no rule of the
   interface at the ports tells it from the design.
