@@ -66,7 +66,8 @@ is run at its grade's ``clk_core`` or slower, down to 66.7 MHz (15.0 ns). Below 
 lose words when events come without strips (Bluff-TST specification, section Lowest core clock). A
 part of either grade is the same die, and the release runs of 9be2ac6 judged the same GDS under
 each grade's sign-off configuration (named in the README). Both ended ``SIGNOFF PASS`` with all
-30 checks passed, and the project's own checks passed at both grades.
+30 checks passed, and the project's own checks passed at both grades. The kit's extra DRC rules,
+which a release run leaves out, passed on the same GDS in a run of their own.
 
 
 Board connections

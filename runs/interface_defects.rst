@@ -128,8 +128,11 @@ a reset) within its fixed CPU limit, as it had not in earlier runs; CI at ecb034
 undecided. The coincidence cone lost setup slack with the flag mends, +0.415 ns at 150 MHz where
 release 3.0's first layout had +1.037 ns (``runs/timing_by_mode.rst``).
 
-The kit's extra DRC rules ran on the same GDS in a run of their own, from 17:37, and had no
-verdict when these records were written (see the README).
+The kit's extra DRC rules ran on the same GDS in a run of their own and passed (17:37 to 20:46,
+``signoff_drc_9be2ac6_150.txt``). Extra part 0 ended last after 11,147 s and extra part 4 after
+6,865 s, both with 0 errors; on release 2.2's GDS they had run 17,151 s and more than 18,000 s.
+The 672 markers where a bond pad meets its I/O cell lie inside black boxes and are not counted,
+as in every earlier run.
 
 Not checked
 ===========

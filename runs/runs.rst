@@ -363,12 +363,12 @@ after, are in ``tapeout_review_fixes.rst``.
        of both grades
      - bcf59df (layout), 9be2ac6 (release runs)
      - GDS with seal ring and fill; ``SIGNOFF PASS`` at both grades (30 passed each); own checks
-       passed, skew 0.463 ns
+       passed, skew 0.463 ns; extra DRC rules passed
      - +0.271 (sign-off, hit port; ``clk_core`` +0.289)
      - 0
      - +0.035 (shift and capture, fast, sign-off)
      - 0
-     - 0 (router), 0 (decks, main rules)
+     - 0 (router), 0 (decks, main and extra rules)
      - 920,696
 
 .. _speed_grade_150: speed_grade_150.rst
