@@ -299,9 +299,9 @@ of release 3.0, both made without a new run.
        pairs.
      - ``make spare-check`` and ``make revision-check`` on the final database; the bench reads
        ``REVISION`` on the RTL and both netlists; sign-off of both grades on the new layout
-     - open: the RTL, bench, spare groups and revision block are built and both own checks pass
-       on the layout of 3688409; the clock check fails on skew (0.694 ns against 0.6 ns) and
-       neither grade has been signed off on that layout (``runs/spare_cells.rst``)
+     - fixed in release 3.0: both own checks pass on the layout of bcf59df, the clock check reads
+       0.463 ns of skew, and the release runs of 9be2ac6 end ``SIGNOFF PASS`` at both grades
+       (``runs/spare_cells.rst``, ``runs/interface_defects.rst``)
    * - E1
      - The revision's tie pairs do not survive a normal build. The unused tie of each pair has no
        load, and the floorplan step removes dead logic and gives every tie load a tie of its own,
@@ -322,9 +322,9 @@ of release 3.0, both made without a new run.
        7 sinks.
      - ``make spare-check`` by cell type, status, ties and leaf loads after the final stage;
        sign-off fanout and skew on the 3.0 tree
-     - partly fixed: every leaf drives at most 7 pins and the spare check passes on 3688409; the
-       own clock check reads 0.694 ns of skew against 0.6 ns on that tree, and sign-off has not
-       judged it
+     - fixed: every leaf drives at most 7 pins and the spare check passes on bcf59df; the own
+       clock check reads 0.463 ns of skew, and sign-off's fanout, clocks and electrical checks
+       passed at both grades in the release runs of 9be2ac6
    * - E3
      - A metal-only change can't be held to the touched nets: the router moves neighbours and
        clock trunks, antenna repair adds diodes, and the frozen check reads the database, not the
