@@ -214,28 +214,35 @@ Halves and drops
 
 Each layer list holds two event buffers (halves), common to all eight layers. A half is claimed
 per event tag, so every layer of an event writes into the same half. The chip tracks two half
-records and two drop records (events refused or abandoned), ordered by the time they were made.
-Header and trailer reports are handled one per core cycle, taking the links in round-robin order.
+records and, for each of the 256 tags, a drop record (an event refused or abandoned). Header and
+trailer reports are handled one per core cycle, taking the links in round-robin order.
 
 A header of tag T on an enabled link that is not in reset is handled as follows:
 
 #. If a half holds T and this link has not joined it, the link joins it and writes its clusters
    there.
-#. Otherwise, if a drop record holds T, the link discards words until its next header.
-#. Otherwise T is new. A free half is claimed for T and the link joins it. If no half is free, a
-   drop record is made for T (the older drop record is replaced if both are in use), the drop is
-   counted and the link discards.
+#. Otherwise, if the drop record of T is set and this link has not passed it, the link passes it
+   and discards words until its next header.
+#. Otherwise T is new. A free half is claimed for T and the link joins it. If no half is free, the
+   drop record of T is made, the drop is counted and the link discards. A record of T that this
+   link had already passed belonged to an older event with the same tag, so it is cleared, or
+   made afresh for the refused event.
 #. Then every half holding an event older than T (every other busy half, if T was new) in which
-   this link has not yet received its trailer is dropped. The drop is counted, the half becomes a
-   drop record, and links still writing into it discard until their next header.
+   this link has not yet received its trailer is dropped. The drop is counted, the drop record of
+   its tag is made, and links still writing into the half discard until their next header.
+
+Events are ordered by the claims of their halves. A drop record keeps the place of the half it
+was made from, and the record of a refused event is younger than both halves.
 
 A trailer on a link that has joined the event sets that layer's done flag. A trailer whose tag
 differs from its header's is a link error, and the event is dropped.
 
-A link passes a drop record with its header of that tag, or with a header that claims a half or
-joins an event whose half was claimed after the record was made. Links that had joined an event
-before it was dropped have passed it already. A drop record is cleared once every enabled link has
-passed it.
+A link passes a drop record with its header of that tag. Links that had joined an event before it
+was dropped have passed its record already. Because every link sends the events in the same
+order, an event that a link claims or joins after passing a record comes after the record's event.
+Every link that has joined such an event, or joins it later, has then passed the record too. A
+drop record is cleared once every enabled link has passed it, and never earlier, however far one
+link runs ahead of the others.
 
 A half whose event is not complete is dropped between ``TIMEOUT`` x 256 and (``TIMEOUT`` + 1) x
 256 core cycles after its claim. ``TIMEOUT`` = 0 disables the timeout.

@@ -62,16 +62,14 @@ module event_builder (
   logic [1:0]             drop_request;
   logic [1:0][1:0]        done_seen;      // [view][half]
 
-  // DROP RECORDS
-  logic [1:0]             drop_valid;
-  logic [1:0][7:0]        drop_tag;
-  logic [1:0][7:0]        passed;
-  logic [1:0][1:0]        claimed_after;  // [record][half] half claimed after the record was made
+  // DROP RECORDS, ONE PER TAG
+  logic [255:0]           recorded;
+  logic [255:0][7:0]      passed;
+  logic [255:0][1:0]      ahead;          // [tag][half] half holds a later event than the record
+  logic [255:0][1:0]      earlier;        // [tag][half] half claimed before the record's event
 
   // CLAIM ORDER
-  // Slots 0 and 1 are the halves, 2 and 3 the drop records, and older[i][j] is set when slot i holds the
-  // earlier claim. A drop record keeps the order of the half it came from.
-  logic [3:0][3:0]        older;
+  logic                   first_claim;    // half 0 holds the earlier claim
 
   // LINK STATE
   logic [7:0]             link_active;
@@ -140,17 +138,14 @@ module event_builder (
   // HEADER RULES
   logic       report_active;
   logic [1:0] busy_match;
-  logic [1:0] drop_match;
+  logic       record_hit;
+  logic [1:0] record_earlier;
   logic       join_rule;
   logic       pass_rule;
   logic       claim_rule;
   logic       refuse_rule;
   logic       join_half;
   logic       claim_half;
-  logic       pass_slot;
-  logic       new_drop_slot;
-  logic [1:0] reference;
-  logic       new_reference;
   logic [1:0] overtaken;
   logic       header_join;
 
@@ -159,39 +154,30 @@ module event_builder (
   always_comb begin
     for (int h = 0; h < 2; h++) begin
       busy_match[h] = busy[h] && tag[h] == report_tag && !joined[h][report_link];
-      drop_match[h] = drop_valid[h] && drop_tag[h] == report_tag;
     end
   end
 
+  // A link that has passed the record of its own tag sends a newer event with that tag.
+  assign record_hit = recorded[report_tag] && !passed[report_tag][report_link];
+  assign record_earlier = earlier[report_tag];
+
   assign join_rule = busy_match != 2'b00;
-  assign pass_rule = !join_rule && drop_match != 2'b00;
+  assign pass_rule = !join_rule && record_hit;
   assign claim_rule = !join_rule && !pass_rule && alloc != 2'b11;
   assign refuse_rule = !join_rule && !pass_rule && alloc == 2'b11;
 
-  assign join_half = busy_match[1] && !(busy_match[0] && older[0][1]);
+  assign join_half = busy_match[1] && !(busy_match[0] && first_claim);
   assign claim_half = alloc[0];
-  assign pass_slot = !drop_match[0];
-  assign new_drop_slot = drop_valid[0] && (!drop_valid[1] || !older[2][3]);
-
-  always_comb begin
-    if (join_rule) begin
-      reference = {1'b0, join_half};
-    end else if (pass_rule) begin
-      reference = {1'b1, pass_slot};
-    end else if (claim_rule) begin
-      reference = {1'b0, claim_half};
-    end else begin
-      reference = {1'b1, new_drop_slot};
-    end
-  end
-
-  assign new_reference = claim_rule || refuse_rule;
 
   // Every older live half that this link has not finished can no longer complete.
   always_comb begin
     for (int h = 0; h < 2; h++) begin
-      overtaken[h] = busy[h] && reference != 2'(h) && !done[h][report_link]
-                     && (new_reference || older[h][reference]);
+      overtaken[h] = busy[h] && !done[h][report_link];
+      if (join_rule) begin
+        overtaken[h] = overtaken[h] && join_half != 1'(h) && (first_claim == (h == 0));
+      end else if (pass_rule) begin
+        overtaken[h] = overtaken[h] && record_earlier[h];
+      end
     end
   end
 
@@ -222,28 +208,18 @@ module event_builder (
   assign do_mismatch = report_take && !report_header && trailer_hit && !trailer_match;
 
   // DROP CONVERSION
-  logic drop_half;
-  logic convert;
-  logic oldest_drop;
-  logic keep_slot;
-  logic store_drop;
+  logic       drop_half;
+  logic       convert;
+  logic [7:0] drop_tag;
+  logic [1:0] drop_earlier;
 
   assign drop_half = !drop_request[0];
   assign convert = drop_request != 2'b00 && busy[drop_half];
-  assign oldest_drop = !older[2][3];
+  assign drop_tag = tag[drop_half];
 
-  // The two youngest of the drop records and the dropped half are kept.
   always_comb begin
-    if (!drop_valid[0]) begin
-      keep_slot = 1'b0;
-      store_drop = 1'b1;
-    end else if (!drop_valid[1]) begin
-      keep_slot = 1'b1;
-      store_drop = 1'b1;
-    end else begin
-      keep_slot = oldest_drop;
-      store_drop = older[{1'b1, oldest_drop}][{1'b0, drop_half}];
-    end
+    drop_earlier[drop_half] = 1'b0;
+    drop_earlier[!drop_half] = first_claim == drop_half;
   end
 
   // COMPLETION AND START ORDER
@@ -263,7 +239,7 @@ module event_builder (
     end
   end
 
-  assign first_half = (unstarted == 2'b11) ? !older[0][1] : unstarted[1];
+  assign first_half = (unstarted == 2'b11) ? !first_claim : unstarted[1];
   assign commit_hold = commit_pending && !commit_sent;
   assign start_go = unstarted[first_half] && complete[first_half] && !drop_request[first_half]
                     && !mbist_hold && !commit_hold && !clear_records;
@@ -309,7 +285,6 @@ module event_builder (
       started <= '0;
       drop_request <= '0;
       done_seen <= '0;
-      drop_valid <= '0;
       attached <= '0;
     end else if (clear_records) begin
       alloc <= '0;
@@ -317,15 +292,8 @@ module event_builder (
       started <= '0;
       drop_request <= '0;
       done_seen <= '0;
-      drop_valid <= '0;
       attached <= '0;
     end else begin
-      for (int d = 0; d < 2; d++) begin
-        if ((passed[d] | ~link_active) == 8'hFF) begin
-          drop_valid[d] <= 1'b0;
-        end
-      end
-
       for (int h = 0; h < 2; h++) begin
         if (free_half[h]) begin
           alloc[h] <= 1'b0;
@@ -365,10 +333,6 @@ module event_builder (
         busy[claim_half] <= 1'b1;
       end
 
-      if (do_refuse) begin
-        drop_valid[new_drop_slot] <= 1'b1;
-      end
-
       if (report_take && report_header && report_active) begin
         for (int h = 0; h < 2; h++) begin
           if (overtaken[h]) begin
@@ -396,9 +360,6 @@ module event_builder (
         if (!started[drop_half]) begin
           alloc[drop_half] <= 1'b0;
         end
-        if (store_drop) begin
-          drop_valid[keep_slot] <= 1'b1;
-        end
         for (int l = 0; l < 8; l++) begin
           if (attached[l] && attached_half[l] == drop_half) begin
             attached[l] <= 1'b0;
@@ -418,20 +379,7 @@ module event_builder (
       joined[join_half][report_link] <= 1'b1;
     end
 
-    if (do_pass) begin
-      passed[pass_slot][report_link] <= 1'b1;
-    end
-
-    // A claim, or a join of a half claimed after a record was made, shows that the link is past it.
-    for (int d = 0; d < 2; d++) begin
-      if (do_claim || (do_join && claimed_after[d][join_half])) begin
-        passed[d][report_link] <= 1'b1;
-      end
-    end
-
     if (do_claim) begin
-      claimed_after[0][claim_half] <= 1'b1;
-      claimed_after[1][claim_half] <= 1'b1;
       tag[claim_half] <= report_tag;
       joined[claim_half] <= 8'(1) << report_link;
       done[claim_half] <= '0;
@@ -456,18 +404,6 @@ module event_builder (
       end
     end
 
-    if (do_refuse) begin
-      drop_tag[new_drop_slot] <= report_tag;
-      passed[new_drop_slot] <= 8'(1) << report_link;
-      claimed_after[new_drop_slot] <= '0;
-    end
-
-    if (convert && store_drop) begin
-      drop_tag[keep_slot] <= tag[drop_half];
-      passed[keep_slot] <= joined[drop_half];
-      claimed_after[keep_slot] <= '0;
-    end
-
     for (int h = 0; h < 2; h++) begin
       if (do_claim && claim_half == 1'(h)) begin
         timer[h] <= '0;
@@ -477,24 +413,75 @@ module event_builder (
     end
   end
 
-  // AGE MATRIX
+  // CLAIM ORDER
   always_ff @(posedge clk) begin
-    if (do_claim || do_refuse) begin
-      for (int x = 0; x < 4; x++) begin
-        if (2'(x) != reference) begin
-          older[x][reference] <= 1'b1;
-          older[reference][x] <= 1'b0;
+    if (do_claim) begin
+      first_claim <= claim_half;
+    end
+  end
+
+  // DROP RECORDS
+  // Records are made and cleared only here. A new claim of a tag clears a record that the claiming
+  // link had passed, since that record belongs to an older event with the same tag.
+  logic [7:0] join_links;
+
+  assign join_links = joined[join_half] | 8'(1) << report_link;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      recorded <= '0;
+    end else if (clear_records) begin
+      recorded <= '0;
+    end else begin
+      for (int t = 0; t < 256; t++) begin
+        if ((passed[t] | ~link_active) == 8'hFF) begin
+          recorded[t] <= 1'b0;
         end
+      end
+
+      if (do_claim) begin
+        recorded[report_tag] <= 1'b0;
+      end
+
+      if (do_refuse) begin
+        recorded[report_tag] <= 1'b1;
+      end
+
+      if (convert) begin
+        recorded[drop_tag] <= 1'b1;
+      end
+    end
+  end
+
+  // An event that a link claims or joins after passing a record comes after the record's event,
+  // so every link in that half has passed the record.
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < 256; t++) begin
+      if (do_claim) begin
+        earlier[t][claim_half] <= 1'b0;
+        ahead[t][claim_half] <= recorded[t] && passed[t][report_link];
+      end
+
+      if (do_join && recorded[t] && (ahead[t][join_half] || passed[t][report_link])) begin
+        ahead[t][join_half] <= 1'b1;
+        passed[t] <= passed[t] | join_links;
       end
     end
 
-    if (convert && store_drop) begin
-      for (int x = 0; x < 4; x++) begin
-        if (2'(x) != {1'b1, keep_slot} && 2'(x) != {1'b0, drop_half}) begin
-          older[{1'b1, keep_slot}][x] <= older[{1'b0, drop_half}][x];
-          older[x][{1'b1, keep_slot}] <= older[x][{1'b0, drop_half}];
-        end
-      end
+    if (do_pass) begin
+      passed[report_tag][report_link] <= 1'b1;
+    end
+
+    if (do_refuse) begin
+      passed[report_tag] <= 8'(1) << report_link;
+      ahead[report_tag] <= '0;
+      earlier[report_tag] <= 2'b11;
+    end
+
+    if (convert) begin
+      passed[drop_tag] <= joined[drop_half];
+      ahead[drop_tag] <= '0;
+      earlier[drop_tag] <= drop_earlier;
     end
   end
 
