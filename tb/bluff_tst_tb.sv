@@ -678,6 +678,7 @@ module bluff_tst_tb;
       "commit_at_copy": plan.build_commit_at_copy();
       "lost_frame":     plan.build_lost_frame();
       "late_join":      plan.build_late_join();
+      "leading_links":  plan.build_leading_links();
       default:          report_mismatch($sformatf("unknown test %s", name));
     endcase
     plan.emit({8'hFF, 56'h0});

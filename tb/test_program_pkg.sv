@@ -1145,6 +1145,104 @@ package test_program_pkg;
       emit_read(DROP_COUNT, 16'hFFFF, leading_first ? 16'h0002 : 16'h0001);
     endfunction
 
+    // TEST: LEADING LINKS
+
+    localparam int LEAD_TAGS = 13;
+    localparam int SLOT_CYCLES = 100;         // 1 us between the events of a link
+    localparam int HEADER_OFFSET = 8;         // hit cycles between the two headers of a slot
+    localparam int ALIGN_CYCLES = 20;         // past the hold for the released receiver
+
+    function void one_strip_event();
+      clear_event();
+      for (int layer = 0; layer < 4; layer++) begin
+        event_strips[layer].push_back(300);
+        event_strips[4 + layer].push_back(500);
+      end
+    endfunction
+
+    // Every link sends one tag per slot. LEADING_LINK sends tag slot + lead and ends early, the
+    // others send tag slot, and the links served second in each slot start HEADER_OFFSET later.
+    function void emit_slots(input int lead, input bit leader_first, input logic [7:0] first_tag);
+      for (int link = 0; link < 8; link++)
+        emit_link_idle(link, ALIGN_CYCLES
+                             + (((link == LEADING_LINK) != leader_first) ? HEADER_OFFSET : 0));
+      for (int slot = 1; slot <= LEAD_TAGS; slot++)
+        for (int link = 0; link < 8; link++) begin
+          int number;
+          number = slot + ((link == LEADING_LINK) ? lead : 0);
+          if (number > LEAD_TAGS)
+            continue;
+          emit_link(link, first_tag + 8'(number - 1), first_tag + 8'(number - 1));
+          emit_link_idle(link, SLOT_CYCLES - 8 * (event_strips[link].size() + 2));
+        end
+    endfunction
+
+    // Bit k-1 of built is set for every tag k that is built under the rules of Bluff-TST interface,
+    // "Halves and drops", and bit k-1 of flagged where its frame carries flag 2. Each event is done
+    // long before the next slot, and both headers of a slot come before the trailers of the second
+    // link group, so every drop of a slot precedes the start of that slot's event. No drop record
+    // may be left at the end. The tags are then sent again with the leading link's header first,
+    // because a record that only it had still to pass would refuse its header.
+    function void emit_lead_run(input int lead, input bit leader_first, input logic [7:0] first_tag,
+                                input logic [12:0] built, input logic [12:0] flagged);
+      string text;
+      int    events;
+
+      text = $sformatf("lead of %0d, leading link served %s", lead,
+                       leader_first ? "first" : "after the others");
+      note(text);
+      emit_reset();
+      emit_thresholds(2);
+      emit_write(TIMEOUT, 16'd4);
+      one_strip_event();
+
+      // tags the leading link never sends
+      emit_write(LINK_RESET, 16'd1 << LEADING_LINK);
+      for (int number = 1; number <= lead; number++) begin
+        emit_link(LEADING_LINK, first_tag + 8'(number - 1), first_tag + 8'(number - 1));
+        emit_link_idle(LEADING_LINK, SLOT_CYCLES - 8 * (event_strips[LEADING_LINK].size() + 2));
+      end
+      emit({8'h06, 56'h0});
+      emit_write(LINK_RESET, 16'h0000);
+      emit({8'h85, 56'h0});
+
+      events = 0;
+      for (int number = 1; number <= LEAD_TAGS; number++)
+        if (built[number - 1]) begin
+          if (!emit_expectation(first_tag + 8'(number - 1), flagged[number - 1] ? 6'h04 : 6'h00,
+                                6'h00, 0))
+            report_mismatch("bench event of one strip a layer does not trigger");
+          events++;
+        end
+      emit_slots(lead, leader_first, first_tag);
+      emit_settle();
+      emit_check(text);
+      emit_read(EVENT_COUNT, 16'hFFFF, 16'(events));
+      emit_read(DROP_COUNT, 16'hFFFF, 16'(LEAD_TAGS - events));
+
+      text = $sformatf("tags used again after the lead of %0d, served %s", lead,
+                       leader_first ? "first" : "after the others");
+      note(text);
+      for (int number = 1; number <= LEAD_TAGS; number++)
+        void'(emit_expectation(first_tag + 8'(number - 1), 6'h00, 6'h00, 0));
+      emit_slots(0, 1, first_tag);
+      emit_settle();
+      emit_check(text);
+      emit_read(EVENT_COUNT, 16'hFFFF, 16'(events + LEAD_TAGS));
+      emit_read(DROP_COUNT, 16'hFFFF, 16'(LEAD_TAGS - events));
+    endfunction
+
+    function void build_leading_links();
+      // built 5 6 8 9 11 12, refused for want of a half 7 10 13
+      emit_lead_run(2, 1, 8'hA1, 13'b0_1101_1011_0000, 13'b0_0100_1001_0000);
+
+      // built 7 8 11 12, refused 9 10 13
+      emit_lead_run(3, 1, 8'hB1, 13'b0_1100_1100_0000, 13'b0_0100_0100_0000);
+
+      // built 4 5 7 8 10 11 13, refused 6 9 12
+      emit_lead_run(2, 0, 8'hC1, 13'b1_0110_1101_1000, 13'b0_0010_0100_1000);
+    endfunction
+
     // TEST: COMMIT PENDING
 
     // A CONTROL write with bit 0 clear, of 0 and of MBIST_START, while COMMIT waits for a long
