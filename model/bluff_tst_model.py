@@ -473,9 +473,9 @@ class HalfRecord:
 @dataclass
 class DropRecord:
     tag: int
-    seq: int
+    seq: int  # place in claim order
     passed: set = field(default_factory=set)
-    made: int = 0  # last claim number when the record was made
+    later: set = field(default_factory=set)  # claim numbers of halves known to hold later events
 
 
 class EventBuilder:
@@ -483,8 +483,8 @@ class EventBuilder:
     half frees. Started events are listed with their half and flags."""
 
     def __init__(self, link_enable=0xFF, link_reset=0x00):
-        self.link_enable = link_enable
-        self.link_reset = link_reset
+        self._link_enable = link_enable
+        self._link_reset = link_reset
         self.halves = [None, None]
         self.drop_records = []
         self.target = [None] * 8
@@ -494,6 +494,25 @@ class EventBuilder:
         self.drop_count = 0
         self.error_count = 0
         self.sticky = 0
+
+    # A record that every enabled link has passed is cleared as soon as the links change.
+    @property
+    def link_enable(self):
+        return self._link_enable
+
+    @link_enable.setter
+    def link_enable(self, mask):
+        self._link_enable = mask
+        self.clear_drop_records()
+
+    @property
+    def link_reset(self):
+        return self._link_reset
+
+    @link_reset.setter
+    def link_reset(self, mask):
+        self._link_reset = mask
+        self.clear_drop_records()
 
     def active(self, link):
         return (self.link_enable >> link & 1) and not (self.link_reset >> link & 1)
@@ -514,13 +533,19 @@ class EventBuilder:
                 return record
         return None
 
+    def drop_record(self, tag):
+        return next((drop for drop in self.drop_records if drop.tag == tag), None)
+
+    def make_drop_record(self, tag, seq, passed):
+        self.drop_records = [drop for drop in self.drop_records if drop.tag != tag]
+        self.drop_records.append(DropRecord(tag, seq, set(passed)))
+        self.clear_drop_records()
+
     def drop(self, record):
         record.dropped = True
         self.drop_count += 1
         self.sticky |= FLAG_DROPPED
-        if len(self.drop_records) == 2:
-            self.drop_records.remove(min(self.drop_records, key=lambda drop: drop.seq))
-        self.drop_records.append(DropRecord(record.tag, record.seq, set(record.joined), self.next_seq))
+        self.make_drop_record(record.tag, record.seq, record.joined)
         for link in range(8):
             if self.target[link] is record:
                 self.target[link] = None
@@ -530,52 +555,52 @@ class EventBuilder:
     def header(self, link, tag):
         if not self.active(link):
             return
-        record = self.record_of(tag)
-        drop_record = next((drop for drop in self.drop_records if drop.tag == tag), None)
-        is_new = False
-        if record is not None and link not in record.joined:
-            self.pass_drop_records(link, record.seq)
+        drop_record = self.drop_record(tag)
+        matches = [record for record in self.live_records()
+                   if record.tag == tag and link not in record.joined]
+
+        # join, pass, claim or refuse
+        if matches:
+            record = min(matches, key=lambda record: record.seq)
+            self.pass_by_join(link, record)
             record.joined.add(link)
             self.target[link] = record
-            reference = record.seq
-        elif drop_record is not None:
+            overtaken = [other for other in self.live_records() if other.seq < record.seq]
+        elif drop_record is not None and link not in drop_record.passed:
             drop_record.passed.add(link)
             self.target[link] = None
-            reference = drop_record.seq
-            self.clear_drop_records()
-        elif record is not None:
-            self.target[link] = None
-            reference = record.seq
+            overtaken = [other for other in self.live_records() if other.seq < drop_record.seq]
         else:
-            is_new = True
+            overtaken = self.live_records()
             seq = self.claim_seq()
             if None in self.halves:
-                self.pass_drop_records(link, seq)
                 record = HalfRecord(tag, seq, {link})
+                for drop in self.drop_records:
+                    if link in drop.passed:
+                        drop.later.add(seq)
+                self.drop_records = [drop for drop in self.drop_records if drop.tag != tag]
                 self.halves[self.halves.index(None)] = record
                 self.target[link] = record
             else:
                 self.drop_count += 1
                 self.sticky |= FLAG_DROPPED
-                if len(self.drop_records) == 2:
-                    self.drop_records.remove(min(self.drop_records, key=lambda drop: drop.seq))
-                self.drop_records.append(DropRecord(tag, seq, {link}, seq))
+                self.make_drop_record(tag, seq, {link})
                 self.target[link] = None
-            reference = seq
-        for other in self.live_records():
-            if other.tag == tag:
-                continue
-            if (is_new or other.seq < reference) and link not in other.done:
+
+        # older events this link has left
+        for other in overtaken:
+            if link not in other.done:
                 self.drop(other)
+        self.clear_drop_records()
         self.try_start()
 
-    def pass_drop_records(self, link, seq):
-        """A header that claims or joins the half of claim number seq passes every drop record
-        made before that claim. The records that this header's own drops make come later."""
+    def pass_by_join(self, link, record):
+        """Every link in an event joined after passing a record has passed it. The records that
+        this header's own drops make come later."""
         for drop in self.drop_records:
-            if seq > drop.made:
-                drop.passed.add(link)
-        self.clear_drop_records()
+            if record.seq in drop.later or link in drop.passed:
+                drop.later.add(record.seq)
+                drop.passed |= record.joined | {link}
 
     def clear_drop_records(self):
         active = {link for link in range(8) if self.active(link)}

@@ -297,6 +297,71 @@ class Builder(unittest.TestCase):
             self.assertEqual([tag for tag, _, _ in builder.started[-2:]], [1, 2])
             self.assertEqual(builder.drop_count, lost)
 
+    def test_lead_of_two_or_three_events(self):
+        for lead in (2, 3):
+            for leader_first in (True, False):
+                for leader in range(8):
+                    with self.subTest(lead=lead, leader_first=leader_first, leader=leader):
+                        self.check_lead(lead, leader_first, leader)
+
+    def check_lead(self, lead, leader_first, leader, last=13):
+        builder = NotingBuilder()
+        others = [link for link in range(8) if link != leader]
+        builder.link_reset = 1 << leader
+        for tag in range(1, lead + 1):
+            builder.header(leader, tag)
+            builder.trailer(leader, tag)
+        builder.link_reset = 0
+
+        # leader sends tag + lead while the others send tag
+        for tag in range(1, last + 1):
+            sends = [([leader], tag + lead), (others, tag)]
+            if not leader_first:
+                sends.reverse()
+            sends = [(links, sent) for links, sent in sends if sent <= last]
+            for action in ("header", "trailer"):
+                for links, sent in sends:
+                    for link in links:
+                        getattr(builder, action)(link, sent)
+            self.free_started(builder)
+
+        started = [tag for tag, _, _ in builder.started]
+        dropped = [tag for tag, _ in builder.drops]
+        self.assertEqual(builder.event_count + builder.drop_count, last)
+        self.assertEqual(sorted(started + dropped), list(range(1, last + 1)))
+        self.assertLessEqual(set(range(1, lead + 1)), set(dropped))
+        for tag, refused in builder.drops:
+            self.assertTrue(refused or tag <= 2 * lead, f"event {tag} dropped by rule 4")
+
+        # tags used again by all links
+        drops = builder.drop_count
+        for tag in range(1, last + 1):
+            self.send(builder, range(8), tag)
+        reused = [tag for tag, _, _ in builder.started[len(started):]]
+        self.assertEqual(reused, list(range(1, last + 1)))
+        self.assertEqual(builder.drop_count, drops)
+        self.assertEqual(builder.drop_records, [])
+
+    def free_started(self, builder):
+        for half, record in enumerate(builder.halves):
+            if record is not None and record.started:
+                builder.free(half)
+
+
+class NotingBuilder(model.EventBuilder):
+    """Notes every drop as (tag, refused), refused for a header that found no free half."""
+
+    def __init__(self):
+        super().__init__()
+        self.drops = []
+
+    def header(self, link, tag):
+        count = self.drop_count
+        live = self.live_records()
+        super().header(link, tag)
+        overtaken = [(record.tag, False) for record in live if record.dropped]
+        self.drops += overtaken + [(tag, True)] * (self.drop_count - count - len(overtaken))
+
 
 if __name__ == "__main__":
     unittest.main()
