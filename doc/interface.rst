@@ -239,10 +239,11 @@ differs from its header's is a link error, and the event is dropped.
 
 A link passes a drop record with its header of that tag. Links that had joined an event before it
 was dropped have passed its record already. Because every link sends the events in the same
-order, an event that a link claims or joins after passing a record comes after the record's event.
-Every link that has joined such an event, or joins it later, has then passed the record too. A
-drop record is cleared once every enabled link has passed it, and never earlier, however far one
-link runs ahead of the others.
+order, an event that a link joins after passing a record comes after the record's event, so the
+links that joined that event before it have passed the record too. A drop record is cleared once
+every enabled link has passed it, and never earlier, however far one link runs ahead of the
+others. A record that a link can no longer pass (a link that lost the whole event and only ever
+joins events after the others) stays until a link that has passed it sends its tag again.
 
 A half whose event is not complete is dropped between ``TIMEOUT`` x 256 and (``TIMEOUT`` + 1) x
 256 core cycles after its claim. ``TIMEOUT`` = 0 disables the timeout.

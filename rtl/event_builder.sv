@@ -65,8 +65,9 @@ module event_builder (
   // DROP RECORDS, ONE PER TAG
   logic [255:0]           recorded;
   logic [255:0][7:0]      passed;
-  logic [255:0][1:0]      ahead;          // [tag][half] half holds a later event than the record
   logic [255:0][1:0]      earlier;        // [tag][half] half claimed before the record's event
+  logic [255:0]           record_select;  // tag of this cycle's report, or of the drop conversion
+  logic [255:0]           link_passed;    // the reporting link has passed the record
 
   // CLAIM ORDER
   logic                   first_claim;    // half 0 holds the earlier claim
@@ -158,8 +159,14 @@ module event_builder (
   end
 
   // A link that has passed the record of its own tag sends a newer event with that tag.
-  assign record_hit = recorded[report_tag] && !passed[report_tag][report_link];
-  assign record_earlier = earlier[report_tag];
+  always_comb begin
+    record_hit = 1'b0;
+    record_earlier = '0;
+    for (int t = 0; t < 256; t++) begin
+      record_hit = record_hit || (record_select[t] && recorded[t] && !link_passed[t]);
+      record_earlier = record_earlier | (record_select[t] ? earlier[t] : 2'b00);
+    end
+  end
 
   assign join_rule = busy_match != 2'b00;
   assign pass_rule = !join_rule && record_hit;
@@ -421,11 +428,37 @@ module event_builder (
   end
 
   // DROP RECORDS
-  // Records are made and cleared only here. A new claim of a tag clears a record that the claiming
-  // link had passed, since that record belongs to an older event with the same tag.
-  logic [7:0] join_links;
+  // A claim of a tag clears a record that the claiming link had passed, since that record belongs
+  // to an older event with the same tag.
+  logic [7:0] record_tag;
+  logic [7:0] report_links;
+  logic       record_make;
+  logic [7:0] make_links;
+  logic [1:0] make_earlier;
+  logic [7:0] added_links;
+  logic [255:0] record_add;
 
-  assign join_links = joined[join_half] | 8'(1) << report_link;
+  assign record_tag = convert ? drop_tag : report_tag;
+  assign report_links = 8'(1) << report_link;
+  assign record_make = do_refuse || convert;
+  assign make_links = convert ? joined[drop_half] : report_links;
+  assign make_earlier = convert ? drop_earlier : 2'b11;
+  assign added_links = do_join ? joined[join_half] | report_links : report_links;
+
+  always_comb begin
+    for (int t = 0; t < 256; t++) begin
+      record_select[t] = record_tag == 8'(t);
+      link_passed[t] = (passed[t] & report_links) != 8'd0;
+    end
+  end
+
+  // An event that a link joins after passing a record comes after the record's event, so the
+  // links that joined it earlier have passed the record too.
+  always_comb begin
+    for (int t = 0; t < 256; t++) begin
+      record_add[t] = recorded[t] && ((do_join && link_passed[t]) || (do_pass && record_select[t]));
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -434,54 +467,28 @@ module event_builder (
       recorded <= '0;
     end else begin
       for (int t = 0; t < 256; t++) begin
-        if ((passed[t] | ~link_active) == 8'hFF) begin
+        if (record_make && record_select[t]) begin
+          recorded[t] <= 1'b1;
+        end else if ((do_claim && record_select[t]) || (passed[t] | ~link_active) == 8'hFF) begin
           recorded[t] <= 1'b0;
         end
-      end
-
-      if (do_claim) begin
-        recorded[report_tag] <= 1'b0;
-      end
-
-      if (do_refuse) begin
-        recorded[report_tag] <= 1'b1;
-      end
-
-      if (convert) begin
-        recorded[drop_tag] <= 1'b1;
       end
     end
   end
 
-  // An event that a link claims or joins after passing a record comes after the record's event,
-  // so every link in that half has passed the record.
   always_ff @(posedge clk) begin
     for (int t = 0; t < 256; t++) begin
-      if (do_claim) begin
-        earlier[t][claim_half] <= 1'b0;
-        ahead[t][claim_half] <= recorded[t] && passed[t][report_link];
+      if (record_make && record_select[t]) begin
+        passed[t] <= make_links;
+        earlier[t] <= make_earlier;
+      end else begin
+        if (record_add[t]) begin
+          passed[t] <= passed[t] | added_links;
+        end
+        if (do_claim) begin
+          earlier[t][claim_half] <= 1'b0;
+        end
       end
-
-      if (do_join && recorded[t] && (ahead[t][join_half] || passed[t][report_link])) begin
-        ahead[t][join_half] <= 1'b1;
-        passed[t] <= passed[t] | join_links;
-      end
-    end
-
-    if (do_pass) begin
-      passed[report_tag][report_link] <= 1'b1;
-    end
-
-    if (do_refuse) begin
-      passed[report_tag] <= 8'(1) << report_link;
-      ahead[report_tag] <= '0;
-      earlier[report_tag] <= 2'b11;
-    end
-
-    if (convert) begin
-      passed[drop_tag] <= joined[drop_half];
-      ahead[drop_tag] <= '0;
-      earlier[drop_tag] <= drop_earlier;
     end
   end
 
