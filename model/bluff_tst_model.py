@@ -475,7 +475,6 @@ class DropRecord:
     tag: int
     seq: int  # place in claim order
     passed: set = field(default_factory=set)
-    later: set = field(default_factory=set)  # claim numbers of halves known to hold later events
 
 
 class EventBuilder:
@@ -575,9 +574,6 @@ class EventBuilder:
             seq = self.claim_seq()
             if None in self.halves:
                 record = HalfRecord(tag, seq, {link})
-                for drop in self.drop_records:
-                    if link in drop.passed:
-                        drop.later.add(seq)
                 self.drop_records = [drop for drop in self.drop_records if drop.tag != tag]
                 self.halves[self.halves.index(None)] = record
                 self.target[link] = record
@@ -595,12 +591,12 @@ class EventBuilder:
         self.try_start()
 
     def pass_by_join(self, link, record):
-        """Every link in an event joined after passing a record has passed it. The records that
-        this header's own drops make come later."""
+        """A link that joins an event after passing a record shows that the event comes after the
+        record's, so the links that joined the event before it have passed the record too. The
+        records that this header's own drops make come later."""
         for drop in self.drop_records:
-            if record.seq in drop.later or link in drop.passed:
-                drop.later.add(record.seq)
-                drop.passed |= record.joined | {link}
+            if link in drop.passed:
+                drop.passed |= record.joined
 
     def clear_drop_records(self):
         active = {link for link in range(8) if self.active(link)}

@@ -281,6 +281,18 @@ class Builder(unittest.TestCase):
         self.assertEqual([tag for tag, _, _ in builder.started], [2, 3, 1])
         self.assertEqual(builder.drop_records, [])
 
+    def test_lost_event_record_waits_for_its_tag_behind_a_lagging_link(self):
+        builder = model.EventBuilder()
+        others = [link for link in range(8) if link != 7]
+        self.send(builder, others, 1)
+        for tag in (2, 3):
+            self.send(builder, range(8), tag)
+        self.assertEqual([drop.tag for drop in builder.drop_records], [1])
+        self.send(builder, range(8), 1)
+        self.assertEqual([tag for tag, _, _ in builder.started], [2, 3, 1])
+        self.assertEqual(builder.drop_count, 1)
+        self.assertEqual(builder.drop_records, [])
+
     def test_leading_link_keeps_its_sent_event_dropped(self):
         for leader_first in (True, False):
             builder = model.EventBuilder()
