@@ -214,8 +214,8 @@ Halves and drops
 
 Each layer list holds two event buffers (halves), common to all eight layers. A half is claimed
 per event tag, so every layer of an event writes into the same half. The chip tracks two half
-records and, for each of the 256 tags, a drop record (an event refused or abandoned). Header and
-trailer reports are handled one per core cycle, taking the links in round-robin order.
+records and up to 24 drop records (events refused or abandoned), one per tag. Header and trailer
+reports are handled one per core cycle, taking the links in round-robin order.
 
 A header of tag T on an enabled link that is not in reset is handled as follows:
 
@@ -241,9 +241,17 @@ A link passes a drop record with its header of that tag. Links that had joined a
 was dropped have passed its record already. Because every link sends the events in the same
 order, an event that a link joins after passing a record comes after the record's event, so the
 links that joined that event before it have passed the record too. A drop record is cleared once
-every enabled link has passed it, and never earlier, however far one link runs ahead of the
-others. A record that a link can no longer pass (a link that lost the whole event and only ever
-joins events after the others) stays until a link that has passed it sends its tag again.
+every enabled link has passed it. A record that a link can no longer pass (a link that lost the
+whole event and only ever joins events after the others) stays until a link that has passed it
+sends its tag again.
+
+A new record takes a free slot. With all 24 in use, it replaces the first record that at most one
+enabled link has still to pass, or else the slots in turn. A replaced record is forgotten, so a
+later header of its tag is new. A link that runs L events ahead of the others needs up to 2L
+records at once, half of them owed by that link alone. When the other links complete each event
+before the next one arrives, a lead of up to 23 events therefore loses no event beyond the drops
+of rules 3 and 4. A longer lead can make the other links claim an event that the leading link has
+already sent, and the drops then repeat until the lead falls.
 
 A half whose event is not complete is dropped between ``TIMEOUT`` x 256 and (``TIMEOUT`` + 1) x
 256 core cycles after its claim. ``TIMEOUT`` = 0 disables the timeout.

@@ -62,12 +62,15 @@ module event_builder (
   logic [1:0]             drop_request;
   logic [1:0][1:0]        done_seen;      // [view][half]
 
-  // DROP RECORDS, ONE PER TAG
-  logic [255:0]           recorded;
-  logic [255:0][7:0]      passed;
-  logic [255:0][1:0]      earlier;        // [tag][half] half claimed before the record's event
-  logic [255:0]           record_select;  // tag of this cycle's report, or of the drop conversion
-  logic [255:0]           link_passed;    // the reporting link has passed the record
+  // DROP RECORDS
+  localparam int RECORDS = 24;
+
+  logic [RECORDS-1:0]       recorded;
+  logic [RECORDS-1:0][7:0]  drop_tag;
+  logic [RECORDS-1:0][7:0]  passed;
+  logic [RECORDS-1:0][1:0]  earlier;        // [record][half] half claimed before the record's event
+  logic [RECORDS-1:0]       record_select;  // holds the report's tag, or the tag of a drop conversion
+  logic [RECORDS-1:0]       link_passed;    // the reporting link has passed the record
 
   // CLAIM ORDER
   logic                   first_claim;    // half 0 holds the earlier claim
@@ -162,9 +165,9 @@ module event_builder (
   always_comb begin
     record_hit = 1'b0;
     record_earlier = '0;
-    for (int t = 0; t < 256; t++) begin
-      record_hit = record_hit || (record_select[t] && recorded[t] && !link_passed[t]);
-      record_earlier = record_earlier | (record_select[t] ? earlier[t] : 2'b00);
+    for (int r = 0; r < RECORDS; r++) begin
+      record_hit = record_hit || (record_select[r] && !link_passed[r]);
+      record_earlier = record_earlier | (record_select[r] ? earlier[r] : 2'b00);
     end
   end
 
@@ -217,12 +220,10 @@ module event_builder (
   // DROP CONVERSION
   logic       drop_half;
   logic       convert;
-  logic [7:0] drop_tag;
   logic [1:0] drop_earlier;
 
   assign drop_half = !drop_request[0];
   assign convert = drop_request != 2'b00 && busy[drop_half];
-  assign drop_tag = tag[drop_half];
 
   always_comb begin
     drop_earlier[drop_half] = 1'b0;
@@ -430,15 +431,18 @@ module event_builder (
   // DROP RECORDS
   // A claim of a tag clears a record that the claiming link had passed, since that record belongs
   // to an older event with the same tag.
-  logic [7:0] record_tag;
-  logic [7:0] report_links;
-  logic       record_make;
-  logic [7:0] make_links;
-  logic [1:0] make_earlier;
-  logic [7:0] added_links;
-  logic [255:0] record_add;
+  logic [7:0]         record_tag;
+  logic [7:0]         report_links;
+  logic               record_make;
+  logic [7:0]         make_links;
+  logic [1:0]         make_earlier;
+  logic [7:0]         added_links;
+  logic [RECORDS-1:0] record_add;
+  logic [RECORDS-1:0] record_free;
+  logic [RECORDS-1:0] record_victim;
+  logic [RECORDS-1:0] record_target;
 
-  assign record_tag = convert ? drop_tag : report_tag;
+  assign record_tag = convert ? tag[drop_half] : report_tag;
   assign report_links = 8'(1) << report_link;
   assign record_make = do_refuse || convert;
   assign make_links = convert ? joined[drop_half] : report_links;
@@ -446,17 +450,58 @@ module event_builder (
   assign added_links = do_join ? joined[join_half] | report_links : report_links;
 
   always_comb begin
-    for (int t = 0; t < 256; t++) begin
-      record_select[t] = record_tag == 8'(t);
-      link_passed[t] = (passed[t] & report_links) != 8'd0;
+    for (int r = 0; r < RECORDS; r++) begin
+      record_select[r] = recorded[r] && drop_tag[r] == record_tag;
+      link_passed[r] = (passed[r] & report_links) != 8'd0;
     end
   end
 
   // An event that a link joins after passing a record comes after the record's event, so the
   // links that joined it earlier have passed the record too.
   always_comb begin
-    for (int t = 0; t < 256; t++) begin
-      record_add[t] = recorded[t] && ((do_join && link_passed[t]) || (do_pass && record_select[t]));
+    for (int r = 0; r < RECORDS; r++) begin
+      record_add[r] = (do_join && recorded[r] && link_passed[r]) || (do_pass && record_select[r]);
+    end
+  end
+
+  // NEW RECORD SLOT
+  // A tag that has a record keeps its slot, and a new tag takes the first free one. With every slot
+  // in use, a record that at most one enabled link has still to pass is replaced first, since it
+  // is most likely one that a link skipped. Otherwise the slots are replaced in turn.
+  logic [$clog2(RECORDS)-1:0] next_victim;
+  logic [7:0]                 owed;
+  logic [RECORDS-1:0]         nearly_passed;
+
+  always_comb begin
+    record_free = '0;
+    record_victim = RECORDS'(1) << next_victim;
+    for (int r = RECORDS - 1; r >= 0; r--) begin
+      owed = link_active & ~passed[r];
+      nearly_passed[r] = (owed & (owed - 8'd1)) == 8'd0;
+      if (!recorded[r]) begin
+        record_free = RECORDS'(1) << r;
+      end
+    end
+    for (int r = RECORDS - 1; r >= 0; r--) begin
+      if (nearly_passed[r]) begin
+        record_victim = RECORDS'(1) << r;
+      end
+    end
+
+    if (record_select != '0) begin
+      record_target = record_select;
+    end else if (record_free != '0) begin
+      record_target = record_free;
+    end else begin
+      record_target = record_victim;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_victim <= '0;
+    end else if (record_make && record_select == '0 && record_free == '0 && nearly_passed == '0) begin
+      next_victim <= next_victim == $clog2(RECORDS)'(RECORDS - 1) ? '0 : next_victim + 1'b1;
     end
   end
 
@@ -466,27 +511,28 @@ module event_builder (
     end else if (clear_records) begin
       recorded <= '0;
     end else begin
-      for (int t = 0; t < 256; t++) begin
-        if (record_make && record_select[t]) begin
-          recorded[t] <= 1'b1;
-        end else if ((do_claim && record_select[t]) || (passed[t] | ~link_active) == 8'hFF) begin
-          recorded[t] <= 1'b0;
+      for (int r = 0; r < RECORDS; r++) begin
+        if (record_make && record_target[r]) begin
+          recorded[r] <= 1'b1;
+        end else if ((do_claim && record_select[r]) || (passed[r] | ~link_active) == 8'hFF) begin
+          recorded[r] <= 1'b0;
         end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int t = 0; t < 256; t++) begin
-      if (record_make && record_select[t]) begin
-        passed[t] <= make_links;
-        earlier[t] <= make_earlier;
+    for (int r = 0; r < RECORDS; r++) begin
+      if (record_make && record_target[r]) begin
+        drop_tag[r] <= record_tag;
+        passed[r] <= make_links;
+        earlier[r] <= make_earlier;
       end else begin
-        if (record_add[t]) begin
-          passed[t] <= passed[t] | added_links;
+        if (record_add[r]) begin
+          passed[r] <= passed[r] | added_links;
         end
         if (do_claim) begin
-          earlier[t][claim_half] <= 1'b0;
+          earlier[r][claim_half] <= 1'b0;
         end
       end
     end
