@@ -3,6 +3,7 @@ from dataclasses import dataclass, field, replace
 CLUSTER_LIMIT = 128
 WIDTH_LIMIT = 15
 COUNT_LIMIT = 255
+DROP_RECORDS = 24
 FRAME_BITS = 56
 
 # REGISTER MAP
@@ -485,7 +486,8 @@ class EventBuilder:
         self._link_enable = link_enable
         self._link_reset = link_reset
         self.halves = [None, None]
-        self.drop_records = []
+        self.slots = [None] * DROP_RECORDS
+        self.next_victim = 0
         self.target = [None] * 8
         self.next_seq = 0
         self.started = []
@@ -535,9 +537,29 @@ class EventBuilder:
     def drop_record(self, tag):
         return next((drop for drop in self.drop_records if drop.tag == tag), None)
 
+    @property
+    def drop_records(self):
+        return [drop for drop in self.slots if drop is not None]
+
     def make_drop_record(self, tag, seq, passed):
-        self.drop_records = [drop for drop in self.drop_records if drop.tag != tag]
-        self.drop_records.append(DropRecord(tag, seq, set(passed)))
+        """A tag keeps its slot, a new tag takes the first free one. With every slot in use, the
+        first record that at most one enabled link has still to pass is replaced, or else the
+        slots in turn."""
+        record = DropRecord(tag, seq, set(passed))
+        active = {link for link in range(8) if self.active(link)}
+        same = [slot for slot, drop in enumerate(self.slots) if drop is not None and drop.tag == tag]
+        free = [slot for slot, drop in enumerate(self.slots) if drop is None]
+        nearly = [slot for slot, drop in enumerate(self.slots)
+                  if drop is not None and len(active - drop.passed) <= 1]
+        if same:
+            self.slots[same[0]] = record
+        elif free:
+            self.slots[free[0]] = record
+        elif nearly:
+            self.slots[nearly[0]] = record
+        else:
+            self.slots[self.next_victim] = record
+            self.next_victim = (self.next_victim + 1) % DROP_RECORDS
         self.clear_drop_records()
 
     def drop(self, record):
@@ -574,7 +596,8 @@ class EventBuilder:
             seq = self.claim_seq()
             if None in self.halves:
                 record = HalfRecord(tag, seq, {link})
-                self.drop_records = [drop for drop in self.drop_records if drop.tag != tag]
+                self.slots = [None if drop is not None and drop.tag == tag else drop
+                              for drop in self.slots]
                 self.halves[self.halves.index(None)] = record
                 self.target[link] = record
             else:
@@ -600,7 +623,8 @@ class EventBuilder:
 
     def clear_drop_records(self):
         active = {link for link in range(8) if self.active(link)}
-        self.drop_records = [drop for drop in self.drop_records if not active <= drop.passed]
+        self.slots = [None if drop is not None and active <= drop.passed else drop
+                      for drop in self.slots]
 
     def trailer(self, link, tag, overflow=False):
         record = self.target[link]
