@@ -283,7 +283,7 @@ that led to each.
   against a stale peak.
 * **Half allocation.** A half is claimed once per event tag for all layers, and an event starts
   only when every enabled layer has completed it. A lost header or trailer is recovered by the
-  drop rule or the timeout, and the two drop records keep late links of a dropped event out of
+  drop rule or the timeout, and the drop records keep late links of a dropped event out of
   the halves.
 * **Register copy.** The datapath uses working copies of the group sets and thresholds. The copy
   is made only on ``COMMIT``, with the next start held until both views are idle.
@@ -813,10 +813,14 @@ or a bad trailer tag counts as a link error, and a layer with more than 128 clus
 first 128 and sets its overflow flag. The rules and their order are in the Bluff-TST interface
 (section Events).
 
-The builder serves one header or trailer report per cycle, links in round-robin order. Each half
-and drop record carries a 3-bit claim stamp, compared modulo 8, so the builder can tell which
-record is older. A dropped half that has not started is freed at once. The clusterers still
-writing into it get an abort and discard until their next header.
+The builder serves one header or trailer report per cycle, links in round-robin order. One bit
+holds the claim order of the two halves. Each of the 24 drop records holds its tag, the links
+that have passed it and, for each half, whether the half was claimed before the record's event,
+and every record is compared with the report's tag at once. A link that leads the others by L
+events needs up to 2L records, so the store covers a lead of 23 events. A record for each of the
+256 tags would cover any lead that the tag range allows, but at 2,300 more flops it placed at
+63.9 % utilization, far outside the outline's 52 %. A dropped half that has not started is freed
+at once. The clusterers still writing into it get an abort and discard until their next header.
 
 
 Resets
@@ -877,7 +881,7 @@ Metal revision
 
 We keep the base layers of a tape-out reusable for a fix or a revision change made in metal
 alone. The read-only register ``REVISION`` (0x07) holds the base-layer revision in bits [7:4]
-and the metal revision in bits [3:0], and reads 0x0030 at release 3.0.
+and the metal revision in bits [3:0], and reads 0x0040 at release 4.0.
 
 * Each of the eight bits comes from its own pair of kit cells, a tie-high
   (``u_revision_high_N``) and a tie-low (``u_revision_low_N``), in the wrapper ``kit_cells``
