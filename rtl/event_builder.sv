@@ -224,11 +224,7 @@ module event_builder (
 
   assign drop_half = !drop_request[0];
   assign convert = drop_request != 2'b00 && busy[drop_half];
-
-  always_comb begin
-    drop_earlier[drop_half] = 1'b0;
-    drop_earlier[!drop_half] = first_claim == drop_half;
-  end
+  assign drop_earlier = drop_half ? {1'b0, first_claim} : {!first_claim, 1'b0};
 
   // COMPLETION AND START ORDER
   logic [1:0] unstarted;
