@@ -1243,6 +1243,152 @@ package test_program_pkg;
       emit_lead_run(2, 0, 8'hC1, 13'b1_0110_1101_1000, 13'b0_0010_0100_1000);
     endfunction
 
+    // TEST: DROP CAPACITY
+
+    localparam int REFUSING_LINK = 0;         // sends the refused tags alone
+    localparam int MISSING_LINK = 7;          // keeps both halves waiting
+    localparam int RECORD_SLOTS = 24;
+
+    function void emit_settled_drops(input int drops, input string text);
+      emit({8'h06, 56'h0});
+      emit_wait(40);
+      emit_check(text);
+      emit_read(DROP_COUNT, 16'hFFFF, 16'(drops));
+    endfunction
+
+    // Links 1 to 6 send the tag, which every record of this part still owes to them and to
+    // MISSING_LINK.
+    function void emit_owing(input logic [7:0] tag);
+      for (int link = 1; link < 8; link++)
+        if (link != MISSING_LINK)
+          emit_link(link, tag, tag);
+    endfunction
+
+    // Both halves wait for MISSING_LINK, so every new tag is refused under rule 3 and no header
+    // drops a half. REFUSING_LINK fills the 24 records and replaces the first two in turn. Links
+    // 1 to 6 then leave two records owed by MISSING_LINK alone, and the next two records replace
+    // those instead of the slots in turn. These links send their tags in another order than
+    // REFUSING_LINK, which the sender rules forbid. No link joins a half meanwhile, so the order
+    // cannot pass a record on.
+    function void emit_record_capacity();
+      note("drop records filled and replaced in turn");
+      emit_reset();
+      emit_thresholds(2);
+      emit_write(TIMEOUT, 16'h0000);
+      one_strip_event();
+      for (int link = 0; link < 8; link++)
+        if (link != MISSING_LINK) begin
+          emit_link(link, 8'h50, 8'h50);
+          emit_link(link, 8'h51, 8'h51);
+        end
+      emit_settled_drops(0, "both halves waiting");
+
+      // slots 0 to 23 hold 60 to 77 when taken from the first free one, and 78 and 79 replace
+      // 60 and 61
+      for (int index = 0; index < RECORD_SLOTS; index++)
+        emit_link(REFUSING_LINK, 8'h60 + 8'(index), 8'h60 + 8'(index));
+      emit_settled_drops(24, "24 refused tags");
+      emit_link(REFUSING_LINK, 8'h78, 8'h78);
+      emit_link(REFUSING_LINK, 8'h79, 8'h79);
+      emit_settled_drops(26, "two refused tags beyond the 24 records");
+
+      // passed records owed by MISSING_LINK alone, in slots 13 and 14
+      note("records owed by one link");
+      emit_owing(8'h6D);
+      emit_owing(8'h6E);
+      emit_settled_drops(26, "records of 6D and 6E passed");
+
+      // replaced tags are new and refused, and their records replace those of 6D and 6E
+      emit_owing(8'h60);
+      emit_settled_drops(27, "replaced tag 60 sent again");
+      emit_owing(8'h61);
+      emit_settled_drops(28, "replaced tag 61 sent again");
+
+      // slot 2 kept its record, so 62 is discarded
+      emit_owing(8'h62);
+      emit_settled_drops(28, "tag 62 of a kept record");
+      emit_owing(8'h6D);
+      emit_settled_drops(29, "replaced tag 6D sent again");
+
+      note("waiting events completed");
+      void'(emit_expectation(8'h50, 6'h04, 6'h00, 0));
+      void'(emit_expectation(8'h51, 6'h00, 6'h00, 0));
+      emit_link(MISSING_LINK, 8'h50, 8'h50);
+      emit_link(MISSING_LINK, 8'h51, 8'h51);
+      emit_settle();
+      emit_check("waiting events completed");
+      emit_read(EVENT_COUNT, 16'hFFFF, 16'h0002);
+      emit_read(DROP_COUNT, 16'hFFFF, 16'd29);
+    endfunction
+
+    // Every link sends the events one slot apart, and the given link a word after the others or
+    // a word before them.
+    function void emit_served(input int served, input bit served_last, input logic [7:0] first_tag,
+                              input int events);
+      for (int link = 0; link < 8; link++)
+        emit_link_idle(link, ALIGN_CYCLES + (((link == served) == served_last) ? HEADER_OFFSET : 0));
+      for (int index = 0; index < events; index++)
+        for (int link = 0; link < 8; link++) begin
+          emit_link(link, first_tag + 8'(index), first_tag + 8'(index));
+          emit_link_idle(link, SLOT_CYCLES - 8 * (event_strips[link].size() + 2));
+        end
+    endfunction
+
+    // LOST_LINK misses the first event while in LINK_RESET, and its header of the second drops
+    // that event under rule 4. The record stays, owed by LOST_LINK alone, while that link is
+    // served after the others. Its own header of the tag then passes the record and discards the
+    // event, which its next header drops again. Sent again by the others first, the tag is built.
+    function void emit_record_kept();
+      logic [7:0] first_tag;
+
+      first_tag = 8'h81;
+      note("record of an event lost on one link");
+      emit_reset();
+      emit_thresholds(2);
+      emit_write(TIMEOUT, 16'h0000);
+      one_strip_event();
+      emit_write(LINK_RESET, 16'd1 << LOST_LINK);
+      emit_link(LOST_LINK, first_tag, first_tag);
+      emit({8'h06, 56'h0});
+      emit_write(LINK_RESET, 16'h0000);
+      emit({8'h85, 56'h0});
+      for (int link = 0; link < 8; link++)
+        if (link != LOST_LINK)
+          emit_link(link, first_tag, first_tag);
+      emit_settled_drops(0, "event waiting for the lost link");
+
+      for (int index = 1; index <= 4; index++)
+        void'(emit_expectation(first_tag + 8'(index), (index == 1) ? 6'h04 : 6'h00, 6'h00, 0));
+      emit_served(LOST_LINK, 1, first_tag + 8'd1, 4);
+      emit_settle();
+      emit_check("events after the lost one, lost link served last");
+      emit_read(EVENT_COUNT, 16'hFFFF, 16'h0004);
+      emit_read(DROP_COUNT, 16'hFFFF, 16'h0001);
+
+      note("tag of the lost event sent again, lost link served first");
+      emit_served(LOST_LINK, 0, first_tag, 1);
+      emit_settled_drops(1, "tag of the lost event sent again, lost link served first");
+      void'(emit_expectation(first_tag + 8'd5, 6'h04, 6'h00, 0));
+      emit_served(LOST_LINK, 1, first_tag + 8'd5, 1);
+      emit_settle();
+      emit_check("next event after the discarded one");
+      emit_read(EVENT_COUNT, 16'hFFFF, 16'h0005);
+      emit_read(DROP_COUNT, 16'hFFFF, 16'h0002);
+
+      note("tag of the lost event sent again, lost link served last");
+      void'(emit_expectation(first_tag, 6'h00, 6'h00, 0));
+      emit_served(LOST_LINK, 1, first_tag, 1);
+      emit_settle();
+      emit_check("tag of the lost event sent again, lost link served last");
+      emit_read(EVENT_COUNT, 16'hFFFF, 16'h0006);
+      emit_read(DROP_COUNT, 16'hFFFF, 16'h0002);
+    endfunction
+
+    function void build_drop_capacity();
+      emit_record_capacity();
+      emit_record_kept();
+    endfunction
+
     // TEST: COMMIT PENDING
 
     // A CONTROL write with bit 0 clear, of 0 and of MBIST_START, while COMMIT waits for a long
