@@ -1384,9 +1384,64 @@ package test_program_pkg;
       emit_read(DROP_COUNT, 16'hFFFF, 16'h0002);
     endfunction
 
+    // LEADING_LINK loses the first 16 events in LINK_RESET and then sends each event 16 slots
+    // ahead of the others, its header first. In slots 1 to 16 every claim is dropped under rule 4,
+    // which makes 31 records, 15 of them owed by LEADING_LINK alone. The new records replace
+    // those, so the others pass the records of 17 to 32. Tags 33 and 34 wait in the halves and
+    // are built, 35 to 40 are refused. Every tag is then sent again with LEADING_LINK last and
+    // is built.
+    function void emit_long_lead();
+      localparam int LONG_LEAD = 16;
+      localparam int LONG_EVENTS = 40;
+      logic [7:0] first_tag;
+
+      first_tag = 8'hC1;
+      note("lead of 16 events");
+      emit_reset();
+      emit_thresholds(2);
+      emit_write(TIMEOUT, 16'h0000);
+      one_strip_event();
+      emit_write(LINK_RESET, 16'd1 << LEADING_LINK);
+      for (int number = 0; number < LONG_LEAD; number++) begin
+        emit_link(LEADING_LINK, first_tag + 8'(number), first_tag + 8'(number));
+        emit_link_idle(LEADING_LINK, SLOT_CYCLES - 8 * (event_strips[LEADING_LINK].size() + 2));
+      end
+      emit({8'h06, 56'h0});
+      emit_write(LINK_RESET, 16'h0000);
+      emit({8'h85, 56'h0});
+
+      void'(emit_expectation(first_tag + 8'd32, 6'h04, 6'h00, 0));
+      void'(emit_expectation(first_tag + 8'd33, 6'h00, 6'h00, 0));
+      for (int link = 0; link < 8; link++)
+        emit_link_idle(link, ALIGN_CYCLES + ((link == LEADING_LINK) ? 0 : HEADER_OFFSET));
+      for (int slot = 0; slot < LONG_EVENTS; slot++)
+        for (int link = 0; link < 8; link++) begin
+          int number;
+          number = slot + ((link == LEADING_LINK) ? LONG_LEAD : 0);
+          if (number >= LONG_EVENTS)
+            continue;
+          emit_link(link, first_tag + 8'(number), first_tag + 8'(number));
+          emit_link_idle(link, SLOT_CYCLES - 8 * (event_strips[link].size() + 2));
+        end
+      emit_settle();
+      emit_check("lead of 16 events");
+      emit_read(EVENT_COUNT, 16'hFFFF, 16'd2);
+      emit_read(DROP_COUNT, 16'hFFFF, 16'd38);
+
+      note("tags used again after the lead of 16 events");
+      for (int number = 0; number < LONG_EVENTS; number++)
+        void'(emit_expectation(first_tag + 8'(number), 6'h00, 6'h00, 0));
+      emit_served(LEADING_LINK, 1, first_tag, LONG_EVENTS);
+      emit_settle();
+      emit_check("tags used again after the lead of 16 events");
+      emit_read(EVENT_COUNT, 16'hFFFF, 16'd42);
+      emit_read(DROP_COUNT, 16'hFFFF, 16'd38);
+    endfunction
+
     function void build_drop_capacity();
       emit_record_capacity();
       emit_record_kept();
+      emit_long_lead();
     endfunction
 
     // TEST: COMMIT PENDING
