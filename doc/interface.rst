@@ -243,11 +243,13 @@ order, an event that a link joins after passing a record comes after the record'
 links that joined that event before it have passed the record too. A drop record is cleared once
 every enabled link has passed it. A record that a link can no longer pass (a link that lost the
 whole event and only ever joins events after the others) stays until a link that has passed it
-sends its tag again.
+sends its tag again. If the link that lost the event sends that tag first, its header passes the
+record and is discarded, and the new event is dropped without it.
 
-A new record takes a free slot. With all 24 in use, it replaces the first record that at most one
-enabled link has still to pass, or else the slots in turn. A replaced record is forgotten, so a
-later header of its tag is new. A link that runs L events ahead of the others needs up to 2L
+The records sit in 24 slots, numbered from 0. A new record takes the lowest free slot. With all
+24 in use, it replaces the record in the lowest slot that at most one enabled link has still to
+pass, or else the slots in turn, starting from slot 0 after reset. A replaced record is forgotten,
+so a later header of its tag is new. A link that runs L events ahead of the others needs up to 2L
 records at once, half of them owed by that link alone. When the other links complete each event
 before the next one arrives, a lead of up to 23 events therefore loses no event beyond the drops
 of rules 3 and 4. A longer lead can make the other links claim an event that the leading link has
