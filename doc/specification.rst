@@ -511,6 +511,10 @@ At 8 lanes the placed, scan-replaced netlist measures 0.788 mm2 of cells, so the
 52.0 % (run record "Placement"). The flow places the 70 um bond pads outside the pad row, which
 adds 70 um a side to the estimate above: the die is 3,595 x 1,671 um.
 
+The drop records of release 4.0 add 0.063 mm2 of cells after the freeze. On the same outline the
+floorplan check reads 54.3 %, inside its band of 49 to 55 %, which leaves about 0.019 mm2 for
+later changes before the band is left (run record "Drop records").
+
 Macro rows
 ----------
 
