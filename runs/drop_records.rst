@@ -129,3 +129,79 @@ Layout
 The floorplan check reads 54.3 % (54.8 % with the spares) against its band of 49 to 55 %.
 ``make spare-check`` passed (90 groups, farthest cell 122.9 um from one, 1,624 clock leaves of at
 most 7 loads) and ``make revision-check`` read 0x40 from 8 abutted tie pairs.
+
+Sign-off
+========
+
+Two recorded runs in the working clone (``--record --only`` size, bench, placement, routing,
+parasitics, slack, power, exceptions, constrained and goals) wrote the figures of the new layout to
+``runs/signoff.csv`` (a345a99). A clean clone of a345a99 with an empty ``build/`` then built the
+layout to the same final DEF and GDS, and ran the release runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Excerpt
+   * - ``make signoff CORE_PERIOD_NS=6.666 SIGNOFF_FLAGS=--release`` (22:54 to 23:24)
+     - ``SIGNOFF PASS bluff_tst_150: 30 passed``; own checks passed
+     - ``signoff_release_a345a99_150.txt``
+   * - ``make signoff CORE_PERIOD_NS=7.407 SIGNOFF_FLAGS=--release`` (23:24 to 23:57)
+     - ``SIGNOFF PASS bluff_tst: 30 passed``; own checks passed
+     - ``signoff_release_a345a99_135.txt``
+
+Some lines of the first::
+
+    PASS  slack        84 of 84 items passed, 202 s
+    PASS  gatesim      24 of 24 items passed, 1586 s
+    PASS  mutants      2 of 2 items passed, 1670 s
+    SIGNOFF PASS bluff_tst_150: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    mode func: insertion 2.222 ns (underated 2.116), skew 0.434 ns (underated 0.319), 7776 sinks; pass
+    PASS trigger latency 36.618 ns, 3.382 ns of spare against 40.000 ns
+    PASS scan chains: 8927 flops in 4 chains
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 3.0 (release runs of 9be2ac6)
+     - 4.0 (release runs of a345a99)
+   * - Cells after synthesis
+     - 37,915
+     - 41,101
+   * - Setup, 150 MHz and 135 MHz
+     - +0.271 ns, +0.271 ns
+     - +0.277 ns, +0.386 ns
+   * - Hold
+     - +0.035 ns
+     - +0.054 ns
+   * - Trigger latency, 150 MHz and 135 MHz
+     - 36.550 ns, 39.514 ns
+     - 36.618 ns, 39.582 ns
+   * - Power, 150 MHz and 135 MHz
+     - 57.65 mW, 52.41 mW
+     - 60.98 mW, 55.40 mW
+   * - Static drop at 1.25 x the 150 MHz power, VDD and VSS
+     - 5.83 mV, 6.20 mV
+     - 6.19 mV, 6.37 mV
+   * - Mutants over all modules, in control
+     - 26 of 30, 16 of 20
+     - 26 of 30 caught (mutant 10 proved equivalent besides), 16 of 20
+   * - Coverage, lines and branches
+     - 99.36 %, 99.17 %
+     - 99.37 %, 99.18 %
+
+``make power-integrity`` in the release clone rewrote ``power_integrity.rst`` (least pad share
+14.2 %, ``u_pad_vss_n1``), and ``make views timing-reports`` and ``make timing-record`` ran in the
+working clone on the same layout (``timing_by_mode.rst``; board hold window 0.74 ns at the fast
+corner, was 0.79 ns).
+
+Not checked
+===========
+
+* The limit of a 23-event lead rests on the reference model with every event complete before the
+  next; the bench runs a lead of 16 (``drop_capacity``), not 23 or 24.
+* ``drop_capacity`` reaches the replacement paths with links that send tags in different orders,
+  which the sender rules forbid.
+* The port comparison of the mutant survivors was not repeated on the 4.0 RTL.

@@ -635,3 +635,21 @@ mode, where words come every 8 core cycles, is still unexamined for 102.
 Not run: the start run's random register start in Verilator (the simulator starts the registers
 at x), any stimulus beyond the design's bench, and the sign-off bench check, since neither the
 bench nor the design description changed.
+
+Release 4.0
+===========
+
+The drop records of release 4.0 change only the event builder, and the draw is the same as on the
+release 3.0 RTL. The first run of the check on the new RTL (``signoff run --only
+lock,design,bench,coverage,mutants``) refused the whole design as holding a combinational loop
+before any proof, so mutant 10 stayed undecided and the score read 25 of 30. The loop was the
+order bits of a converted half, written through two variable indices, which synthesis read as a
+mux feeding itself. Once they were written as one expression (acadd80), the prover decided
+mutant 10 again.
+
+Both release runs of a345a99 read 26 of 30 over all modules, with survivors 1, 2, 9 and 29 and
+mutant 10 proved equivalent, and 16 of 20 in control, with survivors 91, 98, 102 and 107
+(``runs/signoff_release_a345a99_150.txt``, ``runs/signoff_release_a345a99_135.txt``). No mutant
+fell in the new drop-record logic. The builder still answers a header in the cycle after its
+report, so the argument for 102 is unchanged; the port comparison above was not repeated on the
+4.0 RTL.

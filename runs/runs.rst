@@ -371,6 +371,37 @@ after, are in ``tapeout_review_fixes.rst``.
      - 0 (router), 0 (decks, main and extra rules)
      - 920,696
 
+   * - `drop_records`_ a record per tag, ``make final`` stopped in the fill step
+     - cdf1a3f
+     - global and detailed route; floorplan check failed at 63.9 % utilization
+     - +0.066 (flow, route)
+     - 0
+     - +0.313 (flow, route)
+     - 0
+     - 0 (router)
+     - 1,117,063 (floorplan check)
+   * - `drop_records`_ 32 records replaced in turn, ``make place`` (150ea0a with ``RECORDS`` = 32 and no
+       replacement preference, not committed)
+     - 150ea0a (changed)
+     - detailed placement; floorplan check 54.7 %
+     - -1.704 (flow, placement)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 862,978 (floorplan check)
+   * - `drop_records`_ 24 drop records, ``make final`` in the working clone and a clean clone,
+       release runs of both grades
+     - acadd80 (layout), a345a99 (release runs)
+     - GDS with seal ring and fill; ``SIGNOFF PASS`` at both grades (30 passed each); own checks
+       passed, skew 0.434 ns; extra DRC rules running
+     - +0.277 (sign-off, ``clk_core``)
+     - 0
+     - +0.054 (shift and capture, fast, sign-off)
+     - 0
+     - 0 (router), 0 (decks, main rules)
+     - 977,920
+
 .. _speed_grade_150: speed_grade_150.rst
 .. _first_synthesis: first_synthesis.rst
 .. _placement: placement.rst
@@ -389,3 +420,4 @@ after, are in ``tapeout_review_fixes.rst``.
 .. _spare_cells: spare_cells.rst
 .. _release_2_2: release_2_2.rst
 .. _interface_defects: interface_defects.rst
+.. _drop_records: drop_records.rst
