@@ -131,7 +131,8 @@ of release 3.0, both made without a new run.
      - Define utilization on the scan-replaced netlist plus macros. Tighten the macro row to
        2,603 um, and move the vote macros to the short edges before changing utilization.
      - own floorplan check in CI
-     - passes in CI (52.0% at freeze, 52.5% after d572093)
+     - passes in CI (52.0% at freeze, 52.5% after d572093, 54.3% with the drop records of release
+       4.0, acadd80)
    * - 12
      - A link that loses a header or a trailer never completes its layer. The half stays claimed
        for ever and every later event is dropped.
