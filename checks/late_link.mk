@@ -76,7 +76,7 @@ late-link-sweep-selftest:
 	  tb/test_program_pkg.sv > $(FIXED_HEADER_BENCH)
 	! cmp -s tb/test_program_pkg.sv $(FIXED_HEADER_BENCH)
 	cp rtl/*.sv $(NEVER_DROP_RTL)/
-	sed -i 's/overtaken\[h\] = busy\[h\] \&\& reference/overtaken[h] = busy[h] \&\& !started[h] \&\& reference/' \
+	sed -i 's/overtaken\[h\] = busy\[h\] \&\& !done/overtaken[h] = busy[h] \&\& !started[h] \&\& !done/' \
 	  $(NEVER_DROP_RTL)/event_builder.sv
 	! cmp -s rtl/event_builder.sv $(NEVER_DROP_RTL)/event_builder.sv
 	cp rtl/*.sv $(M109_RTL)/
