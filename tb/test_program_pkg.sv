@@ -1384,25 +1384,25 @@ package test_program_pkg;
       emit_read(DROP_COUNT, 16'hFFFF, 16'h0002);
     endfunction
 
-    // LEADING_LINK loses the first 16 events in LINK_RESET and then sends each event 16 slots
-    // ahead of the others, its header first. In slots 1 to 16 every claim is dropped under rule 4,
-    // which makes 31 records, 15 of them owed by LEADING_LINK alone. The new records replace
-    // those, so the others pass the records of 17 to 32. Tags 33 and 34 wait in the halves and
-    // are built, 35 to 40 are refused. Every tag is then sent again with LEADING_LINK last and
-    // is built.
-    function void emit_long_lead();
-      localparam int LONG_LEAD = 16;
-      localparam int LONG_EVENTS = 40;
-      logic [7:0] first_tag;
+    // LEADING_LINK loses the first lead events in LINK_RESET and then sends each event lead slots
+    // ahead of the others, its header first. In slots 1 to lead every claim is dropped under rule
+    // 4, which makes 2 x lead - 1 records, lead - 1 of them owed by LEADING_LINK alone. The new
+    // records replace those, so the others pass the records of the events that LEADING_LINK sent
+    // in these slots. The next two tags, from first_built on, wait in the halves and are built,
+    // and the rest are refused. Every event is counted once, as started or as dropped. Every tag
+    // is then sent again with LEADING_LINK last and is built without a drop.
+    function void emit_long_lead(input int lead, input int events, input logic [7:0] first_tag,
+                                 input int first_built);
+      string text;
 
-      first_tag = 8'hC1;
-      note("lead of 16 events");
+      text = $sformatf("lead of %0d events", lead);
+      note(text);
       emit_reset();
       emit_thresholds(2);
       emit_write(TIMEOUT, 16'h0000);
       one_strip_event();
       emit_write(LINK_RESET, 16'd1 << LEADING_LINK);
-      for (int number = 0; number < LONG_LEAD; number++) begin
+      for (int number = 0; number < lead; number++) begin
         emit_link(LEADING_LINK, first_tag + 8'(number), first_tag + 8'(number));
         emit_link_idle(LEADING_LINK, SLOT_CYCLES - 8 * (event_strips[LEADING_LINK].size() + 2));
       end
@@ -1410,38 +1410,46 @@ package test_program_pkg;
       emit_write(LINK_RESET, 16'h0000);
       emit({8'h85, 56'h0});
 
-      void'(emit_expectation(first_tag + 8'd32, 6'h04, 6'h00, 0));
-      void'(emit_expectation(first_tag + 8'd33, 6'h00, 6'h00, 0));
+      void'(emit_expectation(first_tag + 8'(first_built - 1), 6'h04, 6'h00, 0));
+      void'(emit_expectation(first_tag + 8'(first_built), 6'h00, 6'h00, 0));
       for (int link = 0; link < 8; link++)
         emit_link_idle(link, ALIGN_CYCLES + ((link == LEADING_LINK) ? 0 : HEADER_OFFSET));
-      for (int slot = 0; slot < LONG_EVENTS; slot++)
+      for (int slot = 0; slot < events; slot++)
         for (int link = 0; link < 8; link++) begin
           int number;
-          number = slot + ((link == LEADING_LINK) ? LONG_LEAD : 0);
-          if (number >= LONG_EVENTS)
+          number = slot + ((link == LEADING_LINK) ? lead : 0);
+          if (number >= events)
             continue;
           emit_link(link, first_tag + 8'(number), first_tag + 8'(number));
           emit_link_idle(link, SLOT_CYCLES - 8 * (event_strips[link].size() + 2));
         end
       emit_settle();
-      emit_check("lead of 16 events");
+      emit_check(text);
       emit_read(EVENT_COUNT, 16'hFFFF, 16'd2);
-      emit_read(DROP_COUNT, 16'hFFFF, 16'd38);
+      emit_read(DROP_COUNT, 16'hFFFF, 16'(events - 2));
 
-      note("tags used again after the lead of 16 events");
-      for (int number = 0; number < LONG_EVENTS; number++)
+      text = $sformatf("tags used again after the lead of %0d events", lead);
+      note(text);
+      for (int number = 0; number < events; number++)
         void'(emit_expectation(first_tag + 8'(number), 6'h00, 6'h00, 0));
-      emit_served(LEADING_LINK, 1, first_tag, LONG_EVENTS);
+      emit_served(LEADING_LINK, 1, first_tag, events);
       emit_settle();
-      emit_check("tags used again after the lead of 16 events");
-      emit_read(EVENT_COUNT, 16'hFFFF, 16'd42);
-      emit_read(DROP_COUNT, 16'hFFFF, 16'd38);
+      emit_check(text);
+      emit_read(EVENT_COUNT, 16'hFFFF, 16'(events + 2));
+      emit_read(DROP_COUNT, 16'hFFFF, 16'(events - 2));
     endfunction
 
     function void build_drop_capacity();
       emit_record_capacity();
       emit_record_kept();
-      emit_long_lead();
+
+      // 31 records, 15 owed by LEADING_LINK alone, tags 33 and 34 built, 35 to 40 refused
+      emit_long_lead(16, 40, 8'hC1, 33);
+
+      // The longest lead that 24 records serve. Without the replacement it would need 45 records,
+      // 22 owed by LEADING_LINK alone. Tags 1 to 46 are dropped under rule 4, 47 and 48 are built
+      // and 49 to 60 are refused, as the reference model gives for this traffic.
+      emit_long_lead(23, 60, 8'h41, 47);
     endfunction
 
     // TEST: COMMIT PENDING
