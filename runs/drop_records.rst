@@ -200,8 +200,12 @@ corner, was 0.79 ns).
 Not checked
 ===========
 
-* The limit of a 23-event lead rests on the reference model with every event complete before the
-  next; the bench runs a lead of 16 (``drop_capacity``), not 23 or 24.
+* The limit of a 23-event lead was worked out on the reference model with every event complete
+  before the next. After the release runs, commit 5e77676 added to ``drop_capacity`` a lead of 23
+  events over 60, whose counters and frames come from the model: it passes on the 4.0 RTL and
+  failed on copies with 22 and 23 records. The bench check of sign-off (``--only
+  lock,design,bench``) passed with it at both grades, but the release runs of a345a99 did not
+  include it, and only the leading link served first was run.
 * ``drop_capacity`` reaches the replacement paths with links that send tags in different orders,
   which the sender rules forbid.
 * The port comparison of the mutant survivors was not repeated on the 4.0 RTL.
