@@ -291,7 +291,7 @@ of release 3.0, both made without a new run.
      - ``make gds-repeat`` and two clean builds; ``make gds-xor`` against the 2.1 GDS with its
        self-test on a moved shape; ``signoff run --only drc`` with the extra rules on the GDS
        ``2de64724fcfe`` (``runs/release_2_2.rst``)
-     - open: one GDS md5 ``2de64724fcfe`` in two clean builds and ``make gds-repeat``; XOR against 2.1 empty on 57 layers, its self-test failed on a moved shape; the extra rules on that GDS had no verdict at 09:12 (``runs/release_2_2.rst``); on release 3.0's GDS ``22bc8bfba3b1``, also written without time, the extra rules passed (``runs/signoff_drc_9be2ac6_150.txt``)
+     - open: one GDS md5 ``2de64724fcfe`` in two clean builds and ``make gds-repeat``; XOR against 2.1 empty on 57 layers, its self-test failed on a moved shape; the extra rules on that GDS had no verdict at 09:12 (``runs/release_2_2.rst``); on release 3.0's GDS ``22bc8bfba3b1`` and release 4.0's ``05b05b07cea9``, also written without time, the extra rules passed (``runs/signoff_drc_9be2ac6_150.txt``, ``runs/signoff_drc_acadd80_150.txt``)
    * - R2
      - No fix can be made in metal after tape-out. The layout has no spare cells, and ``ID`` is a
        constant folded into the read logic, so even a revision change needs new base layers.

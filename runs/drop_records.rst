@@ -192,6 +192,11 @@ Some lines of the first::
      - 99.36 %, 99.17 %
      - 99.37 %, 99.18 %
 
+The kit's extra DRC rules ran on the same GDS in a run of their own in the working clone and
+passed (22:37 to 01:41, ``signoff_drc_acadd80_150.txt``). Extra part 0 ended last at 01:41 and
+extra part 4 at 00:25, both with 0 errors; the 672 markers where a bond pad meets its I/O cell lie
+inside black boxes and are not counted, as in every earlier run.
+
 ``make power-integrity`` in the release clone rewrote ``power_integrity.rst`` (least pad share
 14.2 %, ``u_pad_vss_n1``), and ``make views timing-reports`` and ``make timing-record`` ran in the
 working clone on the same layout (``timing_by_mode.rst``; board hold window 0.74 ns at the fast

@@ -394,12 +394,12 @@ after, are in ``tapeout_review_fixes.rst``.
        release runs of both grades
      - acadd80 (layout), a345a99 (release runs)
      - GDS with seal ring and fill; ``SIGNOFF PASS`` at both grades (30 passed each); own checks
-       passed, skew 0.434 ns; extra DRC rules running
+       passed, skew 0.434 ns; extra DRC rules passed
      - +0.277 (sign-off, ``clk_core``)
      - 0
      - +0.054 (shift and capture, fast, sign-off)
      - 0
-     - 0 (router), 0 (decks, main rules)
+     - 0 (router), 0 (decks, main and extra rules)
      - 977,920
 
 .. _speed_grade_150: speed_grade_150.rst
