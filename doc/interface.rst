@@ -214,8 +214,8 @@ Halves and drops
 
 Each layer list holds two event buffers (halves), common to all eight layers. A half is claimed
 per event tag, so every layer of an event writes into the same half. The chip tracks two half
-records and up to 24 drop records (events refused or abandoned), one per tag. Header and trailer
-reports are handled one per core cycle, taking the links in round-robin order.
+records and a drop record for each of the 256 tags (events refused or abandoned). Header and
+trailer reports are handled one per core cycle, taking the links in round-robin order.
 
 A header of tag T on an enabled link that is not in reset is handled as follows:
 
@@ -237,23 +237,24 @@ was made from, and the record of a refused event is younger than both halves.
 A trailer on a link that has joined the event sets that layer's done flag. A trailer whose tag
 differs from its header's is a link error, and the event is dropped.
 
-A link passes a drop record with its header of that tag. Links that had joined an event before it
-was dropped have passed its record already. Because every link sends the events in the same
-order, an event that a link joins after passing a record comes after the record's event, so the
-links that joined that event before it have passed the record too. A drop record is cleared once
-every enabled link has passed it. A record that a link can no longer pass (a link that lost the
-whole event and only ever joins events after the others) stays until a link that has passed it
-sends its tag again. If the link that lost the event sends that tag first, its header passes the
-record and is discarded, and the new event is dropped without it.
+A link passes a drop record with its own header of that tag, or once the chip sees that the link
+has sent an event that comes after the record's event. Every link sends the events in the same
+order, so an event comes after another when a link has sent both in that order. The chip sees it
+in these cases:
 
-The records sit in 24 slots, numbered from 0. A new record takes the lowest free slot. With all
-24 in use, it replaces the record in the lowest slot that at most one enabled link has still to
-pass, or else the slots in turn, starting from slot 0 after reset. A replaced record is forgotten,
-so a later header of its tag is new. A link that runs L events ahead of the others needs up to 2L
-records at once, half of them owed by that link alone. When the other links complete each event
-before the next one arrives, a lead of up to 23 events therefore loses no event beyond the drops
-of rules 3 and 4. A longer lead can make the other links claim an event that the leading link has
-already sent, and the drops then repeat until the lead falls.
+* Links that had joined an event before it was dropped have passed its record.
+* A half that a link claims or joins after passing a record holds an event after the record's
+  event. Every link that has joined the half, or joins it later, passes the record.
+* A half that a link claims or joins after joining the other half holds the later of the two
+  events, since rule 4 would otherwise have dropped the other half. When the earlier half is
+  dropped, or its links pass a record in the way above, every link that has joined the later half,
+  or joins it later, passes that record too.
+
+A drop record is cleared once every enabled link has passed it, or when a link that has passed it
+claims its tag. No record is replaced, so a lead or a lag of any length that the tag range allows
+loses no event beyond the drops of rules 3 and 4. A link that lost a whole event gets its record
+at the first later event that it shares with a link that had passed the record. If it sends that
+tag again before it shares such an event, its header passes the record and is discarded.
 
 A half whose event is not complete is dropped between ``TIMEOUT`` x 256 and (``TIMEOUT`` + 1) x
 256 core cycles after its claim. ``TIMEOUT`` = 0 disables the timeout.

@@ -62,18 +62,17 @@ module event_builder (
   logic [1:0]             drop_request;
   logic [1:0][1:0]        done_seen;      // [view][half]
 
-  // DROP RECORDS
-  localparam int RECORDS = 24;
-
-  logic [RECORDS-1:0]       recorded;
-  logic [RECORDS-1:0][7:0]  drop_tag;
-  logic [RECORDS-1:0][7:0]  passed;
-  logic [RECORDS-1:0][1:0]  earlier;        // [record][half] half claimed before the record's event
-  logic [RECORDS-1:0]       record_select;  // holds the report's tag, or the tag of a drop conversion
-  logic [RECORDS-1:0]       link_passed;    // the reporting link has passed the record
+  // DROP RECORDS, ONE PER TAG
+  logic [255:0]           recorded;
+  logic [255:0][7:0]      passed;
+  logic [255:0][1:0]      earlier;        // [tag][half] half claimed before the record's event
+  logic [255:0][1:0]      ahead;          // [tag][half] half holds an event after the record's event
+  logic [255:0]           record_select;  // tag of this cycle's report, or of the drop conversion
+  logic [255:0]           link_passed;    // the reporting link has passed the record
 
   // CLAIM ORDER
   logic                   first_claim;    // half 0 holds the earlier claim
+  logic [1:0]             after_other;    // a link sent the other half's event before this half's
 
   // LINK STATE
   logic [7:0]             link_active;
@@ -165,9 +164,9 @@ module event_builder (
   always_comb begin
     record_hit = 1'b0;
     record_earlier = '0;
-    for (int r = 0; r < RECORDS; r++) begin
-      record_hit = record_hit || (record_select[r] && !link_passed[r]);
-      record_earlier = record_earlier | (record_select[r] ? earlier[r] : 2'b00);
+    for (int t = 0; t < 256; t++) begin
+      record_hit = record_hit || (record_select[t] && recorded[t] && !link_passed[t]);
+      record_earlier = record_earlier | (record_select[t] ? earlier[t] : 2'b00);
     end
   end
 
@@ -418,86 +417,69 @@ module event_builder (
   end
 
   // CLAIM ORDER
+  // A half that a link claims or joins after joining the other half holds the later event, since
+  // the other half would have been dropped by rule 4 had it come later.
   always_ff @(posedge clk) begin
     if (do_claim) begin
       first_claim <= claim_half;
+      after_other[claim_half] <= busy[!claim_half] && joined[!claim_half][report_link];
+      after_other[!claim_half] <= 1'b0;
+    end else if (do_join && busy[!join_half] && joined[!join_half][report_link]) begin
+      after_other[join_half] <= 1'b1;
     end
   end
 
   // DROP RECORDS
   // A claim of a tag clears a record that the claiming link had passed, since that record belongs
   // to an older event with the same tag.
-  logic [7:0]         record_tag;
-  logic [7:0]         report_links;
-  logic               record_make;
-  logic [7:0]         make_links;
-  logic [1:0]         make_earlier;
-  logic [7:0]         added_links;
-  logic [RECORDS-1:0] record_add;
-  logic [RECORDS-1:0] record_free;
-  logic [RECORDS-1:0] record_victim;
-  logic [RECORDS-1:0] record_target;
+  logic [7:0]   record_tag;
+  logic [7:0]   report_links;
+  logic         record_make;
+  logic         drop_later;       // the other half holds an event after the converted half's
+  logic [7:0]   make_links;
+  logic [1:0]   make_earlier;
+  logic [1:0]   make_ahead;
+  logic         join_later;       // the other half holds an event after the joined half's
+  logic [7:0]   join_links;
+  logic [1:0]   join_ahead;
+  logic [255:0] record_join;
+  logic [255:0] record_new;       // the record is made, or made afresh
+  logic [255:0] record_set;       // links are added to the record
+  logic [7:0]   record_links;     // links written into the records of this cycle
+  logic [1:0]   record_ahead;     // halves marked in the records of this cycle
+  logic [1:0]   claim_clear;      // half claimed in this cycle
 
   assign record_tag = convert ? tag[drop_half] : report_tag;
   assign report_links = 8'(1) << report_link;
   assign record_make = do_refuse || convert;
-  assign make_links = convert ? joined[drop_half] : report_links;
+  assign drop_later = busy[!drop_half] && after_other[!drop_half];
+  assign make_links = convert ? joined[drop_half] | (drop_later ? joined[!drop_half] : 8'd0) : report_links;
   assign make_earlier = convert ? drop_earlier : 2'b11;
-  assign added_links = do_join ? joined[join_half] | report_links : report_links;
+  assign make_ahead = (convert && drop_later) ? 2'(1) << !drop_half : 2'b00;
+  assign join_later = busy[!join_half] && after_other[!join_half];
+  assign join_links = joined[join_half] | report_links | (join_later ? joined[!join_half] : 8'd0);
+  assign join_ahead = 2'(1) << join_half | (join_later ? 2'(1) << !join_half : 2'b00);
+
+  // A cycle makes a record, joins a half or passes a record, never two of these.
+  assign record_links = record_make ? make_links : do_join ? join_links : report_links;
+  assign record_ahead = record_make ? make_ahead : do_join ? join_ahead : 2'b00;
+  assign claim_clear = do_claim ? 2'(1) << claim_half : 2'b00;
 
   always_comb begin
-    for (int r = 0; r < RECORDS; r++) begin
-      record_select[r] = recorded[r] && drop_tag[r] == record_tag;
-      link_passed[r] = (passed[r] & report_links) != 8'd0;
+    for (int t = 0; t < 256; t++) begin
+      record_select[t] = record_tag == 8'(t);
+      link_passed[t] = (passed[t] & report_links) != 8'd0;
     end
   end
 
-  // An event that a link joins after passing a record comes after the record's event, so the
-  // links that joined it earlier have passed the record too.
+  // An event that a link joins after passing a record comes after the record's event, so every
+  // link that joins it, before or after, has passed the record, and so has every link of a later
+  // event in the other half.
   always_comb begin
-    for (int r = 0; r < RECORDS; r++) begin
-      record_add[r] = (do_join && recorded[r] && link_passed[r]) || (do_pass && record_select[r]);
-    end
-  end
-
-  // NEW RECORD SLOT
-  // A tag that has a record keeps its slot, and a new tag takes the first free one. With every slot
-  // in use, a record that at most one enabled link has still to pass is replaced first, since it
-  // is most likely one that a link skipped. Otherwise the slots are replaced in turn.
-  logic [$clog2(RECORDS)-1:0] next_victim;
-  logic [7:0]                 owed;
-  logic [RECORDS-1:0]         nearly_passed;
-
-  always_comb begin
-    record_free = '0;
-    record_victim = RECORDS'(1) << next_victim;
-    for (int r = RECORDS - 1; r >= 0; r--) begin
-      owed = link_active & ~passed[r];
-      nearly_passed[r] = (owed & (owed - 8'd1)) == 8'd0;
-      if (!recorded[r]) begin
-        record_free = RECORDS'(1) << r;
-      end
-    end
-    for (int r = RECORDS - 1; r >= 0; r--) begin
-      if (nearly_passed[r]) begin
-        record_victim = RECORDS'(1) << r;
-      end
-    end
-
-    if (record_select != '0) begin
-      record_target = record_select;
-    end else if (record_free != '0) begin
-      record_target = record_free;
-    end else begin
-      record_target = record_victim;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      next_victim <= '0;
-    end else if (record_make && record_select == '0 && record_free == '0 && nearly_passed == '0) begin
-      next_victim <= next_victim == $clog2(RECORDS)'(RECORDS - 1) ? '0 : next_victim + 1'b1;
+    for (int t = 0; t < 256; t++) begin
+      record_join[t] = do_join && recorded[t] && (link_passed[t] || ahead[t][join_half]);
+      record_new[t] = record_make && record_select[t];
+      record_set[t] = record_new[t] || record_join[t] || (do_pass && record_select[t]);
     end
   end
 
@@ -507,29 +489,26 @@ module event_builder (
     end else if (clear_records) begin
       recorded <= '0;
     end else begin
-      for (int r = 0; r < RECORDS; r++) begin
-        if (record_make && record_target[r]) begin
-          recorded[r] <= 1'b1;
-        end else if ((do_claim && record_select[r]) || (passed[r] | ~link_active) == 8'hFF) begin
-          recorded[r] <= 1'b0;
+      for (int t = 0; t < 256; t++) begin
+        if (record_new[t]) begin
+          recorded[t] <= 1'b1;
+        end else if ((do_claim && record_select[t]) || (passed[t] | ~link_active) == 8'hFF) begin
+          recorded[t] <= 1'b0;
         end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int r = 0; r < RECORDS; r++) begin
-      if (record_make && record_target[r]) begin
-        drop_tag[r] <= record_tag;
-        passed[r] <= make_links;
-        earlier[r] <= make_earlier;
-      end else begin
-        if (record_add[r]) begin
-          passed[r] <= passed[r] | added_links;
+    for (int t = 0; t < 256; t++) begin
+      passed[t] <= (record_new[t] ? 8'd0 : passed[t]) | (record_set[t] ? record_links : 8'd0);
+      for (int h = 0; h < 2; h++) begin
+        if (claim_clear[h]) begin
+          ahead[t][h] <= link_passed[t];
+        end else begin
+          ahead[t][h] <= (ahead[t][h] && !record_new[t]) || (record_set[t] && record_ahead[h]);
         end
-        if (do_claim) begin
-          earlier[r][claim_half] <= 1'b0;
-        end
+        earlier[t][h] <= record_new[t] ? make_earlier[h] : earlier[t][h] && !claim_clear[h];
       end
     end
   end
