@@ -115,7 +115,7 @@
       "+case=workload",
       "+test=start +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
       "+case=sweep,link_errors +seed=6",
-      "+test=test_mode +seed=7",
+      "+test=test_mode,lagging_links +seed=7",
       "+test=scan_enable,drop_records,late_join,lost_frame,leading_links,drop_capacity"
     ]
   },

@@ -680,6 +680,7 @@ module bluff_tst_tb;
       "late_join":      plan.build_late_join();
       "leading_links":  plan.build_leading_links();
       "drop_capacity":  plan.build_drop_capacity();
+      "lagging_links":  plan.build_lagging_links();
       default:          report_mismatch($sformatf("unknown test %s", name));
     endcase
     plan.emit({8'hFF, 56'h0});

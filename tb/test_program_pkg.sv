@@ -1386,11 +1386,10 @@ package test_program_pkg;
 
     // LEADING_LINK loses the first lead events in LINK_RESET and then sends each event lead slots
     // ahead of the others, its header first. In slots 1 to lead every claim is dropped under rule
-    // 4, which makes 2 x lead - 1 records, lead - 1 of them owed by LEADING_LINK alone. The new
-    // records replace those, so the others pass the records of the events that LEADING_LINK sent
-    // in these slots. The next two tags, from first_built on, wait in the halves and are built,
-    // and the rest are refused. Every event is counted once, as started or as dropped. Every tag
-    // is then sent again with LEADING_LINK last and is built without a drop.
+    // 4, and the others then pass the records of the events that LEADING_LINK sent in these slots.
+    // The next two tags, from first_built on, wait in the halves and are built, and the rest are
+    // refused. Every event is counted once, as started or as dropped. Every tag is then sent again
+    // with LEADING_LINK last and is built without a drop.
     function void emit_long_lead(input int lead, input int events, input logic [7:0] first_tag,
                                  input int first_built);
       string text;
@@ -1423,10 +1422,7 @@ package test_program_pkg;
           emit_link(link, first_tag + 8'(number), first_tag + 8'(number));
           emit_link_idle(link, SLOT_CYCLES - 8 * (event_strips[link].size() + 2));
         end
-      emit_settle();
-      emit_check(text);
-      emit_read(EVENT_COUNT, 16'hFFFF, 16'd2);
-      emit_read(DROP_COUNT, 16'hFFFF, 16'(events - 2));
+      emit_final_counts(2, events - 2, text);
 
       text = $sformatf("tags used again after the lead of %0d events", lead);
       note(text);
@@ -1450,6 +1446,135 @@ package test_program_pkg;
       // 22 owed by LEADING_LINK alone. Tags 1 to 46 are dropped under rule 4, 47 and 48 are built
       // and 49 to 60 are refused, as the reference model gives for this traffic.
       emit_long_lead(23, 60, 8'h41, 47);
+    endfunction
+
+    // TEST: LAGGING LINKS
+
+    localparam int LAGGING_LINK = 6;
+
+    // Frames of the tags whose bit is set in built, flag 2 where it is set in flagged.
+    function int emit_built(input logic [7:0] first_tag, input int events, input logic [127:0] built,
+                            input logic [127:0] flagged);
+      int count;
+
+      count = 0;
+      for (int number = 0; number < events; number++)
+        if (built[number]) begin
+          if (!emit_expectation(first_tag + 8'(number), flagged[number] ? 6'h04 : 6'h00, 6'h00, 0))
+            report_mismatch("bench event of one strip a layer does not trigger");
+          count++;
+        end
+      return count;
+    endfunction
+
+    // Halves still waiting at the end are dropped by the timeout, so that every event is counted.
+    function void emit_final_counts(input int started, input int dropped, input string text);
+      emit({8'h06, 56'h0});
+      emit_write(TIMEOUT, 16'd1);
+      emit_wait(600);
+      emit_write(TIMEOUT, 16'h0000);
+      emit_settle();
+      emit_check(text);
+      emit_read(EVENT_COUNT, 16'hFFFF, 16'(started));
+      emit_read(DROP_COUNT, 16'hFFFF, 16'(dropped));
+    endfunction
+
+    // LAGGING_LINK sends every event lag slots after the other links, and its header after
+    // theirs. Every tag is then sent again by all links and must be built.
+    function void emit_lag(input int lag, input int events, input logic [7:0] first_tag,
+                           input logic [127:0] built, input logic [127:0] flagged);
+      string text;
+      int    started;
+
+      text = $sformatf("one link %0d events behind", lag);
+      note(text);
+      emit_reset();
+      emit_thresholds(2);
+      emit_write(TIMEOUT, 16'h0000);
+      one_strip_event();
+
+      started = emit_built(first_tag, events, built, flagged);
+      for (int link = 0; link < 8; link++)
+        emit_link_idle(link, ALIGN_CYCLES + ((link == LAGGING_LINK) ? HEADER_OFFSET : 0));
+      for (int slot = 0; slot < events + lag; slot++)
+        for (int link = 0; link < 8; link++) begin
+          int number;
+          number = slot - ((link == LAGGING_LINK) ? lag : 0);
+          if (number < 0 || number >= events) begin
+            emit_link_idle(link, SLOT_CYCLES);
+            continue;
+          end
+          emit_link(link, first_tag + 8'(number), first_tag + 8'(number));
+          emit_link_idle(link, SLOT_CYCLES - 8 * (event_strips[link].size() + 2));
+        end
+      emit_final_counts(started, events - started, text);
+
+      text = $sformatf("tags used again after the lag of %0d events", lag);
+      note(text);
+      void'(emit_built(first_tag, events, '1, '0));
+      emit_served(LAGGING_LINK, 1, first_tag, events);
+      emit_settle();
+      emit_check(text);
+      emit_read(EVENT_COUNT, 16'hFFFF, 16'(started + events));
+      emit_read(DROP_COUNT, 16'hFFFF, 16'(events - started));
+    endfunction
+
+    // LOST_LINK misses the first event while in LINK_RESET and is served after the others in the
+    // next four, so its header of the second drops the first under rule 4. The first tag is then
+    // sent again, with LOST_LINK's header first or last, and the next tag follows. LOST_LINK is
+    // past the first event from its second on, so the tag is new in either order and both events
+    // are built.
+    function void emit_reused_tag(input bit lost_first, input logic [7:0] first_tag);
+      string text;
+
+      text = $sformatf("tag of the event lost on one link sent again, that link served %s",
+                       lost_first ? "first" : "last");
+      note(text);
+      emit_reset();
+      emit_thresholds(2);
+      one_strip_event();
+      emit_write(LINK_RESET, 16'd1 << LOST_LINK);
+      emit_link(LOST_LINK, first_tag, first_tag);
+      emit({8'h06, 56'h0});
+      emit_write(LINK_RESET, 16'h0000);
+      emit({8'h85, 56'h0});
+      for (int link = 0; link < 8; link++)
+        if (link != LOST_LINK)
+          emit_link(link, first_tag, first_tag);
+      emit_settled_drops(0, "event waiting for the lost link");
+
+      void'(emit_built(first_tag + 8'd1, 4, 128'hF, 128'h1));
+      emit_served(LOST_LINK, 1, first_tag + 8'd1, 4);
+      emit_settle();
+      emit_check("events after the lost one");
+      emit_read(EVENT_COUNT, 16'hFFFF, 16'd4);
+      emit_read(DROP_COUNT, 16'hFFFF, 16'd1);
+
+      note(text);
+      void'(emit_expectation(first_tag, 6'h00, 6'h00, 0));
+      void'(emit_expectation(first_tag + 8'd5, 6'h00, 6'h00, 0));
+      emit_served(LOST_LINK, !lost_first, first_tag, 1);
+      emit_served(LOST_LINK, 1, first_tag + 8'd5, 1);
+      emit_settle();
+      emit_check(text);
+      emit_read(EVENT_COUNT, 16'hFFFF, 16'd6);
+      emit_read(DROP_COUNT, 16'hFFFF, 16'd1);
+    endfunction
+
+    function void build_lagging_links();
+      // tags 1 to 24 never sent by LEADING_LINK, 25 to 48 dropped under rule 4, 49 and 50 built
+      emit_long_lead(24, 60, 8'h01, 49);
+      emit_long_lead(40, 92, 8'h41, 81);
+
+      // The late link's first two events are built in slots 31 and 32, which frees the halves,
+      // so tags 32 and 33 take them and wait for it. Tags 3 to 31 and 34 to 42 are refused.
+      emit_lag(30, 42, 8'hA1, 128'h1_8000_0003, 128'h8000_0001);
+
+      // the late link starts after the last event, so tags 3 to 42 are all refused
+      emit_lag(42, 42, 8'hA1, 128'h3, 128'h1);
+
+      emit_reused_tag(1, 8'hD1);
+      emit_reused_tag(0, 8'hE1);
     endfunction
 
     // TEST: COMMIT PENDING
