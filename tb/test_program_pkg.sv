@@ -1247,7 +1247,6 @@ package test_program_pkg;
 
     localparam int REFUSING_LINK = 0;         // sends the refused tags alone
     localparam int MISSING_LINK = 7;          // keeps both halves waiting
-    localparam int RECORD_SLOTS = 24;
 
     function void emit_settled_drops(input int drops, input string text);
       emit({8'h06, 56'h0});
@@ -1265,13 +1264,14 @@ package test_program_pkg;
     endfunction
 
     // Both halves wait for MISSING_LINK, so every new tag is refused under rule 3 and no header
-    // drops a half. REFUSING_LINK fills the 24 records and replaces the first two in turn. Links
-    // 1 to 6 then leave two records owed by MISSING_LINK alone, and the next two records replace
-    // those instead of the slots in turn. These links send their tags in another order than
-    // REFUSING_LINK, which the sender rules forbid. No link joins a half meanwhile, so the order
-    // cannot pass a record on.
+    // drops a half. REFUSING_LINK makes 48 records, links 1 to 6 pass each of them, and
+    // MISSING_LINK passes them once both events are built. Every link sends the tags in the same
+    // order. A record that the store forgot would make its tag new for a later link, and refused
+    // again.
     function void emit_record_capacity();
-      note("drop records filled and replaced in turn");
+      localparam int REFUSED = 48;
+
+      note("drop records of 48 refused tags");
       emit_reset();
       emit_thresholds(2);
       emit_write(TIMEOUT, 16'h0000);
@@ -1283,42 +1283,36 @@ package test_program_pkg;
         end
       emit_settled_drops(0, "both halves waiting");
 
-      // slots 0 to 23 hold 60 to 77 when taken from the first free one, and 78 and 79 replace
-      // 60 and 61
-      for (int index = 0; index < RECORD_SLOTS; index++)
+      for (int index = 0; index < REFUSED; index++)
         emit_link(REFUSING_LINK, 8'h60 + 8'(index), 8'h60 + 8'(index));
-      emit_settled_drops(24, "24 refused tags");
-      emit_link(REFUSING_LINK, 8'h78, 8'h78);
-      emit_link(REFUSING_LINK, 8'h79, 8'h79);
-      emit_settled_drops(26, "two refused tags beyond the 24 records");
+      emit_settled_drops(REFUSED, "48 refused tags");
 
-      // passed records owed by MISSING_LINK alone, in slots 13 and 14
-      note("records owed by one link");
-      emit_owing(8'h6D);
-      emit_owing(8'h6E);
-      emit_settled_drops(26, "records of 6D and 6E passed");
-
-      // replaced tags are new and refused, and their records replace those of 6D and 6E
-      emit_owing(8'h60);
-      emit_settled_drops(27, "replaced tag 60 sent again");
-      emit_owing(8'h61);
-      emit_settled_drops(28, "replaced tag 61 sent again");
-
-      // slot 2 kept its record, so 62 is discarded
-      emit_owing(8'h62);
-      emit_settled_drops(28, "tag 62 of a kept record");
-      emit_owing(8'h6D);
-      emit_settled_drops(29, "replaced tag 6D sent again");
+      note("records passed by the other links");
+      for (int index = 0; index < REFUSED; index++)
+        emit_owing(8'h60 + 8'(index));
+      emit_settled_drops(REFUSED, "48 records passed by links 1 to 6");
 
       note("waiting events completed");
       void'(emit_expectation(8'h50, 6'h04, 6'h00, 0));
       void'(emit_expectation(8'h51, 6'h00, 6'h00, 0));
       emit_link(MISSING_LINK, 8'h50, 8'h50);
       emit_link(MISSING_LINK, 8'h51, 8'h51);
+      for (int index = 0; index < REFUSED; index++)
+        emit_link(MISSING_LINK, 8'h60 + 8'(index), 8'h60 + 8'(index));
       emit_settle();
       emit_check("waiting events completed");
       emit_read(EVENT_COUNT, 16'hFFFF, 16'h0002);
-      emit_read(DROP_COUNT, 16'hFFFF, 16'd29);
+      emit_read(DROP_COUNT, 16'hFFFF, 16'(REFUSED));
+
+      // every record is cleared, so the first and the last refused tag are new
+      note("refused tags used again");
+      emit_strong(8'h60, 300, 500);
+      emit_settle();
+      emit_strong(8'h60 + 8'(REFUSED - 1), 310, 510);
+      emit_settle();
+      emit_check("refused tags used again");
+      emit_read(EVENT_COUNT, 16'hFFFF, 16'h0004);
+      emit_read(DROP_COUNT, 16'hFFFF, 16'(REFUSED));
     endfunction
 
     // Every link sends the events one slot apart, and the given link a word after the others or
@@ -1335,10 +1329,10 @@ package test_program_pkg;
     endfunction
 
     // LOST_LINK misses the first event while in LINK_RESET, and its header of the second drops
-    // that event under rule 4. The record stays, owed by LOST_LINK alone, while that link is
-    // served after the others. Its own header of the tag then passes the record and discards the
-    // event, which its next header drops again. Sent again by the others first, the tag is built.
-    function void emit_record_kept();
+    // that event under rule 4. LOST_LINK is served after the others from then on, and is past the
+    // first event, so the tag is new when it comes again. It is sent again with LOST_LINK's
+    // header first and then last, and is built both times.
+    function void emit_lost_event_tag();
       logic [7:0] first_tag;
 
       first_tag = 8'h81;
@@ -1366,22 +1360,22 @@ package test_program_pkg;
       emit_read(DROP_COUNT, 16'hFFFF, 16'h0001);
 
       note("tag of the lost event sent again, lost link served first");
+      void'(emit_expectation(first_tag, 6'h00, 6'h00, 0));
+      void'(emit_expectation(first_tag + 8'd5, 6'h00, 6'h00, 0));
       emit_served(LOST_LINK, 0, first_tag, 1);
-      emit_settled_drops(1, "tag of the lost event sent again, lost link served first");
-      void'(emit_expectation(first_tag + 8'd5, 6'h04, 6'h00, 0));
       emit_served(LOST_LINK, 1, first_tag + 8'd5, 1);
       emit_settle();
-      emit_check("next event after the discarded one");
-      emit_read(EVENT_COUNT, 16'hFFFF, 16'h0005);
-      emit_read(DROP_COUNT, 16'hFFFF, 16'h0002);
+      emit_check("tag of the lost event sent again, lost link served first");
+      emit_read(EVENT_COUNT, 16'hFFFF, 16'h0006);
+      emit_read(DROP_COUNT, 16'hFFFF, 16'h0001);
 
       note("tag of the lost event sent again, lost link served last");
       void'(emit_expectation(first_tag, 6'h00, 6'h00, 0));
       emit_served(LOST_LINK, 1, first_tag, 1);
       emit_settle();
       emit_check("tag of the lost event sent again, lost link served last");
-      emit_read(EVENT_COUNT, 16'hFFFF, 16'h0006);
-      emit_read(DROP_COUNT, 16'hFFFF, 16'h0002);
+      emit_read(EVENT_COUNT, 16'hFFFF, 16'h0007);
+      emit_read(DROP_COUNT, 16'hFFFF, 16'h0001);
     endfunction
 
     // LEADING_LINK loses the first lead events in LINK_RESET and then sends each event lead slots
@@ -1437,14 +1431,12 @@ package test_program_pkg;
 
     function void build_drop_capacity();
       emit_record_capacity();
-      emit_record_kept();
+      emit_lost_event_tag();
 
-      // 31 records, 15 owed by LEADING_LINK alone, tags 33 and 34 built, 35 to 40 refused
+      // tags 1 to 32 dropped under rule 4, 33 and 34 built, 35 to 40 refused
       emit_long_lead(16, 40, 8'hC1, 33);
 
-      // The longest lead that 24 records serve. Without the replacement it would need 45 records,
-      // 22 owed by LEADING_LINK alone. Tags 1 to 46 are dropped under rule 4, 47 and 48 are built
-      // and 49 to 60 are refused, as the reference model gives for this traffic.
+      // tags 1 to 46 dropped under rule 4, 47 and 48 built, 49 to 60 refused
       emit_long_lead(23, 60, 8'h41, 47);
     endfunction
 
