@@ -67,8 +67,20 @@ module event_builder (
   logic [255:0][7:0]      passed;
   logic [255:0][1:0]      earlier;        // [tag][half] half claimed before the record's event
   logic [255:0][1:0]      ahead;          // [tag][half] half holds an event after the record's event
-  logic [255:0]           record_select;  // tag of this cycle's report, or of the drop conversion
   logic [255:0]           link_passed;    // the reporting link has passed the record
+
+  // PENDING RECORD CHANGE
+  logic                   change_make;    // the record of change_tag is made afresh
+  logic                   change_join;    // a link joined half change_half
+  logic                   change_pass;    // a link passed the record of change_tag
+  logic                   change_claim;   // a link claimed half change_half for change_tag
+  logic [7:0]             change_tag;
+  logic                   change_half;
+  logic [7:0]             change_source;  // the link of the change, one bit a link
+  logic [7:0]             change_links;   // links added to the records
+  logic [1:0]             change_ahead;   // halves marked in the records
+  logic [1:0]             change_earlier; // order bits of a made record
+  logic [255:0]           record_join;    // the pending join passes the record on
 
   // CLAIM ORDER
   logic                   first_claim;    // half 0 holds the earlier claim
@@ -84,6 +96,7 @@ module event_builder (
   // REPORT ARBITER
   logic       report_valid;
   logic [2:0] report_link;
+  logic [7:0] report_links;   // report_link, one bit a link
   logic       report_header;
   logic [7:0] report_tag;
   logic [7:0] report_count;
@@ -131,6 +144,7 @@ module event_builder (
   always_ff @(posedge clk) begin
     if (report_load && request != 8'd0) begin
       report_link <= pick;
+      report_links <= 8'(1) << pick;
       report_header <= header_valid[pick];
       report_tag <= header_valid[pick] ? header_tag[pick] : trailer_tag[pick];
       report_count <= trailer_count[pick];
@@ -160,13 +174,32 @@ module event_builder (
     end
   end
 
-  // A link that has passed the record of its own tag sends a newer event with that tag.
+  // A link that has passed the record of its own tag sends a newer event with that tag. The record
+  // is read as the last cycle's record change leaves it (DROP RECORDS).
+  logic       read_recorded;
+  logic       read_passed;
+  logic       read_join;
+  logic [1:0] read_earlier;
+  logic       change_here;    // the pending change is one of the report's tag
+
+  assign read_recorded = recorded[report_tag];
+  assign read_passed = link_passed[report_tag];
+  assign read_join = record_join[report_tag];
+  assign read_earlier = earlier[report_tag];
+  assign change_here = change_tag == report_tag;
+
+  logic       change_adds;    // the pending change adds the reporting link to records
+
+  assign change_adds = (change_links & report_links) != 8'd0;
+
   always_comb begin
-    record_hit = 1'b0;
-    record_earlier = '0;
-    for (int t = 0; t < 256; t++) begin
-      record_hit = record_hit || (record_select[t] && recorded[t] && !link_passed[t]);
-      record_earlier = record_earlier | (record_select[t] ? earlier[t] : 2'b00);
+    if (change_make && change_here) begin
+      record_hit = !change_adds;
+      record_earlier = change_earlier;
+    end else begin
+      record_hit = read_recorded && !(change_claim && change_here) && !read_passed
+                   && !(((change_pass && change_here) || read_join) && change_adds);
+      record_earlier = read_earlier & ~(change_claim ? 2'(1) << change_half : 2'b00);
     end
   end
 
@@ -430,56 +463,75 @@ module event_builder (
   end
 
   // DROP RECORDS
-  // A claim of a tag clears a record that the claiming link had passed, since that record belongs
-  // to an older event with the same tag.
-  logic [7:0]   record_tag;
-  logic [7:0]   report_links;
-  logic         record_make;
-  logic         drop_later;       // the other half holds an event after the converted half's
-  logic [7:0]   make_links;
-  logic [1:0]   make_earlier;
-  logic [1:0]   make_ahead;
-  logic         join_later;       // the other half holds an event after the joined half's
-  logic [7:0]   join_links;
-  logic [1:0]   join_ahead;
-  logic [255:0] record_join;
-  logic [255:0] record_new;       // the record is made, or made afresh
-  logic [255:0] record_set;       // links are added to the record
-  logic [7:0]   record_links;     // links written into the records of this cycle
-  logic [1:0]   record_ahead;     // halves marked in the records of this cycle
-  logic [1:0]   claim_clear;      // half claimed in this cycle
+  // A cycle converts a drop, joins a half, or passes, refuses or claims a tag, never two of these.
+  // Its change to the records is held in the change registers and written into the records in the
+  // next cycle, so that the 256 records are written from registers. The header rules read the
+  // report's record as that pending change leaves it.
+  logic       drop_later;       // the other half holds an event after the converted half's
+  logic       join_later;       // the other half holds an event after the joined half's
+  logic [7:0] join_links;
+  logic [1:0] join_ahead;
 
-  assign record_tag = convert ? tag[drop_half] : report_tag;
-  assign report_links = 8'(1) << report_link;
-  assign record_make = do_refuse || convert;
   assign drop_later = busy[!drop_half] && after_other[!drop_half];
-  assign make_links = convert ? joined[drop_half] | (drop_later ? joined[!drop_half] : 8'd0) : report_links;
-  assign make_earlier = convert ? drop_earlier : 2'b11;
-  assign make_ahead = (convert && drop_later) ? 2'(1) << !drop_half : 2'b00;
   assign join_later = busy[!join_half] && after_other[!join_half];
   assign join_links = joined[join_half] | report_links | (join_later ? joined[!join_half] : 8'd0);
   assign join_ahead = 2'(1) << join_half | (join_later ? 2'(1) << !join_half : 2'b00);
 
-  // A cycle makes a record, joins a half or passes a record, never two of these.
-  assign record_links = record_make ? make_links : do_join ? join_links : report_links;
-  assign record_ahead = record_make ? make_ahead : do_join ? join_ahead : 2'b00;
-  assign claim_clear = do_claim ? 2'(1) << claim_half : 2'b00;
+  // A record of a refused tag gets the reporting link, as a passed one does. A claim of a tag
+  // clears a record that the claiming link had passed, since that record belongs to an older event
+  // with the same tag.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      change_make <= 1'b0;
+      change_join <= 1'b0;
+      change_pass <= 1'b0;
+      change_claim <= 1'b0;
+    end else begin
+      change_make <= (do_refuse || convert) && !clear_records;
+      change_join <= do_join;
+      change_pass <= do_pass;
+      change_claim <= do_claim;
+    end
+  end
 
-  always_comb begin
-    for (int t = 0; t < 256; t++) begin
-      record_select[t] = record_tag == 8'(t);
-      link_passed[t] = (passed[t] & report_links) != 8'd0;
+  always_ff @(posedge clk) begin
+    change_tag <= convert ? tag[drop_half] : report_tag;
+    change_half <= do_claim ? claim_half : join_half;
+    change_source <= report_links;
+    if (convert) begin
+      change_links <= joined[drop_half] | (drop_later ? joined[!drop_half] : 8'd0);
+      change_ahead <= drop_later ? 2'(1) << !drop_half : 2'b00;
+      change_earlier <= drop_earlier;
+    end else if (do_join) begin
+      change_links <= join_links;
+      change_ahead <= join_ahead;
+      change_earlier <= 2'b11;
+    end else begin
+      change_links <= report_links;
+      change_ahead <= 2'b00;
+      change_earlier <= 2'b11;
     end
   end
 
   // An event that a link joins after passing a record comes after the record's event, so every
   // link that joins it, before or after, has passed the record, and so has every link of a later
   // event in the other half.
+  logic [255:0] change_select;  // the record of the change's tag
+  logic [255:0] changer_passed; // the link of the change has passed the record
+  logic [255:0] record_new;     // the record is made, or made afresh
+  logic [255:0] record_set;     // links are added to the record
+  logic [1:0]   claim_clear;    // half claimed by the change
+
+  assign claim_clear = change_claim ? 2'(1) << change_half : 2'b00;
+
   always_comb begin
     for (int t = 0; t < 256; t++) begin
-      record_join[t] = do_join && recorded[t] && (link_passed[t] || ahead[t][join_half]);
-      record_new[t] = record_make && record_select[t];
-      record_set[t] = record_new[t] || record_join[t] || (do_pass && record_select[t]);
+      change_select[t] = change_tag == 8'(t);
+      link_passed[t] = (passed[t] & report_links) != 8'd0;
+      changer_passed[t] = (passed[t] & change_source) != 8'd0;
+      record_join[t] = change_join && recorded[t] && (changer_passed[t] || ahead[t][change_half]);
+      record_new[t] = change_make && change_select[t];
+      record_set[t] = record_new[t] || record_join[t] || (change_pass && change_select[t]);
     end
   end
 
@@ -492,7 +544,7 @@ module event_builder (
       for (int t = 0; t < 256; t++) begin
         if (record_new[t]) begin
           recorded[t] <= 1'b1;
-        end else if ((do_claim && record_select[t]) || (passed[t] | ~link_active) == 8'hFF) begin
+        end else if ((change_claim && change_select[t]) || (passed[t] | ~link_active) == 8'hFF) begin
           recorded[t] <= 1'b0;
         end
       end
@@ -501,14 +553,14 @@ module event_builder (
 
   always_ff @(posedge clk) begin
     for (int t = 0; t < 256; t++) begin
-      passed[t] <= (record_new[t] ? 8'd0 : passed[t]) | (record_set[t] ? record_links : 8'd0);
+      passed[t] <= (record_new[t] ? 8'd0 : passed[t]) | (record_set[t] ? change_links : 8'd0);
       for (int h = 0; h < 2; h++) begin
         if (claim_clear[h]) begin
-          ahead[t][h] <= link_passed[t];
+          ahead[t][h] <= changer_passed[t];
         end else begin
-          ahead[t][h] <= (ahead[t][h] && !record_new[t]) || (record_set[t] && record_ahead[h]);
+          ahead[t][h] <= (ahead[t][h] && !record_new[t]) || (record_set[t] && change_ahead[h]);
         end
-        earlier[t][h] <= record_new[t] ? make_earlier[h] : earlier[t][h] && !claim_clear[h];
+        earlier[t][h] <= record_new[t] ? change_earlier[h] : earlier[t][h] && !claim_clear[h];
       end
     end
   end
