@@ -1,6 +1,6 @@
 // Kit cells that the layout must keep as drawn: the revision tie pairs and the trigger clock buffer.
 module kit_cells #(
-  parameter logic [7:0] REVISION = 8'h40
+  parameter logic [7:0] REVISION = 8'h50
 ) (
   input  logic       half_clk,
   output logic       trig_clk,

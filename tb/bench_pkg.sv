@@ -50,7 +50,7 @@ package bench_pkg;
   localparam logic [6:0] GROUP_BASE = 7'h20;
 
   localparam logic [15:0] ID_VALUE = 16'hB75E;
-  localparam logic [15:0] REVISION_VALUE = 16'h0040;   // base-layer revision 4, metal revision 0
+  localparam logic [15:0] REVISION_VALUE = 16'h0050;   // base-layer revision 5, metal revision 0
 
   localparam logic [15:0] GROUP_RESET [11] = '{
     16'h0080, 16'h0040, 16'h0000, 16'h0008, 16'h0001, 16'h0010,

@@ -8,7 +8,7 @@ module netlist_reset_tb;
   localparam realtime RESET_LENGTH = 100.0;  // shortest rst_n pulse the chip accepts
   localparam realtime RUN_AFTER = 3000.0;
   localparam logic [15:0] ID_VALUE = 16'hB75E;
-  localparam logic [15:0] REVISION_VALUE = 16'h0040;
+  localparam logic [15:0] REVISION_VALUE = 16'h0050;
 
   // PORTS
 
