@@ -3,7 +3,6 @@ from dataclasses import dataclass, field, replace
 CLUSTER_LIMIT = 128
 WIDTH_LIMIT = 15
 COUNT_LIMIT = 255
-DROP_RECORDS = 24
 FRAME_BITS = 56
 
 # REGISTER MAP
@@ -469,6 +468,7 @@ class HalfRecord:
     overflow: bool = False
     started: bool = False
     dropped: bool = False
+    after_other: bool = False  # the other half's event comes first
 
 
 @dataclass
@@ -476,6 +476,7 @@ class DropRecord:
     tag: int
     seq: int  # place in claim order
     passed: set = field(default_factory=set)
+    ahead: set = field(default_factory=set)  # halves whose event comes after this one
 
 
 class EventBuilder:
@@ -486,8 +487,7 @@ class EventBuilder:
         self._link_enable = link_enable
         self._link_reset = link_reset
         self.halves = [None, None]
-        self.slots = [None] * DROP_RECORDS
-        self.next_victim = 0
+        self.records = {}
         self.target = [None] * 8
         self.next_seq = 0
         self.started = []
@@ -535,38 +535,33 @@ class EventBuilder:
         return None
 
     def drop_record(self, tag):
-        return next((drop for drop in self.drop_records if drop.tag == tag), None)
+        return self.records.get(tag)
 
     @property
     def drop_records(self):
-        return [drop for drop in self.slots if drop is not None]
+        return [self.records[tag] for tag in sorted(self.records)]
 
-    def make_drop_record(self, tag, seq, passed):
-        """A tag keeps its slot, a new tag takes the first free one. With every slot in use, the
-        first record that at most one enabled link has still to pass is replaced, or else the
-        slots in turn."""
-        record = DropRecord(tag, seq, set(passed))
-        active = {link for link in range(8) if self.active(link)}
-        same = [slot for slot, drop in enumerate(self.slots) if drop is not None and drop.tag == tag]
-        free = [slot for slot, drop in enumerate(self.slots) if drop is None]
-        nearly = [slot for slot, drop in enumerate(self.slots)
-                  if drop is not None and len(active - drop.passed) <= 1]
-        if same:
-            self.slots[same[0]] = record
-        elif free:
-            self.slots[free[0]] = record
-        elif nearly:
-            self.slots[nearly[0]] = record
-        else:
-            self.slots[self.next_victim] = record
-            self.next_victim = (self.next_victim + 1) % DROP_RECORDS
+    def make_drop_record(self, tag, seq, passed, ahead=()):
+        self.records[tag] = DropRecord(tag, seq, set(passed), set(ahead))
         self.clear_drop_records()
+
+    def later_other(self, half):
+        """The other half, when its event comes after this half's."""
+        other = self.halves[1 - half]
+        return other if other is not None and other.after_other else None
 
     def drop(self, record):
         record.dropped = True
         self.drop_count += 1
         self.sticky |= FLAG_DROPPED
-        self.make_drop_record(record.tag, record.seq, record.joined)
+
+        # the links of a later event in the other half are past this one
+        half = self.halves.index(record)
+        later = self.later_other(half)
+        if later is None:
+            self.make_drop_record(record.tag, record.seq, record.joined)
+        else:
+            self.make_drop_record(record.tag, record.seq, record.joined | later.joined, {1 - half})
         for link in range(8):
             if self.target[link] is record:
                 self.target[link] = None
@@ -583,7 +578,7 @@ class EventBuilder:
         # join, pass, claim or refuse
         if matches:
             record = min(matches, key=lambda record: record.seq)
-            self.pass_by_join(link, record)
+            self.pass_by_join(link, self.halves.index(record))
             record.joined.add(link)
             self.target[link] = record
             overtaken = [other for other in self.live_records() if other.seq < record.seq]
@@ -595,10 +590,21 @@ class EventBuilder:
             overtaken = self.live_records()
             seq = self.claim_seq()
             if None in self.halves:
+                half = self.halves.index(None)
+                other = self.halves[1 - half]
+
+                # records this link has passed come before the new event
+                for drop in self.records.values():
+                    drop.ahead.discard(half)
+                    if link in drop.passed:
+                        drop.ahead.add(half)
+                self.records.pop(tag, None)
+
                 record = HalfRecord(tag, seq, {link})
-                self.slots = [None if drop is not None and drop.tag == tag else drop
-                              for drop in self.slots]
-                self.halves[self.halves.index(None)] = record
+                if other is not None:
+                    record.after_other = link in other.joined
+                    other.after_other = False
+                self.halves[half] = record
                 self.target[link] = record
             else:
                 self.drop_count += 1
@@ -613,18 +619,26 @@ class EventBuilder:
         self.clear_drop_records()
         self.try_start()
 
-    def pass_by_join(self, link, record):
-        """A link that joins an event after passing a record shows that the event comes after the
-        record's, so the links that joined the event before it have passed the record too. The
-        records that this header's own drops make come later."""
-        for drop in self.drop_records:
-            if link in drop.passed:
-                drop.passed |= record.joined
+    def pass_by_join(self, link, half):
+        """A link that joins an event after passing a record, or an event already known to come
+        after the record's, is past the record, and so are the links that joined that event or a
+        later one in the other half. The records that this header's own drops make come later."""
+        record = self.halves[half]
+        other = self.halves[1 - half]
+        later = self.later_other(half)
+        passed = record.joined | {link} | (later.joined if later is not None else set())
+        for drop in self.records.values():
+            if link in drop.passed or half in drop.ahead:
+                drop.passed |= passed
+                drop.ahead.add(half)
+                if later is not None:
+                    drop.ahead.add(1 - half)
+        if other is not None and link in other.joined:
+            record.after_other = True
 
     def clear_drop_records(self):
         active = {link for link in range(8) if self.active(link)}
-        self.slots = [None if drop is not None and active <= drop.passed else drop
-                      for drop in self.slots]
+        self.records = {tag: drop for tag, drop in self.records.items() if not active <= drop.passed}
 
     def trailer(self, link, tag, overflow=False):
         record = self.target[link]

@@ -281,13 +281,13 @@ class Builder(unittest.TestCase):
         self.assertEqual([tag for tag, _, _ in builder.started], [2, 3, 1])
         self.assertEqual(builder.drop_records, [])
 
-    def test_lost_event_record_waits_for_its_tag_behind_a_lagging_link(self):
+    def test_lost_event_record_is_passed_by_a_lagging_link(self):
         builder = model.EventBuilder()
         others = [link for link in range(8) if link != 7]
         self.send(builder, others, 1)
-        for tag in (2, 3):
-            self.send(builder, range(8), tag)
-        self.assertEqual([drop.tag for drop in builder.drop_records], [1])
+        self.send(builder, range(8), 2)
+        self.assertEqual(builder.drop_records, [])
+        self.send(builder, range(8), 3)
         self.send(builder, range(8), 1)
         self.assertEqual([tag for tag, _, _ in builder.started], [2, 3, 1])
         self.assertEqual(builder.drop_count, 1)
@@ -358,6 +358,79 @@ class Builder(unittest.TestCase):
         for half, record in enumerate(builder.halves):
             if record is not None and record.started:
                 builder.free(half)
+
+
+class DropRecords(unittest.TestCase):
+    def free_started(self, builder):
+        for half, record in enumerate(builder.halves):
+            if record is not None and record.started:
+                builder.free(half)
+
+    def send(self, builder, first, second, tags):
+        """first's headers are served before second's, then the trailers in the same order."""
+        for action in ("header", "trailer"):
+            for links, tag in ((first, tags[0]), (second, tags[1])):
+                if tag is not None:
+                    for link in links:
+                        getattr(builder, action)(link, tag)
+        self.free_started(builder)
+
+    def run_lead(self, leader, lead, last):
+        builder = model.EventBuilder()
+        others = [link for link in range(8) if link != leader]
+        builder.link_reset = 1 << leader
+        for tag in range(1, lead + 1):
+            builder.header(leader, tag)
+            builder.trailer(leader, tag)
+        builder.link_reset = 0
+        for tag in range(1, last + 1):
+            self.send(builder, [leader], others, (tag + lead if tag + lead <= last else None, tag))
+        for half in range(2):
+            builder.timeout(half)
+        return builder
+
+    def test_lead(self):
+        for lead, last in ((24, 60), (40, 92), (23, 58)):
+            for leader in range(8):
+                with self.subTest(lead=lead, leader=leader):
+                    builder = self.run_lead(leader, lead, last)
+                    self.assertEqual((builder.event_count, builder.drop_count), (2, last - 2))
+                    self.assertEqual([tag for tag, _, _ in builder.started], [2 * lead + 1, 2 * lead + 2])
+                    self.assertEqual(builder.drop_records, [])
+
+    def test_lag(self):
+        for late in range(8):
+            with self.subTest(late=late):
+                builder = model.EventBuilder()
+                others = [link for link in range(8) if link != late]
+                for tag in range(1, 43):
+                    self.send(builder, others, [], (tag, None))
+                for tag in range(1, 43):
+                    self.send(builder, [late], [], (tag, None))
+                self.assertEqual((builder.event_count, builder.drop_count), (2, 40))
+                self.assertEqual([tag for tag, _, _ in builder.started], [1, 2])
+                self.assertEqual(builder.drop_records, [])
+
+    def test_lost_link_served_last_reuses_tag(self):
+        for lost in range(8):
+            for lost_first in (True, False):
+                with self.subTest(lost=lost, lost_first=lost_first):
+                    builder = model.EventBuilder()
+                    others = [link for link in range(8) if link != lost]
+                    builder.link_reset = 1 << lost
+                    self.send(builder, [lost], [], (1, None))
+                    builder.link_reset = 0
+                    self.send(builder, others, [], (1, None))
+                    for tag in range(2, 6):
+                        self.send(builder, others, [lost], (tag, tag))
+                    if lost_first:
+                        self.send(builder, [lost], others, (1, 1))
+                    else:
+                        self.send(builder, others, [lost], (1, 1))
+                    self.send(builder, others, [lost], (6, 6))
+                    self.assertEqual((builder.event_count, builder.drop_count), (6, 1))
+                    self.assertEqual([tag for tag, _, _ in builder.started], [2, 3, 4, 5, 1, 6])
+                    self.assertEqual(builder.drop_records, [])
 
 
 class NotingBuilder(model.EventBuilder):
