@@ -27,8 +27,8 @@ CONTROL_COMMIT = 0x0001
 CONTROL_MBIST_START = 0x0002
 ID_VALUE = 0xB75E
 
-# REVISION at release 4.0
-BASE_LAYER_REVISION = 4
+# REVISION at release 5.0
+BASE_LAYER_REVISION = 5
 METAL_REVISION = 0
 REVISION_VALUE = (BASE_LAYER_REVISION << 4) | METAL_REVISION
 
@@ -546,9 +546,9 @@ class EventBuilder:
         self.clear_drop_records()
 
     def later_other(self, half):
-        """The other half, when its event comes after this half's."""
+        """The other half, when it holds a live event that comes after this half's."""
         other = self.halves[1 - half]
-        return other if other is not None and other.after_other else None
+        return other if other is not None and not other.dropped and other.after_other else None
 
     def drop(self, record):
         record.dropped = True
@@ -602,7 +602,7 @@ class EventBuilder:
 
                 record = HalfRecord(tag, seq, {link})
                 if other is not None:
-                    record.after_other = link in other.joined
+                    record.after_other = not other.dropped and link in other.joined
                     other.after_other = False
                 self.halves[half] = record
                 self.target[link] = record
@@ -633,7 +633,7 @@ class EventBuilder:
                 drop.ahead.add(half)
                 if later is not None:
                     drop.ahead.add(1 - half)
-        if other is not None and link in other.joined:
+        if other is not None and not other.dropped and link in other.joined:
             record.after_other = True
 
     def clear_drop_records(self):
