@@ -15,9 +15,9 @@ def view_votes(event, config, view, lanes=16):
 class RegisterAccess(unittest.TestCase):
     def test_revision(self):
         registers = model.Registers()
-        self.assertEqual(model.REVISION_VALUE, 0x0040)
-        self.assertEqual(registers.read(model.REG_REVISION), 0x0040)
-        self.assertEqual(model.revision_fields(registers.read(model.REG_REVISION)), (4, 0))
+        self.assertEqual(model.REVISION_VALUE, 0x0050)
+        self.assertEqual(registers.read(model.REG_REVISION), 0x0050)
+        self.assertEqual(model.revision_fields(registers.read(model.REG_REVISION)), (5, 0))
 
     def test_revision_ignores_writes(self):
         registers = model.Registers()
@@ -50,12 +50,12 @@ class RegisterAccess(unittest.TestCase):
         lines = generate_cases.case_directed().lines
         writes = [index for index, line in enumerate(lines)
                   if line >> 56 == generate_cases.OP_SPI_WRITE and line >> 40 & 0x7F == model.REG_REVISION]
-        self.assertEqual([lines[index] & 0xFFFF for index in writes], [0x0000, 0x00CF, 0x0041, 0xFFFF])
+        self.assertEqual([lines[index] & 0xFFFF for index in writes], [0x0000, 0x00CF, 0x0051, 0xFFFF])
         for index in writes:
             read = lines[index + 1]
             self.assertEqual(read >> 56, generate_cases.OP_SPI_READ)
             self.assertEqual((read >> 40 & 0x7F, read >> 16 & 0xFFFF, read & 0xFFFF),
-                             (model.REG_REVISION, 0xFFFF, 0x0040))
+                             (model.REG_REVISION, 0xFFFF, 0x0050))
         reads = {line >> 40 & 0x7F for line in lines[writes[-1] + 2:]
                  if line >> 56 == generate_cases.OP_SPI_READ}
         self.assertLessEqual(set(model.Registers().listed()), reads)
