@@ -448,5 +448,74 @@ class NotingBuilder(model.EventBuilder):
         self.drops += overtaken + [(tag, True)] * (self.drop_count - count - len(overtaken))
 
 
+class CountingBuilder(model.EventBuilder):
+    """Counts each tag's starts, drops and refusals."""
+
+    def __init__(self):
+        super().__init__()
+        self.counts = {}
+
+    def count(self, tag):
+        self.counts[tag] = self.counts.get(tag, 0) + 1
+
+    def drop(self, record):
+        if not record.started:
+            self.count(record.tag)
+        super().drop(record)
+
+    def header(self, link, tag):
+        drops = self.drop_count
+        overtaken = [record for record in self.live_records() if not record.started]
+        super().header(link, tag)
+        dropped = len([record for record in overtaken if record.dropped])
+        if self.drop_count - drops > dropped:
+            self.count(tag)
+
+    def try_start(self):
+        count = len(self.started)
+        super().try_start()
+        for tag, _, _ in self.started[count:]:
+            self.count(tag)
+
+
+class RandomService(unittest.TestCase):
+    """Every link sends tags 1 to 40 in the same order, up to two links begin some events late,
+    and the links are served in a random order at random speeds, with random frees and timeouts.
+    Each event is then started or dropped exactly once, and events start in order."""
+
+    def run_seed(self, seed, timeouts, events=40):
+        rng = random.Random(seed)
+        builder = CountingBuilder()
+        first = [1] * 8
+        for link in rng.sample(range(8), rng.choice([0, 0, 1, 1, 2])):
+            first[link] = rng.randrange(2, 13)
+        queues = [[(action, tag) for tag in range(first[link], events + 1) for action in ("header", "trailer")]
+                  for link in range(8)]
+        speed = [rng.choice([1, 1, 2, 4]) for _ in range(8)]
+        while any(queues):
+            link = rng.choices(range(8), weights=[speed[l] if queues[l] else 0 for l in range(8)])[0]
+            action, tag = queues[link].pop(0)
+            getattr(builder, action)(link, tag)
+            for half, record in enumerate(builder.halves):
+                if record is not None and record.started and rng.random() < 0.7:
+                    builder.free(half)
+            if timeouts and rng.random() < 0.01:
+                builder.timeout(rng.randrange(2))
+        for half in range(2):
+            if builder.halves[half] is not None and builder.halves[half].started:
+                builder.free(half)
+            builder.timeout(half)
+        return builder
+
+    def test_each_event_once(self):
+        for timeouts in (False, True):
+            for seed in range(200):
+                with self.subTest(seed=seed, timeouts=timeouts):
+                    builder = self.run_seed(seed, timeouts)
+                    self.assertEqual(builder.counts, {tag: 1 for tag in range(1, 41)})
+                    started = [tag for tag, _, _ in builder.started]
+                    self.assertEqual(started, sorted(started))
+
+
 if __name__ == "__main__":
     unittest.main()
