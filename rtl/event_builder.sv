@@ -175,7 +175,10 @@ module event_builder (
   end
 
   // A link that has passed the record of its own tag sends a newer event with that tag. The record
-  // is read as the last cycle's record change leaves it (DROP RECORDS).
+  // is read as the last cycle's record change leaves it (DROP RECORDS): a record made afresh, a
+  // join that passes the record on to this link, and a claim, which makes the claimed half newer
+  // than every record. A claim of the report's own tag needs no more, since the header then joins
+  // the claimed half, and a pass adds only its own link, which cannot report in the next cycle.
   logic       read_recorded;
   logic       read_passed;
   logic       read_join;
@@ -197,8 +200,7 @@ module event_builder (
       record_hit = !change_adds;
       record_earlier = change_earlier;
     end else begin
-      record_hit = read_recorded && !(change_claim && change_here) && !read_passed
-                   && !(((change_pass && change_here) || read_join) && change_adds);
+      record_hit = read_recorded && !read_passed && !(read_join && change_adds);
       record_earlier = read_earlier & ~(change_claim ? 2'(1) << change_half : 2'b00);
     end
   end
