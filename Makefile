@@ -24,6 +24,7 @@ include tools/simulation.mk
 -include checks/checks.mk
 -include checks/pi.mk
 -include checks/late_link.mk
+-include checks/pipeline.mk
 include flow/views.mk
 include flow/timing.mk
 
@@ -463,7 +464,8 @@ signoff-ci-grade:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci/$(GRADE_NAME)
 
 # Each step runs even after an earlier one failed, and the last line counts them.
-CI_STEPS = gds-time-selftest model-check cases-check signoff-ci late-link-sweep late-link-sweep-selftest late-link-program \
+CI_STEPS = gds-time-selftest model-check cases-check signoff-ci builder-pipeline builder-pipeline-selftest late-link-sweep \
+  late-link-sweep-selftest late-link-program \
   late-link-program-selftest mutant-proof mutant-proof-selftest synth place revision-check-placed \
   revision-check-selftest equivalence early check-floorplan check-floorplan-selftest
 
