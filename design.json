@@ -116,7 +116,7 @@
       "+test=start +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
       "+case=sweep,link_errors +seed=6",
       "+test=test_mode,lagging_links +seed=7",
-      "+test=scan_enable,drop_records,late_join,lost_frame,leading_links,drop_capacity"
+      "+test=scan_enable,drop_records,late_join,lost_frame,leading_links,drop_capacity,record_order"
     ]
   },
   "spec": "doc/specification.rst",

@@ -681,6 +681,7 @@ module bluff_tst_tb;
       "leading_links":  plan.build_leading_links();
       "drop_capacity":  plan.build_drop_capacity();
       "lagging_links":  plan.build_lagging_links();
+      "record_order":   plan.build_record_order();
       default:          report_mismatch($sformatf("unknown test %s", name));
     endcase
     plan.emit({8'hFF, 56'h0});

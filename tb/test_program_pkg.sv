@@ -1440,6 +1440,94 @@ package test_program_pkg;
       emit_long_lead(23, 60, 8'h41, 47);
     endfunction
 
+    // TEST: RECORD ORDER
+
+    localparam int WRONG_TRAILER_LINK = 3;
+    localparam int TRAILER_DELAY = 80;        // hit clock cycles, past the other links' second header
+
+    // Links other than MISSING_LINK send two events, which take both halves and wait for it.
+    // WRONG_TRAILER_LINK ends the given one of them late and with another tag, so that its half is
+    // dropped while the other links have claimed both halves.
+    function void emit_waiting_pair(input logic [7:0] first_tag, input int wrong_event);
+      logic [7:0] wrong_tag;
+
+      wrong_tag = ~first_tag;
+      for (int link = 0; link < 8; link++)
+        if (link != MISSING_LINK)
+          for (int index = 0; index < 2; index++)
+            if (link == WRONG_TRAILER_LINK && index == wrong_event) begin
+              emit_link_word(link, HEADER | 16'(first_tag + 8'(index)));
+              for (int strip = 0; strip < event_strips[link].size(); strip++)
+                emit_link_word(link, STRIP | 16'(event_strips[link][strip]));
+              emit_link_idle(link, TRAILER_DELAY);
+              emit_link_word(link, TRAILER | 16'(wrong_tag));
+            end else begin
+              emit_link(link, first_tag + 8'(index), first_tag + 8'(index));
+            end
+    endfunction
+
+    // MISSING_LINK's header of the record's tag comes long after the record was made. It passes
+    // the record, and every half claimed before the record's event is dropped at that header,
+    // since MISSING_LINK never joined it. The next event is then built.
+    function void emit_late_pass(input logic [7:0] record_tag, input int drops,
+                                 input logic [7:0] next_tag, input logic [5:0] next_flags,
+                                 input string text);
+      emit_link(MISSING_LINK, record_tag, record_tag);
+      emit_settled_drops(drops, text);
+      emit_read(EVENT_COUNT, 16'hFFFF, 16'h0000);
+
+      void'(emit_expectation(next_tag, next_flags, 6'h00, 0));
+      emit_event(next_tag);
+      emit_settle();
+      emit_check($sformatf("event after %s", text));
+      emit_read(EVENT_COUNT, 16'hFFFF, 16'h0001);
+      emit_read(DROP_COUNT, 16'hFFFF, 16'(drops));
+    endfunction
+
+    function void build_record_order();
+      note("record of a refused event passed late");
+      emit_reset();
+      emit_thresholds(2);
+      emit_write(TIMEOUT, 16'h0000);
+      one_strip_event();
+      emit_waiting_pair(8'h21, -1);
+      emit_settled_drops(0, "both halves waiting");
+      for (int link = 0; link < 8; link++)
+        if (link != MISSING_LINK)
+          emit_link(link, 8'h23, 8'h23);
+      emit_settled_drops(1, "third tag refused");
+      emit_late_pass(8'h23, 3, 8'h24, 6'h04, "both halves dropped by the late pass");
+
+      // A wrong trailer tag drops the younger half, whose record marks the older half as earlier.
+      note("record of a dropped half passed late");
+      emit_reset();
+      emit_thresholds(2);
+      emit_write(TIMEOUT, 16'h0000);
+      one_strip_event();
+      emit_waiting_pair(8'h31, 1);
+      emit_settled_drops(1, "younger half dropped by a wrong trailer");
+      emit_late_pass(8'h32, 2, 8'h33, 6'h14, "older half dropped by the late pass");
+      emit_read(ERROR_COUNT, 16'hFFFF, 16'h0001);
+
+      // The older half is dropped while the younger one waits. Its record comes before the younger
+      // half, which the pass must keep.
+      note("record of the older half passed late");
+      emit_reset();
+      emit_thresholds(2);
+      emit_write(TIMEOUT, 16'h0000);
+      one_strip_event();
+      emit_waiting_pair(8'h41, 0);
+      emit_settled_drops(1, "older half dropped by a wrong trailer");
+      void'(emit_expectation(8'h42, 6'h14, 6'h00, 0));
+      emit_link(MISSING_LINK, 8'h41, 8'h41);
+      emit_link(MISSING_LINK, 8'h42, 8'h42);
+      emit_settle();
+      emit_check("younger half kept by the late pass");
+      emit_read(EVENT_COUNT, 16'hFFFF, 16'h0001);
+      emit_read(DROP_COUNT, 16'hFFFF, 16'h0001);
+      emit_read(ERROR_COUNT, 16'hFFFF, 16'h0001);
+    endfunction
+
     // TEST: LAGGING LINKS
 
     localparam int LAGGING_LINK = 6;
