@@ -157,7 +157,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # Sign-off found hold 0.13 ns below the flow's estimate at the fast corner, on a hit port in shift.
 export HOLD_SLACK_MARGIN ?= 0.15
-export SETUP_SLACK_MARGIN ?= 0.0
+# The routed layout of the per-tag drop records read setup 0.13 ns below the estimate after the
+# clock tree, on the event builder's header rules (+0.120 ns estimated, -0.012 ns routed).
+export SETUP_SLACK_MARGIN ?= 0.15
 
 # ROUTING
 # Repair after global routing meets hold in the test modes too.
