@@ -373,9 +373,10 @@ picture: final
 	  -threads $(NUM_CORES) flow/picture.tcl > $(FINAL)/picture.log 2>&1 || { tail -20 $(FINAL)/picture.log; exit 1; }
 
 # FLOORPLAN CHECK
-# The plan's 52% at RTL freeze, within three points.
+# The plan's 52% holds at the RTL freeze, which fixed the outline. Later changes keep the outline and
+# may fill it further, up to 70%, below which this core has routed (specification, Outline).
 UTILIZATION_MIN ?= 0.49
-UTILIZATION_MAX ?= 0.55
+UTILIZATION_MAX ?= 0.70
 CHECK_FLOORPLAN = CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_NETLIST=$(NETLIST) UTILIZATION_MIN=$(UTILIZATION_MIN) \
   UTILIZATION_MAX=$(UTILIZATION_MAX) $(PIN) openroad -exit -no_init -threads $(NUM_CORES)
 check-floorplan: place

@@ -511,9 +511,10 @@ At 8 lanes the placed, scan-replaced netlist measures 0.788 mm2 of cells, so the
 52.0 % (run record "Placement"). The flow places the 70 um bond pads outside the pad row, which
 adds 70 um a side to the estimate above: the die is 3,595 x 1,671 um.
 
-The drop records of release 4.0 add 0.063 mm2 of cells after the freeze. On the same outline the
-floorplan check reads 54.3 %, inside its band of 49 to 55 %, which leaves about 0.019 mm2 for
-later changes before the band is left (run record "Drop records").
+The drop records of release 5.0, one for each of the 256 tags, bring the placed cells to
+1.175 mm2 after the freeze (0.788 mm2 at the freeze). The outline stays as the freeze fixed it,
+and the floorplan check reads 66.0 %. Its bound for later changes is 70 %: the layout at 66.0 %
+routes with no overflow and meets timing (run record "Drop records").
 
 Macro rows
 ----------
@@ -818,12 +819,13 @@ first 128 and sets its overflow flag. The rules and their order are in the Bluff
 (section Events).
 
 The builder serves one header or trailer report per cycle, links in round-robin order. One bit
-holds the claim order of the two halves. Each of the 24 drop records holds its tag, the links
-that have passed it and, for each half, whether the half was claimed before the record's event,
-and every record is compared with the report's tag at once. A link that leads the others by L
-events needs up to 2L records, so the store covers a lead of 23 events. A record for each of the
-256 tags would cover any lead that the tag range allows, but at 2,300 more flops it placed at
-63.9 % utilization, far outside the outline's 52 %. A dropped half that has not started is freed
+holds the claim order of the two halves, and one bit per half marks a half that a link joined
+after joining the other, which therefore holds the later event. Each of the 256 tags has a drop
+record, addressed by the tag: the links that have passed it and, for each half, whether the half
+was claimed before the record's event and whether it holds an event after it. Nothing is
+replaced, so a lead or a lag of any length that the tag range allows is served. A cycle makes a
+record, joins a half or passes a record, never two, so every record is written from one vector of
+links a cycle. A dropped half that has not started is freed
 at once. The clusterers still writing into it get an abort and discard until their next header.
 
 
@@ -885,7 +887,7 @@ Metal revision
 
 We keep the base layers of a tape-out reusable for a fix or a revision change made in metal
 alone. The read-only register ``REVISION`` (0x07) holds the base-layer revision in bits [7:4]
-and the metal revision in bits [3:0], and reads 0x0040 at release 4.0.
+and the metal revision in bits [3:0], and reads 0x0050 at release 5.0.
 
 * Each of the eight bits comes from its own pair of kit cells, a tie-high
   (``u_revision_high_N``) and a tie-low (``u_revision_low_N``), in the wrapper ``kit_cells``
