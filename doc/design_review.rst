@@ -22,7 +22,8 @@ records (commit 5a2833f), made without a new run. Rows S1 to S4 are the findings
 for the 150 MHz speed grade of release 2.0, read before its RTL and constraints were changed.
 Rows R1 and R2 come from a reading of the release 2.1 records (commit d0b9105 and its records up
 to 2b642ec), and rows E1 to E5 from a reading of the plan for spare cells and the metal revision
-of release 3.0, both made without a new run.
+of release 3.0, both made without a new run. Rows D1 to D4 are the findings on the per-tag drop
+records of release 5.0, each shown by the run or test that it names.
 
 .. list-table::
    :header-rows: 1
@@ -353,3 +354,45 @@ of release 3.0, both made without a new run.
      - the spare check's reach from every standard cell
      - fixed on 3688409: 90 groups (the macro rows' channels and ends need their own), the
        farthest cell 121.8 um from a group
+   * - D1
+     - A drop record for each of the 256 tags adds about 2,900 flops: 60,681 cells after
+       synthesis against the size limit of 64,000, and placed cells that fill 66.0 % of the outline
+       fixed at the freeze. The floorplan check's band of 49 to 55 % rejects the layout.
+     - medium
+     - Keep the outline (die area and cell limit are the locked figures; 52 % held at the freeze)
+       and bound later changes at 70 %, below which the layout must still route clean and meet
+       timing.
+     - own floorplan check in CI; sign-off size, routing and slack at both grades
+     - see run record "Drop records", release 5.0
+   * - D2
+     - Writing the 256 records in the cycle of the header that changes them puts the report's
+       fan-out to every record, the header rules and the decision's fan-out to about 3,300 flops in
+       one cycle: -6.5 ns and -8.2 ns of setup at 6.666 ns on the placed design.
+     - high
+     - Hold the cycle's record change in registers and write it in the next cycle; the header rules
+       read the report's record through the pending change.
+     - flow timing of each stage; sign-off slack at both grades; bench and random traffic unchanged
+       at the ports
+     - +0.118 ns after the clock tree and +0.031 ns routed at 6.666 ns (flow); see run record "Drop
+       records" for sign-off
+   * - D3
+     - A header in the cycle after a change of its own record reads a stale record: a second
+       link's header of a tag refused one cycle before finds no record and counts the drop
+       again, a header after a join that passes its record on discards a new event, and a pass
+       after a claim drops the just-claimed half under rule 4.
+     - high
+     - Read a record made afresh, a join that passes the record on, and a claim's order bit
+       through the pending change.
+     - ``make builder-pipeline`` (every output equal to the same-cycle reference on random traffic)
+       and its self-test, which fails on copies without each of the three reads; bench test
+       ``lagging_links``
+     - passes in CI; the copies differ in 45,054, 12,337 and 56,853 of 100,000 cycles
+   * - D4
+     - A link that lost a whole event cannot be told from a link still to send it until it shares a
+       later event with a link that passed the record. If it sends that tag again first, the new
+       event is lost.
+     - low
+     - None in the design: the interface (Events) states it. The links' same order of events gives
+       no other evidence.
+     - bench test ``lagging_links`` (the lost link shares later events, in both orders of service)
+     - open, stated in the interface and the integration notes

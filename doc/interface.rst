@@ -506,8 +506,8 @@ ignored. Writes to read-only registers are ignored.
    * - 0x07
      - ``REVISION``
      - r
-     - 0x0040
-     - [7:4] base-layer revision, [3:0] metal revision (4 and 0 at release 4.0). The value is set
+     - 0x0050
+     - [7:4] base-layer revision, [3:0] metal revision (5 and 0 at release 5.0). The value is set
        by metal wiring, not by reset (see below).
    * - 0x08
      - ``STATUS``
@@ -612,10 +612,10 @@ until both views are idle, copy the whole set, and clear ``COMMIT``. The copy is
 both views are idle, whether or not an event is waiting. ``LINK_ENABLE``, ``LINK_RESET`` and
 ``TIMEOUT`` act at once.
 
-``REVISION`` reads 0x0040 at release 4.0 whenever the registers can be read over SPI, that is
+``REVISION`` reads 0x0050 at release 5.0 whenever the registers can be read over SPI, that is
 after the first reset, in the functional mode and during MBIST. Its eight bits are wired in metal
 and do not depend on reset or on any write. A write to 0x07 is ignored and changes no register,
-and a read after it still returns 0x0040. The base-layer revision in bits [7:4] rises when the
+and a read after it still returns 0x0050. The base-layer revision in bits [7:4] rises when the
 base layers change, and the metal revision in bits [3:0] rises with each change made in metal
 alone, so a chip is identified from its ``REVISION`` and ``ID`` together.
 
