@@ -1484,19 +1484,26 @@ package test_program_pkg;
       emit_read(DROP_COUNT, 16'hFFFF, 16'(drops));
     endfunction
 
-    function void build_record_order();
-      note("record of a refused event passed late");
+    // The refused record's order bits are kept for each of its halves. The second tag window
+    // refuses tag 0x7B, in whose order bit of half 1 sign-off's mutant draw put a fault.
+    function void emit_refused_pass(input logic [7:0] first_tag);
+      note($sformatf("record of a refused event passed late, tags %h to %h", first_tag, first_tag + 8'd3));
       emit_reset();
       emit_thresholds(2);
       emit_write(TIMEOUT, 16'h0000);
       one_strip_event();
-      emit_waiting_pair(8'h21, -1);
+      emit_waiting_pair(first_tag, -1);
       emit_settled_drops(0, "both halves waiting");
       for (int link = 0; link < 8; link++)
         if (link != MISSING_LINK)
-          emit_link(link, 8'h23, 8'h23);
+          emit_link(link, first_tag + 8'd2, first_tag + 8'd2);
       emit_settled_drops(1, "third tag refused");
-      emit_late_pass(8'h23, 3, 8'h24, 6'h04, "both halves dropped by the late pass");
+      emit_late_pass(first_tag + 8'd2, 3, first_tag + 8'd3, 6'h04, "both halves dropped by the late pass");
+    endfunction
+
+    function void build_record_order();
+      emit_refused_pass(8'h21);
+      emit_refused_pass(8'h79);
 
       // A wrong trailer tag drops the younger half, whose record marks the older half as earlier.
       note("record of a dropped half passed late");
