@@ -225,8 +225,8 @@ A header of tag T on an enabled link that is not in reset is handled as follows:
    and discards words until its next header.
 #. Otherwise T is new. A free half is claimed for T and the link joins it. If no half is free, the
    drop record of T is made, the drop is counted and the link discards. A record of T that this
-   link had already passed belonged to an older event with the same tag, so it is cleared, or
-   made afresh for the refused event.
+   link had already passed belonged to an older event with the same tag: the refused event's
+   record takes its place, and a claimed half holds a later event than it (see below).
 #. Then every half holding an event older than T (every other busy half, if T was new) in which
    this link has not yet received its trailer is dropped. The drop is counted, the drop record of
    its tag is made, and links still writing into the half discard until their next header.
@@ -250,11 +250,11 @@ in these cases:
   dropped, or its links pass a record in the way above, every link that has joined the later half,
   or joins it later, passes that record too.
 
-A drop record is cleared once every enabled link has passed it, or when a link that has passed it
-claims its tag. No record is replaced, so a lead or a lag of any length that the tag range allows
-loses no event beyond the drops of rules 3 and 4. A link that lost a whole event gets its record
-at the first later event that it shares with a link that had passed the record. If it sends that
-tag again before it shares such an event, its header passes the record and is discarded.
+A drop record is cleared once every enabled link has passed it. No record is replaced, so a lead
+or a lag of any length that the tag range allows loses no event beyond the drops of rules 3 and 4.
+A link that lost a whole event gets its record at the first later event that it shares with a
+link that had passed the record. If it sends that tag again before it shares such an event, its
+header passes the record and is discarded.
 
 A half whose event is not complete is dropped between ``TIMEOUT`` x 256 and (``TIMEOUT`` + 1) x
 256 core cycles after its claim. ``TIMEOUT`` = 0 disables the timeout.

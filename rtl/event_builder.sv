@@ -479,9 +479,9 @@ module event_builder (
   assign join_links = joined[join_half] | report_links | (join_later ? joined[!join_half] : 8'd0);
   assign join_ahead = 2'(1) << join_half | (join_later ? 2'(1) << !join_half : 2'b00);
 
-  // A record of a refused tag gets the reporting link, as a passed one does. A claim of a tag
-  // clears a record that the claiming link had passed, since that record belongs to an older event
-  // with the same tag.
+  // A record of a refused tag gets the reporting link, as a passed one does. A record that the
+  // claiming link had passed belongs to an older event with the same tag; the claimed half holds a
+  // later event than it, so every link that joins the half passes it, and it is then cleared.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       change_make <= 1'b0;
@@ -546,7 +546,7 @@ module event_builder (
       for (int t = 0; t < 256; t++) begin
         if (record_new[t]) begin
           recorded[t] <= 1'b1;
-        end else if ((change_claim && change_select[t]) || (passed[t] | ~link_active) == 8'hFF) begin
+        end else if ((passed[t] | ~link_active) == 8'hFF) begin
           recorded[t] <= 1'b0;
         end
       end
