@@ -598,7 +598,7 @@ class EventBuilder:
                     drop.ahead.discard(half)
                     if link in drop.passed:
                         drop.ahead.add(half)
-                self.records.pop(tag, None)
+                # A record of this tag, which the link has passed, stays: the links that join pass it.
 
                 record = HalfRecord(tag, seq, {link})
                 if other is not None:
