@@ -355,8 +355,8 @@ records of release 5.0, each shown by the run or test that it names.
      - fixed on 3688409: 90 groups (the macro rows' channels and ends need their own), the
        farthest cell 121.8 um from a group
    * - D1
-     - A drop record for each of the 256 tags adds about 2,900 flops: 60,681 cells after
-       synthesis against the size limit of 64,000, and placed cells that fill 66.0 % of the outline
+     - A drop record for each of the 256 tags adds about 2,900 flops: 60,079 cells after
+       synthesis against the size limit of 64,000, and placed cells that fill 65.9 % of the outline
        fixed at the freeze. The floorplan check's band of 49 to 55 % rejects the layout.
      - medium
      - Keep the outline (die area and cell limit are the locked figures; 52 % held at the freeze)
@@ -373,8 +373,8 @@ records of release 5.0, each shown by the run or test that it names.
        read the report's record through the pending change.
      - flow timing of each stage; sign-off slack at both grades; bench and random traffic unchanged
        at the ports
-     - +0.118 ns after the clock tree and +0.031 ns routed at 6.666 ns (flow); see run record "Drop
-       records" for sign-off
+     - +0.132 ns after the clock tree and +0.073 ns routed at 6.666 ns on the layout of 0679ed1
+       (flow); sign-off in run record "Drop records"
    * - D3
      - A header in the cycle after a change of its own record reads a stale record: a second
        link's header of a tag refused one cycle before finds no record and counts the drop

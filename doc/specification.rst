@@ -512,9 +512,9 @@ At 8 lanes the placed, scan-replaced netlist measures 0.788 mm2 of cells, so the
 adds 70 um a side to the estimate above: the die is 3,595 x 1,671 um.
 
 The drop records of release 5.0, one for each of the 256 tags, bring the placed cells to
-1.175 mm2 after the freeze (0.788 mm2 at the freeze). The outline stays as the freeze fixed it,
-and the floorplan check reads 66.0 %. Its bound for later changes is 70 %: the layout at 66.0 %
-routes with no overflow and meets timing (run record "Drop records").
+1.172 mm2 after the freeze (0.788 mm2 at the freeze). The outline stays as the freeze fixed it,
+and the floorplan check reads 65.9 %. Its bound for later changes is 70 %: the layout at 65.9 %
+routes with no router violation and meets timing (run record "Drop records").
 
 Macro rows
 ----------
