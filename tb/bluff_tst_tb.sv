@@ -65,7 +65,7 @@ module bluff_tst_tb;
   // SCAN CHAIN INPUTS
 
   localparam logic [7:0] CHAIN_HEADS = 8'b0101_0101;    // bit 0 of x0, x2, y0 and y2
-  localparam int         SCAN_PROBE_CYCLES = 2400;      // longer than every chain
+  localparam int         SCAN_PROBE_CYCLES = 4000;      // longer than every chain
 
   logic scan_drive = 1'b0;
   logic scan_value = 1'b0;
