@@ -57,18 +57,20 @@ print(f"FEOL: {count} tiles in {free.area() / um / um * 1e-6:.3f} mm2")
 # METAL1 TO METAL5
 # Squares stand closer than in the kit's script, whose spacing leaves the routed core below the 25%
 # that MFil.h asks of every window. Metal4 and Metal5 get smaller squares because their straps
-# bring them near the global limit of 60%.
-# layer: clearance, large square, its pitch, small square pitch (um)
+# bring them near the global limit of 60%. Metal2 carries most of the core's short wires, whose
+# gaps a fixed grid of squares uses poorly: its squares stand closer to the wires and at the least
+# filler space (M2Fil.b, 0.42 um), and each open area places its own grid.
+# layer: clearance, large square, its pitch, small square pitch (um), grid per open area
 metal_fill = {
-    8: (0.6, 2.5, 3.2, 1.6),
-    10: (0.45, 2.5, 3.2, 1.45),
-    30: (0.6, 2.5, 3.2, 1.6),
-    50: (0.6, 2.0, 3.2, 1.6),
-    67: (0.6, 2.0, 3.2, 1.6),
+    8: (0.6, 2.5, 3.2, 1.6, False),
+    10: (0.35, 2.5, 3.2, 1.42, True),
+    30: (0.6, 2.5, 3.2, 1.6, False),
+    50: (0.6, 2.0, 3.2, 1.6, False),
+    67: (0.6, 2.0, 3.2, 1.6, False),
 }
 transistors = db.Region(top.begin_shapes_rec(layout.layer(26, 0))).sized(round(1.1 * um))
 blocked_everywhere = transistors + db.Region(top.begin_shapes_rec(layout.layer(160, 0)))
-for number, (clearance, large, large_pitch, small_pitch) in metal_fill.items():
+for number, (clearance, large, large_pitch, small_pitch, own_grid) in metal_fill.items():
     metal = db.Region()
     for datatype in (0, 2, 23, 24):
         metal.insert(db.Region(top.begin_shapes_rec(layout.layer(number, datatype))))
@@ -80,8 +82,11 @@ for number, (clearance, large, large_pitch, small_pitch) in metal_fill.items():
         margin = (pitch - size) / 2
         square.shapes(layout.layer(number, 22)).insert(db.DBox(margin, margin, margin + size, margin + size).to_itype(layout.dbu))
         left = db.Region()
-        top.fill_region(open_area, square.cell_index(), db.Box(0, 0, round(pitch * um), round(pitch * um)),
-                        db.Point(0, 0), left)
+        square_box = db.Box(0, 0, round(pitch * um), round(pitch * um))
+        if own_grid:
+            top.fill_region(open_area, square.cell_index(), square_box, None, left, db.Vector(), None)
+        else:
+            top.fill_region(open_area, square.cell_index(), square_box, db.Point(0, 0), left)
         total += sum(instance.size() for instance in top.each_inst() if instance.cell_index == square.cell_index()) * size * size
         open_area = left
     print(f"layer {number}: {total * 1e-6:.3f} mm2 of fill")
