@@ -58,36 +58,46 @@ print(f"FEOL: {count} tiles in {free.area() / um / um * 1e-6:.3f} mm2")
 # Squares stand closer than in the kit's script, whose spacing leaves the routed core below the 25%
 # that MFil.h asks of every window. Metal4 and Metal5 get smaller squares because their straps
 # bring them near the global limit of 60%. Metal2 carries most of the core's short wires, whose
-# gaps a fixed grid of squares uses poorly: its squares stand closer to the wires and at the least
-# filler space (M2Fil.b, 0.42 um), and each open area places its own grid.
-# layer: clearance, large square, its pitch, small square pitch (um), grid per open area
+# gaps a fixed grid of squares uses poorly, so each of its open areas places its own grid, its
+# small squares stand at the least filler space (0.42 um), and bars of 1 x 4 um fill the narrow
+# gaps along its vertical wires before them. No filler is wider than 5 um (MFil.a2), and every
+# filler keeps its clearance, at least the 0.42 um of MFil.c, from the wires.
+# layer: clearance, fillers from the largest (width, height, pitch x, pitch y in um), grid per open area
 metal_fill = {
-    8: (0.6, 2.5, 3.2, 1.6, False),
-    10: (0.35, 2.5, 3.2, 1.42, True),
-    30: (0.6, 2.5, 3.2, 1.6, False),
-    50: (0.6, 2.0, 3.2, 1.6, False),
-    67: (0.6, 2.0, 3.2, 1.6, False),
+    8: (0.6, [(2.5, 2.5, 3.2, 3.2), (1.0, 1.0, 1.6, 1.6)], False),
+    10: (0.45, [(2.5, 2.5, 3.2, 3.2), (1.0, 4.0, 1.42, 4.42), (1.0, 1.0, 1.42, 1.42)], True),
+    30: (0.6, [(2.5, 2.5, 3.2, 3.2), (1.0, 1.0, 1.6, 1.6)], False),
+    50: (0.6, [(2.0, 2.0, 3.2, 3.2), (1.0, 1.0, 1.6, 1.6)], False),
+    67: (0.6, [(2.0, 2.0, 3.2, 3.2), (1.0, 1.0, 1.6, 1.6)], False),
 }
 transistors = db.Region(top.begin_shapes_rec(layout.layer(26, 0))).sized(round(1.1 * um))
 blocked_everywhere = transistors + db.Region(top.begin_shapes_rec(layout.layer(160, 0)))
-for number, (clearance, large, large_pitch, small_pitch, own_grid) in metal_fill.items():
+for number, (clearance, fillers, own_grid) in metal_fill.items():
     metal = db.Region()
     for datatype in (0, 2, 23, 24):
         metal.insert(db.Region(top.begin_shapes_rec(layout.layer(number, datatype))))
-    small_margin = (small_pitch - 1.0) / 2
+    # the open area leaves room for the margin of the smallest filler in its pitch
+    small_margin = (fillers[-1][2] - fillers[-1][0]) / 2
     open_area = inside - metal.merged().sized(round((clearance - small_margin) * um)) - blocked_everywhere
     total = 0
-    for size, pitch in ((large, large_pitch), (1.0, small_pitch)):
-        square = layout.create_cell(f"METAL{number}_FILL_{round(size * 1000)}")
-        margin = (pitch - size) / 2
-        square.shapes(layout.layer(number, 22)).insert(db.DBox(margin, margin, margin + size, margin + size).to_itype(layout.dbu))
-        left = db.Region()
-        square_box = db.Box(0, 0, round(pitch * um), round(pitch * um))
-        if own_grid:
-            top.fill_region(open_area, square.cell_index(), square_box, None, left, db.Vector(), None)
+    for filler_width, filler_height, pitch_x, pitch_y in fillers:
+        if filler_width == filler_height:
+            name = f"METAL{number}_FILL_{round(filler_width * 1000)}"
         else:
-            top.fill_region(open_area, square.cell_index(), square_box, db.Point(0, 0), left)
-        total += sum(instance.size() for instance in top.each_inst() if instance.cell_index == square.cell_index()) * size * size
+            name = f"METAL{number}_FILL_{round(filler_width * 1000)}X{round(filler_height * 1000)}"
+        filler = layout.create_cell(name)
+        margin_x = (pitch_x - filler_width) / 2
+        margin_y = (pitch_y - filler_height) / 2
+        filler.shapes(layout.layer(number, 22)).insert(
+            db.DBox(margin_x, margin_y, margin_x + filler_width, margin_y + filler_height).to_itype(layout.dbu))
+        left = db.Region()
+        filler_box = db.Box(0, 0, round(pitch_x * um), round(pitch_y * um))
+        if own_grid:
+            top.fill_region(open_area, filler.cell_index(), filler_box, None, left, db.Vector(), None)
+        else:
+            top.fill_region(open_area, filler.cell_index(), filler_box, db.Point(0, 0), left)
+        count = sum(instance.size() for instance in top.each_inst() if instance.cell_index == filler.cell_index())
+        total += count * filler_width * filler_height
         open_area = left
     print(f"layer {number}: {total * 1e-6:.3f} mm2 of fill")
 
