@@ -653,3 +653,27 @@ mutant 10 proved equivalent, and 16 of 20 in control, with survivors 91, 98, 102
 fell in the new drop-record logic. The builder still answers a header in the cycle after its
 report, so the argument for 102 is unchanged; the port comparison above was not repeated on the
 4.0 RTL.
+
+Release 5.0
+===========
+
+The per-tag drop records of release 5.0 change the event builder again, and two mutants of the
+draw over all modules fell in the new logic. The check on the RTL of a301ff9 (``signoff run
+--only lock,design,bench,coverage,mutants``, ``bluff_tst_150``) read 24 of 30 caught, with mutant
+10 proved equivalent, against 26:
+
+- 4, the order bit of half 1 of tag 0x7B's record (``earlier[t][h] && !claim_clear[h]`` stuck at
+  0 for that bit). A late pass of that record then keeps a half claimed before it. The bench's
+  ``record_order`` used tags 0x21 to 0x24; it now runs the refused-record part again at 0x79 to
+  0x7C (69fb567), which a copy of the RTL with that bit stuck fails (``DROP_COUNT`` 2 where 3).
+- 30, the clear of tag 120's record when a link that passed it claims the tag, stuck off. That
+  clear changed no output, since the claim also marks the half as later than the record and every
+  joining link passes it. The same-cycle builder with and without the clear gave every output
+  equal on the random traffic of ``make builder-pipeline``, with link enables and resets also
+  toggled at random (8 runs of 300,000 cycles, in a copy of that bench outside the repository),
+  and the clear was removed (0679ed1) as logic that serves no function.
+
+On 0679ed1 the check read 26 of 30 caught over all modules (mutant 10 proved equivalent besides)
+and 16 of 20 in control, with survivors 1, 2, 9 and 29 and 91, 98, 104 and 109; 104 and 109 are
+the 102 and 107 of release 4.0, renumbered by the new draw in the event builder. The release
+runs' figures are in ``runs/drop_records.rst`` (section Release 5.0).
