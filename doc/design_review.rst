@@ -363,7 +363,9 @@ records of release 5.0, each shown by the run or test that it names.
        and bound later changes at 70 %, below which the layout must still route clean and meet
        timing.
      - own floorplan check in CI; sign-off size, routing and slack at both grades
-     - see run record "Drop records", release 5.0
+     - passes in CI (65.9 % on the layout of 0679ed1); sign-off size (60,051 cells), routing (0
+       router violations) and slack passed in the release runs of 0aa0e88 (run record "Drop
+       records", release 5.0)
    * - D2
      - Writing the 256 records in the cycle of the header that changes them puts the report's
        fan-out to every record, the header rules and the decision's fan-out to about 3,300 flops in
@@ -374,7 +376,7 @@ records of release 5.0, each shown by the run or test that it names.
      - flow timing of each stage; sign-off slack at both grades; bench and random traffic unchanged
        at the ports
      - +0.132 ns after the clock tree and +0.073 ns routed at 6.666 ns on the layout of 0679ed1
-       (flow); sign-off in run record "Drop records"
+       (flow); sign-off +0.073 ns at 150 MHz in the release run of 0aa0e88
    * - D3
      - A header in the cycle after a change of its own record reads a stale record: a second
        link's header of a tag refused one cycle before finds no record and counts the drop
