@@ -401,6 +401,83 @@ after, are in ``tapeout_review_fixes.rst``.
      - 0
      - 0 (router), 0 (decks, main and extra rules)
      - 977,920
+   * - `drop_records`_ a record per tag written in the header's cycle, ``make place``
+     - 089e0c0
+     - detailed placement
+     - -6.525 (flow, placement, before repair)
+     - -14,514.7
+     - n/a
+     - n/a
+     - n/a
+     - n/a (69 % in the flow's count)
+   * - `drop_records`_ the same with the report's tag decoded apart (uncommitted step after 089e0c0)
+     - 089e0c0 (changed)
+     - detailed placement
+     - -8.215 (flow, placement, before repair)
+     - -10,536.6
+     - n/a
+     - n/a
+     - n/a
+     - n/a (69 % in the flow's count)
+   * - `drop_records`_ record changes written from registers in the next cycle, ``make final``
+     - f4ee209, a8eaaaa
+     - GDS with seal ring and fill; +0.125 after the clock tree
+     - +0.059 (flow, route)
+     - 0
+     - +0.082 (fast, flow)
+     - 1,501 tracks on 530 edges over the adjusted capacity, all with free tracks
+     - 0 (router)
+     - 1,171,727 (floorplan check, 65.9 %)
+   * - `drop_records`_ two dead reads of the pending change removed, ``make final``
+     - a301ff9
+     - route; the ECO stage stopped on negative slack
+     - -0.012 (flow, route; +0.120 after the clock tree)
+     - -0.012
+     - n/a
+     - n/a
+     - 0 (router)
+     - n/a
+   * - `drop_records`_ setup repair margin of 0.15 ns after the clock tree, ``make final``, recorded
+       runs (``--only``, 10 passed each), mutant check at 150 MHz
+     - db817b5
+     - GDS with seal ring and fill; mutants 24 of 30 over all modules (26 needed)
+     - +0.031 (flow, route; +0.118 after the clock tree)
+     - 0
+     - +0.047 (shift, fast, flow)
+     - 1,501 tracks on 530 edges over the adjusted capacity, all with free tracks
+     - 0 (router)
+     - 1,175,285 (floorplan check, 66.0 %)
+   * - `drop_records`_ the claim clear removed; ``make final`` in the working clone and a clean
+       clone, recorded runs of both grades, release run of ``bluff_tst_150`` at 9feba37
+     - 0679ed1 (layout), 9feba37
+     - GDS; release run 28 passed, failed drc (M2Fil.h, 23.00 to 24.97 % in five windows) and
+       gatesim (scan probe shorter than the chains)
+     - +0.073 (sign-off, 150 MHz), +0.411 (135 MHz)
+     - 0
+     - +0.003 (fast, sign-off)
+     - 94 tracks over the adjusted capacity, all with free tracks
+     - 0 (router); 5 (M2Fil.h)
+     - 1,334,570
+   * - `drop_records`_ Metal2 fill nearer the wires, release run of ``bluff_tst_150``
+     - 4ae6a0f
+     - GDS; release run 29 passed, failed drc (M2Fil.c, fillers 0.35 um from wires)
+     - +0.073 (sign-off)
+     - 0
+     - +0.003 (fast, sign-off)
+     - as above
+     - 0 (router); 256,954 (M2Fil.c)
+     - 1,334,570
+   * - `drop_records`_ Metal2 fill at 0.45 um with bars, ``make final`` in both clones, release
+       runs of both grades
+     - 0679ed1 (layout), 0aa0e88 (release runs)
+     - GDS with seal ring and fill; ``SIGNOFF PASS`` at both grades (30 passed each); own checks
+       passed; extra DRC rules: no verdict at 08:17, parts 1 to 5 with no marker, part 0 unfinished
+     - +0.073 (sign-off, ``clk_core``)
+     - 0
+     - +0.003 (shift and capture, fast, sign-off)
+     - 94 tracks over the adjusted capacity, all with free tracks
+     - 0 (router), 0 (decks, main rules)
+     - 1,334,570
 
 .. _speed_grade_150: speed_grade_150.rst
 .. _first_synthesis: first_synthesis.rst
