@@ -10,30 +10,30 @@ ports toward the front-end cable. These notes are for the board designers and fo
 integration. What the ports and registers do is given in the Bluff-TST interface, and the bond
 pad of every pad is given in the Bluff-TST pinout.
 
-Release 4.0 (commit a345a99, branch ``release-4.0``) is the one to integrate. Figures below come
-from its layout, built at commit acadd80 with the same layout inputs, and from the release runs of
-the sign-off on a345a99 at both speed grades, unless another run is named. Release 3.0 (commit
-9be2ac6) is the previous release. It loses every event while one link runs two or more events
-ahead of the others, which release 4.0 mends (run record "Drop records"), and its ``REVISION``
-reads 0x0030. Release 1.1 (commit 10d7ff5) had the 135 MHz grade alone; its figures are in the
-run record "Release 1.1".
+Release 5.0 (commit 0aa0e88, branch ``release-5.0``) is the one to integrate. Figures below come
+from its layout, built at commit 0679ed1 with the same layout inputs but the GDS fill, and from the
+release runs of the sign-off on 0aa0e88 at both speed grades, unless another run is named. Release
+4.0 (commit a345a99) is the previous release. It loses every event while one link runs 24 or more
+events ahead of the others, and the next event of a tag whose earlier event a link lost, which
+release 5.0 mends (run record "Drop records"), and its ``REVISION`` reads 0x0040. Release 1.1
+(commit 10d7ff5) had the 135 MHz grade alone; its figures are in the run record "Release 1.1".
 
 
 Hand-off GDS
 ============
 
-The hand-off GDS of release 4.0 is ``build/flow/final/bluff_tst.gds``, with seal ring and fill,
-md5 ``05b05b07cea935a5a20099038898089a``. It carries no write time, so a clean build gives the
+The hand-off GDS of release 5.0 is ``build/flow/final/bluff_tst.gds``, with seal ring and fill,
+md5 ``d279ec0582fed2036b130b5ec035b768``. It carries no write time, so a clean build gives the
 same file:
 
 ::
 
-    git checkout a345a99
+    git checkout 0aa0e88
     make final          # from an empty build/; md5sum build/flow/final/bluff_tst.gds
 
-Two builds, a working clone at acadd80 and the clean clone of the release runs at a345a99, gave
-this GDS and the same final DEF (md5 ``e4e8e99187b0d90a65ec86e0aecdf827``). The views (LEF,
-Liberty, netlist, SPEF, SDC) come from ``make views`` on the layout of acadd80.
+Two builds, the working clone and the clean clone of the release runs, gave this GDS and the same
+final DEF (md5 ``386bd478a52a99436e09f5e8c6889f99``). The views (LEF, Liberty, netlist, SPEF, SDC)
+come from ``make views`` on the layout of 0679ed1.
 
 
 Speed grades
@@ -53,18 +53,18 @@ One die and one GDS serve two speed grades, which differ only in the core clock:
    * - 135 MHz
      - 7.407 ns
      - 67.5 MHz
-     - 39.58 ns (44.44 ns)
-     - 55.40 mW
+     - 39.59 ns (44.44 ns)
+     - 72.42 mW
    * - 150 MHz
      - 6.666 ns
      - 75 MHz
-     - 36.62 ns (40.0 ns)
-     - 60.98 mW
+     - 36.63 ns (40.0 ns)
+     - 79.90 mW
 
 The hit links, SPI, scan clock, port budgets, pads and pinout are the same at both grades. A part
 is run at its grade's ``clk_core`` or slower, down to 66.7 MHz (15.0 ns). Below that the links can
 lose words when events come without strips (Bluff-TST specification, section Lowest core clock). A
-part of either grade is the same die, and the release runs of a345a99 judged the same GDS under
+part of either grade is the same die, and the release runs of 0aa0e88 judged the same GDS under
 each grade's sign-off configuration (named in the README). Both ended ``SIGNOFF PASS`` with all
 30 checks passed, and the project's own checks passed at both grades. The kit's extra DRC rules,
 which a release run leaves out, passed on the same GDS in a run of their own.
@@ -198,7 +198,7 @@ Bluff-TST interface (sections SPI and Registers). Configure the chip in this ord
 
 1. Wait 200 ns after ``rst_n`` rises.
 2. Read ``ID`` (command 0x0000), which returns 0xB75E, and ``REVISION`` (command 0x0700), which
-   returns 0x0040 on a release 4.0 part.
+   returns 0x0050 on a release 5.0 part.
 3. Write the four group sets (0x20 + 16s + i) and ``THRESHOLD_X`` and ``THRESHOLD_Y``.
 4. Write 0x0001 to ``CONTROL`` (command 0x8100). This is ``COMMIT``.
 5. Read ``STATUS`` (command 0x0800) until bit 0 is clear. The datapath then works on the new set.
@@ -235,14 +235,14 @@ Trigger output
 The trigger outputs leave ``clk_core`` registers beside their pads on the core edge that raises
 ``trig_clk``, which has its own register and buffer beside its pad. The board samples ``trig_req``
 and ``trig_data`` on the next rising edge of ``trig_clk``, two core cycles later. ``trig_req``
-reaches its pad at most 36.62 ns (150 MHz) or 39.58 ns (135 MHz) after the ``clk_core`` edge
+reaches its pad at most 36.63 ns (150 MHz) or 39.59 ns (135 MHz) after the ``clk_core`` edge
 that takes an event's last vote, at the slow corner into 10 pF, against the 6 core cycles of the
-requirement (40.0 and 44.44 ns; ``make trigger-latency`` in the release runs of a345a99). The
+requirement (40.0 and 44.44 ns; ``make trigger-latency`` in the release runs of 0aa0e88). The
 contract at the pads, into 10 pF, is an output delay of 0 to 6 ns against ``trig_clk``, so the
 receiver may need up to 6 ns of setup and no hold beyond the margin below. Four delay cells ahead
 of each data pad keep the data behind the forwarded clock.
 
-Measured on the layout of acadd80 against ``trig_clk`` at its pad, with the 5% derates and
+Measured on the layout of 0679ed1 against ``trig_clk`` at its pad, with the 5% derates and
 common-path credit (``make timing-reports`` and the record "Timing by mode", on the extraction
 that sign-off makes):
 
@@ -256,17 +256,17 @@ that sign-off makes):
      - 150 MHz, fast
      - 150 MHz, slow
    * - data changes at the earliest (hold slack plus 0.05 ns)
-     - 0.74 ns
-     - 2.35 ns
-     - 0.74 ns
-     - 2.35 ns
+     - 0.84 ns
+     - 2.63 ns
+     - 0.84 ns
+     - 2.63 ns
    * - setup slack against the 6 ns budget
-     - 6.52 ns
-     - 3.93 ns
-     - 5.08 ns
-     - 2.49 ns
+     - 6.41 ns
+     - 3.70 ns
+     - 4.97 ns
+     - 2.26 ns
 
-The hold window at the board is therefore 0.74 ns at the fast corner at either grade, which must
+The hold window at the board is therefore 0.84 ns at the fast corner at either grade, which must
 cover the receiver's hold time and any extra delay of ``trig_clk`` over the data on the board.
 Traces of equal length are assumed. The frame format is in the Bluff-TST interface (section
 Trigger output).
@@ -276,8 +276,8 @@ the trigger data, so the board interface can be timed from them. Clocks must be 
 timer takes the model's clock insertion off the output arcs. The arcs leave out the 5% derates, and
 both contain the ``clk_core`` tree up to the trigger registers, so derates applied to the models
 count that shared path twice. ``make clock-arc-check`` held the models' ``trig_clk`` arc at 10 pF
-within 0.02 ns of the full design at every corner on the layout of acadd80 (late rise 7.46 ns
-slow, 3.15 ns fast). The arcs don't depend on the core period, so one set of models serves both
+within 0.02 ns of the full design at every corner on the layout of 0679ed1 (late rise 7.25 ns
+slow, 3.08 ns fast). The arcs don't depend on the core period, so one set of models serves both
 grades; the hand-off constraints are written for each grade's period
 (``build/views/sdc/<period>/``).
 
@@ -356,11 +356,12 @@ rails, TopMetal1 and TopMetal2 straps, and Metal5 over the macros.
 The IR and current-density figures rest on sign-off's static analysis of the workload run, the
 testbench's back-to-back power-virus events on the final netlist, with the power taken over the
 steady seeding phase between the third and the last trigger pulse, at the slow corner (1.08 V,
-125 C). Each grade's sign-off run measures its own power on the same layout: 60.98 mW at
-150 MHz and 55.40 mW at 135 MHz (release runs of a345a99). Every figure below is taken at 1.25
+125 C). Each grade's sign-off run measures its own power on the same layout: 79.90 mW at
+150 MHz and 72.42 mW at 135 MHz (release runs of 0aa0e88). Every figure below is taken at 1.25
 times the 150 MHz power, the higher of the two, and so covers both grades. The record "Power
 integrity" (``make power-integrity``) gives them in full, with each pad's share of its rail's
-current and both grades' power, on the layout of acadd80.
+current and both grades' power; the figures below are those of the release run of
+``bluff_tst_150`` on 0aa0e88 (``make current-density`` and ``make ir-rails``).
 
 .. list-table::
    :header-rows: 1
@@ -370,44 +371,45 @@ current and both grades' power, on the layout of acadd80.
      - Measured
      - Limit
    * - static drop, VDD and VSS
-     - 6.2 and 6.4 mV
+     - 8.2 and 8.8 mV
      - 21.6 mV (2 %)
    * - least share of a rail's current at one pad (``u_pad_vss_n1``)
-     - 14.2 %
+     - 14.9 %
      - at least 10 %
-   * - worst grid wire (Metal1 rail, VDD)
-     - 17.0 % of the DC limit
+   * - worst grid wire (Metal1 rail, VSS)
+     - 29.0 % of the DC limit
      - 32 %
-   * - worst grid via (TopVia1 over a macro, VSS, an estimate)
-     - 13.8 % of the DC limit
+   * - worst grid via (TopVia1, VSS)
+     - 17.5 % of the DC limit
      - 32 %
-   * - worst pad path (Via3 in the rail stack of ``u_pad_vss_s0``)
-     - 23.2 % of the DC limit
+   * - worst pad path (Via3 in the rail stack of ``u_pad_vss_s1``)
+     - 31.6 % of the DC limit
      - 40 %
 
 The current-density figures of the pad paths come from the kit's layout of the pad cells. The SRAM
 figures are estimates, because the SRAM power comes from single access energies and the grid sees
-each macro only through its LEF abstract. The board should plan for about 71 mA of core current at
-1.25 times the 150 MHz peak workload's power at 1.08 V (about 64 mA at 135 MHz), shared about
-evenly by the five core supply pads of each rail.
+each macro only through its LEF abstract. The board should plan for about 93 mA of core current at
+1.25 times the 150 MHz peak workload's power at 1.08 V (about 84 mA at 135 MHz), shared by the
+five core supply pads of each rail, no pad with less than 14.9 % of its rail.
 The I/O supply and the pads' own current were not analysed.
 
 
 Known weaknesses and open items
 ===============================
 
-* The trigger outputs leave 0.74 ns of hold at the board at the fast corner, and the 10 pF load
+* The trigger outputs leave 0.84 ns of hold at the board at the fast corner, and the 10 pF load
   is outside the pads' Liberty limit.
-* The event builder keeps 24 drop records. With every event complete before the next, a link may
-  run up to 23 events ahead of the others without losing more than the drops of the interface's
-  rules 3 and 4 (Events). A longer lead can make the drops repeat until it falls.
+* A link that lost a whole event (in ``LINK_RESET`` while it passed) is taken as past it only once
+  it shares a later event with a link that passed the event's drop record. If the front end sends
+  that event's tag again before then, and the lost link's header comes first, the new event is
+  dropped (interface, Events). Leads and lags of any length are otherwise served.
 * The release runs leave the same survivors of the mutant draw at both grades: 1, 2, 9 and 29
-  over all modules and 91, 98, 102 and 107 in control. They are the changes that survived in
-  release 2.2, where 29, 102 and 107 were numbered 28, 101 and 106. Every one but 91 was argued
-  to leave the ports unchanged on a fault-free part (102 in the functional mode only), which is an
+  over all modules and 91, 98, 104 and 109 in control. They are the changes that survived in
+  release 2.2, where 29, 104 and 109 were numbered 28, 101 and 106. Every one but 91 was argued
+  to leave the ports unchanged on a fault-free part (104 in the functional mode only), which is an
   argument, not a proof. On the RTL of 3.0 the bench runs' port traces of each of them equal the
-  design's (run record "Mutants", section Release 3.0), and release 4.0 changes none of the logic
-  they sit in. Survivor 91, a trigger that waits an extra core edge, is not caught by
+  design's (run record "Mutants", section Release 3.0), and releases 4.0 and 5.0 change none of
+  the logic they sit in. Survivor 91, a trigger that waits an extra core edge, is not caught by
   the testbench. It delays the pulse of a trigger formed in one phase of ``half_phase`` by one
   ``trig_clk`` cycle and would put it beyond the latency limit on the layout, but no rule of the
   interface at the ports tells it from the design.
