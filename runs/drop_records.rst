@@ -262,10 +262,9 @@ of release 5.0. Counts are ``EVENT_COUNT`` and ``DROP_COUNT`` after the run.
      - ``DROP_COUNT`` 96 where 48, and 5 and 2 where 6 and 1
      - passes
 
-The expected counts of the first two rows are those of the defect report's traffic worked through
-the interface's rules; the interleaved lag builds two more events than the report's case, since
-the halves fall free while the others still send, and the case as reported (the late link after
-the others' last event) is the fourth row. The reference model's unit tests run the same traffic
+The expected counts were worked through the interface's rules by hand. The interleaved lag
+builds two more events than the late link that sends only after the others' last event (fourth
+row), since the halves fall free while the others still send. The reference model's unit tests run the same traffic
 for every link as the leader, the late link or the lost link, and a random test (every link sends
 tags 1 to 40 in the same order, up to two links begin late, random service, frees and timeouts)
 counts every tag exactly once in 400 runs; it failed in 370 of them on the model of release 4.0.
@@ -288,8 +287,8 @@ its own header of that tag, or when the chip sees that it has sent a later event
   events (one bit per half), since rule 4 would otherwise have dropped the other; when the earlier
   half is dropped, or its links pass a record, the links of the later half pass it too.
 
-The defect report noted that a record for every tag had already been routed on this outline. The
-freeze's 52 % is met at the freeze; the outline stays, and the floorplan check now bounds later
+A record for every tag had already been routed on this outline (cdf1a3f, +0.066 ns in the flow).
+The plan's 52 % holds at the freeze; the outline stays, and the floorplan check now bounds later
 changes at 70 %.
 
 Three steps followed from the runs:
